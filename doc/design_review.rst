@@ -1,0 +1,175 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings of the Suining-NXU plan
+.. ============================================================================
+
+==========================
+Suining-NXU design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed by engineers who had no part in it and who had only
+the requirements and the plan. Each finding below is a case that failed on
+the plan, with its severity, the change that the specification now carries,
+and the test or run that covers it. Run names are those of the top-level
+testbench (``+test=NAME``) and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A resume replayed the macro reads at addresses that already belonged to
+       the next step, so a breakpoint at {1,10} sent step 9 in the slot of step
+       8 and then a word mixed from two steps.
+     - high
+     - Resume is removed. A freeze ends by abort or reset (spec 4.4).
+     - ``freeze`` (breakpoint runs end with abort and a fresh schedule)
+   * - DR-02
+     - A word could leave the alignment buffer only one edge after it was
+       written, so it absorbed three words of skew and the fifth early word of
+       a link 4 cycles shorter overflowed.
+     - medium
+     - The buffer falls through when empty (spec 3.4).
+     - ``skew`` (four words absorbed, five set ``RX_OVERFLOW``)
+   * - DR-03
+     - With no running qualifier, a breakpoint at {0,0} froze the idle unit
+       before it started.
+     - medium
+     - ``frz`` is qualified by ``run_q`` and ``bp_hit_q`` by a valid pointer
+       (spec 4.1).
+     - ``freeze`` (breakpoints at {0,0} and {3,63})
+   * - DR-04
+     - Command and status registers behind gates that took ``frz`` lost a
+       command written while frozen and an overflow during a freeze.
+     - medium
+     - Command, status and sticky registers run while frozen (spec 4.2).
+     - ``freeze`` (overflow during a freeze read back, abort while frozen)
+   * - DR-05
+     - The receive side waited for a word of a dimension with 0 steps.
+     - medium
+     - The pointers skip empty dimensions, and the receive side reads at a
+       fixed delay (spec 3.1, 3.4).
+     - ``empty`` (schedule {64, 0, 64, 64})
+   * - DR-06
+     - As DR-01, seen from the receive side, where a replayed same-row read and
+       write returned the new data.
+     - high
+     - As DR-01.
+     - ``freeze``
+   * - DR-07
+     - Writing a new breakpoint while frozen made ``frz`` fall and released
+       every gate with no replay.
+     - high
+     - ``freeze = frz | frozen_q``, and configuration is written only while
+       idle (interface 4.1).
+     - ``access`` (writes while running and frozen get ERROR)
+   * - DR-08
+     - A synchronous reset could not reach registers behind gates held by
+       ``frz``, so from an all-ones start the unit stayed frozen through reset.
+     - high
+     - The synchronised reset opens every clock gate and forces ``frz`` low
+       (spec 6.2).
+     - ``reset`` (reset while frozen), gate-level runs from all ones
+   * - DR-09
+     - As DR-03.
+     - high
+     - As DR-03.
+     - ``freeze``
+   * - DR-10
+     - While frozen, peers keep sending with no flow control, so a resume would
+       find words dropped.
+     - high
+     - No resume (spec 4.4).
+     - ``freeze`` (peers keep sending during the freeze)
+   * - DR-11
+     - A combinational 64-bit compare after ``aw_data`` left about 0 ps on the
+       freeze path in LVT.
+     - high
+     - The flags are computed one cycle early and registered beside
+       ``aw_data`` and ``tx_ptr`` (spec 4.1).
+     - Formal proof of the flags, placed and flat timing of the freeze path
+   * - DR-12
+     - ICGx1 cannot drive 32 flip-flops within the 60 ps clock slew limit.
+     - medium
+     - The gate size follows its group's load (spec 6.3, 10).
+     - Clock slew at every gate output after the clock tree
+   * - DR-13
+     - A grid sized for 116 mW would drop twice its budget at the 230 mW upper
+       estimate.
+     - high
+     - The grid is sized for 230 mW, and the drop is split 1.5% per level
+       (spec 9.2).
+     - IR drop of both levels at the workload's power
+   * - DR-14
+     - About 460 nets crossed the strip's busiest cut against about 570 usable
+       tracks.
+     - high
+     - The trigger, breakpoint and step registers sit at the centre, and one
+       configuration bus serves all banks.
+     - Global-route congestion of the top
+   * - DR-15
+     - Hold buffers, scan and clock trees add 5,000 to 15,000 cells after
+       synthesis.
+     - medium
+     - ``VALUE_MACROS`` stays 4, and the placed count is compared with 96,000.
+     - Cell counts in the run table
+
+2. Second review
+================
+
+A second review worked five more cases through the plan. Each held, and the
+specification was changed as the next table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A fall-through buffer passed the cable length on to the time of the value
+       write, so one schedule gave different results on cables of 1 and 2
+       cycles.
+     - high
+     - Each word is read at a fixed delay ``RD = 6 + RX_WAIT`` after its send,
+       and a missing word sets ``RX_MISSING`` (spec 3.4, 3.5).
+     - ``skew`` (one schedule on two cable sets gives equal results)
+   * - 2
+     - Boards started by AHB writes through unrelated fabric clocks could not
+       start within the four cycles that the buffers absorb.
+     - high
+     - ``OPEN`` only readies the unit, and the system input ``lnk_start``
+       starts every board in one cycle (spec 3.2).
+     - ``start``
+   * - 3
+     - A trigger flag not qualified by a valid word froze the next schedule on
+       the stale last word of the previous one.
+     - high
+     - ``trig_hit_q`` is loaded at every unfrozen edge and is 1 only when a
+       valid word enters ``aw_data`` and matches (spec 4.1).
+     - ``stale``
+   * - 4
+     - Link words that arrived after an abort or reset were taken as the first
+       words of the next schedule.
+     - high
+     - Link inputs are closed in idle, so such words are discarded until
+       ``OPEN`` (spec 3.4, 4.4).
+     - ``late``
+   * - 5
+     - Clock gates sized for the base load were overloaded by the ECO's
+       flip-flops on a frozen clock tree.
+     - medium
+     - Every gate that an ECO flip-flop joins is sized for its load after the
+       ECO (spec 10).
+     - Clock slew of the ECO revision

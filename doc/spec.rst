@@ -1,0 +1,427 @@
+.. ============================================================================
+.. spec.rst
+.. Suining-NXU specification
+.. ============================================================================
+
+=================================
+Suining-NXU net-exchange unit
+=================================
+
+1. Overview
+===========
+
+Suining-NXU is the hypercube net-exchange unit of the emulator compute chip.
+Each compute chip carries one unit, and its four cube links join the boards of
+a 16-board system. In every cycle of a schedule the unit gathers 16 bits from
+each of its four value banks, sends the 64-bit word on the cube link of the
+active dimension, and scatters a 64-bit word received on that link back into
+the banks. A schedule of 256 steps therefore moves 16,384 bits each way per
+emulated cycle.
+
+The unit is built in ASAP7 and runs at 1.0 GHz on the exchange clock
+``xclk``. Software reaches it through an AHB-Lite slave on the fabric clock
+``hclk`` (400 MHz, asynchronous to ``xclk``). The neighbouring processor
+clusters load and unload the value banks through four 64-bit cluster ports
+while the schedule is idle.
+
+The design has two levels. The top level ``nxu_top`` holds the step
+sequencer, the address lists, the dimension switch and the AHB-Lite slave.
+The value bank ``nxu_bank`` is a hardened partition, placed four times as
+``u_bank0`` to ``u_bank3`` from west to east. The ports and registers are
+given in the interface specification (``doc/interface.rst``).
+
+2. Parameters
+=============
+
+The design is sized by the parameters in the next table. They stand in the
+package ``nxu_pkg``.
+
+=================  =======  ==================================================
+Parameter          Value    Meaning
+=================  =======  ==================================================
+``DIMS``           4        Cube dimensions, one link each
+``MAX_STEPS``      64       Steps per dimension
+``BANKS``          4        Value banks
+``VALUE_MACROS``   4        Value macros per bank (2 to 4 are accepted)
+``WINDOW``         256      Value bits visible per step in a bank (64 x VALUE_MACROS)
+``ROWS``           128      Value-memory rows
+``LANES``          16       Gathered and scattered bits per bank and step
+``ALIGN_DEPTH``    4        Words held by each alignment buffer
+=================  =======  ==================================================
+
+``VALUE_MACROS`` is 4. The first synthesis gave the cell counts recorded in
+the run table, and 4 is the value that comes nearest to 96,000 placed cells
+with the 32 macros that the requirements plan (section 9).
+
+3. Schedule
+===========
+
+3.1 Steps and pointers
+----------------------
+
+A schedule has ``steps[d]`` steps in dimension ``d`` (0 to 64 each), run in
+dimension order 0 to 3. A dimension of 0 steps is skipped. The steps of one
+schedule are numbered ``k = 0 .. K-1`` in that order, where ``K`` is the sum of
+the four counts. Step ``k`` belongs to dimension ``d(k)`` and has the index
+``s(k)`` inside it. The 8-bit step address ``a(k) = 64 * d(k) + s(k)`` selects
+the entries of the gather and scatter lists.
+
+The transmit pointer ``tx_ptr`` advances once a cycle while the schedule runs.
+The receive pointer ``rx_ptr`` follows it at a fixed programmed distance, so
+the time of every value write is set by the schedule alone and never by the
+cable (section 3.4).
+
+3.2 Start
+---------
+
+A schedule is started in two steps. Software first writes the ``OPEN``
+command in the idle state. The unit enters the ready state and its link
+inputs start to accept words. Every board of the system is then started in
+one exchange cycle by the ``xclk``-synchronous input ``lnk_start``, which the
+system drives to all boards together.
+
+Edges are the rising edges of ``xclk``. When ``lnk_start`` is sampled high at
+edge ``S`` in the ready state, the transmit pointer holds step 0 from edge
+``t0 = S + 1`` on, and the unit is running. ``lnk_start`` in any other state is
+ignored. A schedule with ``K = 0`` returns to idle at ``t0`` and sets
+``DONE``.
+
+An AHB write alone never starts a schedule, because writes to different
+boards cross unrelated fabric clocks and synchronisers and would start the
+boards several cycles apart, which uses up the alignment buffers.
+
+3.3 Send path
+-------------
+
+The send path has a fixed latency of 4 cycles from the transmit pointer to
+the link port. The stages are numbered by the edge that closes them, counted
+from the edge ``t0 + k`` that loads step ``k`` into the transmit pointer.
+
+=====  ==========================================================  ==========
+Edge   Stage                                                       Unit
+=====  ==========================================================  ==========
+0      Transmit pointer and breakpoint flag registered             nxu_seq
+1      Send list of ``d(k)`` read at ``s(k)``; pointer copied      nxu_alist, nxu_bank
+2      Value macros read at the send row; gather list read         nxu_bank
+3      Gather crossbar output (16 bits) registered                 nxu_bank
+4      Link output register loaded; word on ``lnk{d}_tx_data``      nxu_dsw
+=====  ==========================================================  ==========
+
+Word ``k`` is therefore on ``lnk{d(k)}_tx_data`` with ``lnk{d(k)}_tx_vld`` high
+in the cycle after edge ``t0 + k + 4``. Bits ``16b+15 .. 16b`` come from bank
+``b``. Bit ``j`` of bank ``b``'s slice is bit ``g`` of the bank's 256-bit window
+at the send row, where ``g`` is select ``j`` (bits ``8j+7 .. 8j``) of the gather
+list entry ``a(k)`` of that bank. The send row of bank ``b`` is field ``b``
+(bits ``7b+6 .. 7b``) of the send-list entry ``s(k)`` of dimension ``d(k)``.
+
+3.4 Receive path and alignment buffers
+--------------------------------------
+
+Each link has an input register and an alignment buffer of four words. A
+word is taken from a link only while its input is open (ready, running or
+frozen state). In the idle state, in reset and after an abort, link words are
+discarded. The word in a link's input register is written into that link's
+buffer at the next edge, unless it is read at that edge. When the buffer holds
+four words and no word is read at that edge, the arriving word is dropped and
+the sticky bit ``RX_OVERFLOW[d]`` is set.
+
+The receive side reads word ``k`` at edge ``t0 + RD + k``, where the read
+delay ``RD = 6 + RX_WAIT`` and ``RX_WAIT`` is a field of the control register
+(0 to 15). A read takes the head of the buffer of link ``d(k)``, or, when that
+buffer is empty, the word in the link's input register (fall-through). The
+word is loaded into the aligned-word register ``aw_data`` with ``aw_vld`` set,
+and the receive pointer loads ``(d(k), s(k))`` at the same edge. If neither
+holds a word, ``aw_vld`` is cleared, nothing is written for that step, and the
+sticky bit ``RX_MISSING[d(k)]`` is set.
+
+The receive path has a fixed latency of 3 cycles from the aligned-word
+register to the value write.
+
+=====  ==========================================================  ==========
+Edge   Stage                                                       Unit
+=====  ==========================================================  ==========
+0      Aligned word, receive pointer and trigger flag registered   nxu_dsw, nxu_seq
+1      Bank registers its 16 bits; scatter list and receive list   nxu_bank, nxu_alist
+       read at the receive pointer
+2      Scatter crossbar output (256 data, 256 mask) and write row  nxu_bank
+       registered
+3      Value macros written at the receive row                     nxu_bank
+=====  ==========================================================  ==========
+
+For bank ``b``, lane ``j`` (bit ``16b + j`` of the word) is written to window
+position ``p`` given by select ``j`` of scatter-list entry ``a(k)``. The row is
+field ``b`` of receive-list entry ``s(k)`` of dimension ``d(k)``. Positions
+that no lane selects keep their value. When two lanes select one position, the
+higher lane's bit is written.
+
+3.5 Cable length
+----------------
+
+A peer's word ``k`` leaves its port after edge ``t0 + k + 4`` and reaches the
+input register at edge ``t0 + k + 5 + L``, where ``L`` is the link's cable
+latency in whole cycles. The word can be read from edge ``t0 + k + 6 + L`` on,
+and waits ``RX_WAIT - L`` cycles in the buffer. Software sets ``RX_WAIT`` to
+the largest ``L`` of the four links. Every link whose ``L`` lies within four
+cycles of that value is absorbed with no error and no effect on the result.
+A longer link sets ``RX_MISSING``, and a link more than four cycles shorter
+sets ``RX_OVERFLOW``.
+
+3.6 Completion
+--------------
+
+The last value write of a schedule is at edge ``t0 + RD + K + 2``. At that edge
+the unit returns to idle, both pointers return to ``{0, 0}``, the link inputs
+close, and the sticky bit ``DONE`` is set. The transmit pointer is idle from
+edge ``t0 + K`` on.
+
+3.7 Memory ordering
+-------------------
+
+A value row read and written at one edge returns the old data. A send step
+``k`` therefore sees every value write made at an edge before ``t0 + k + 2``.
+
+4. Freeze
+=========
+
+4.1 Freeze term
+---------------
+
+The unit freezes on a trigger word or a step breakpoint. The freeze term is
+an OR of registered flags.
+
+.. code-block:: text
+
+   frz    = run_q & ((trig_en & trig_hit_q) | (bp_en & bp_hit_q))
+   freeze = frz | frozen_q
+
+``trig_hit_q`` is loaded at every edge that is not frozen. It is 1 when a
+valid word enters ``aw_data`` at that edge and matches the trigger in every
+bit that the trigger mask selects, and 0 otherwise. ``bp_hit_q`` is loaded at
+every edge that is not frozen. It is 1 when the transmit pointer loaded at
+that edge is a valid step that equals the breakpoint, and 0 otherwise. Both
+compares are made in the cycle before the edge, so that each flag is true in
+exactly the cycle in which ``aw_data`` or ``tx_ptr`` holds the match. A stale
+word in ``aw_data`` never sets the flag, and a breakpoint at ``{0, 0}`` never
+matches an idle pointer.
+
+4.2 What holds
+--------------
+
+At the first edge after a cycle in which ``freeze`` is high (the freeze edge),
+every list read, bank access, clock-gate enable and pipeline register of the
+top and of all four banks holds, including the flags and pointers that made
+the decision. ``frozen_q`` loads 1 at that edge and stays set until an abort
+or a reset. Later register writes cannot release the unit.
+
+While frozen, the following keep running: the link input registers, the
+write side of the alignment buffers with ``RX_OVERFLOW``, ``frozen_q``, the
+link output valid bits (which fall at the freeze edge, so a held word is
+never sent twice), the command and status registers, the AHB slave, the
+clock crossing and the readback path.
+
+4.3 Examples
+------------
+
+A breakpoint at step ``k`` loads the pointer at edge ``t0 + k``, and the freeze
+edge is ``t0 + k + 1``. Words up to ``k - 4`` have been sent, and reads of
+words up to ``k - RD`` have been made.
+
+A trigger on word ``i``, read at edge ``R = t0 + RD + i``, gives the freeze edge
+``R + 1``. ``aw_data`` holds the matching word, and writes of words up to
+``i - 3`` have been made.
+
+4.4 Abort and no resume
+-----------------------
+
+A freeze is for readback and ends with the ``ABORT`` command or a reset.
+There is no resume, because the cube links have no flow control. While one
+board is frozen its peers keep sending, the alignment buffers overflow, and
+the receive side would never complete.
+
+``ABORT`` returns the unit to idle in any state. It clears the schedule
+state, ``frozen_q``, both pointers, the pipeline valid bits, the flags and
+``aw_vld``, and empties and closes the alignment buffers. It keeps the lists,
+the value memory, the configuration registers, ``aw_data`` and the sticky
+status bits. After an abort, software waits until every peer has stopped
+sending, then writes ``OPEN`` on every board before any board starts. Words
+that arrive between the abort and ``OPEN`` are discarded and never taken as
+words of the next schedule.
+
+5. Configuration and readback
+=============================
+
+Lists, trigger, breakpoint, step counts and the control register are written
+only in the idle state. Memories are read back in the idle, ready and frozen
+states. Other such accesses end with an AHB ERROR response and change
+nothing. The status, command and interrupt registers are accessible in every
+state. The register map is in the interface specification.
+
+A 32-bit write to a gather or scatter list entry is a read-modify-write of the
+128-bit entry inside the bank. A 32-bit write to the value memory uses the
+macro's write mask.
+
+6. Clocks and resets
+====================
+
+6.1 Clocks
+----------
+
+======  =========  ====================================================
+Clock   Period     Domain
+======  =========  ====================================================
+xclk    1.000 ns   Everything except the AHB slave and the hclk half of
+                   the crossing
+hclk    2.500 ns   AHB-Lite slave, asynchronous to xclk
+======  =========  ====================================================
+
+Data from ``hclk`` enter ``xclk`` only through a four-phase
+request/acknowledge handshake, with two-stage synchronisers on the request,
+the acknowledge, the interrupt and the reset status. The request's address and
+data are held stable from before the request rises until the acknowledge is
+seen, so they are sampled in ``xclk`` only when the synchronised request
+allows it.
+
+6.2 Resets
+----------
+
+``xrst_n`` resets the ``xclk`` domain and ``hrst_n`` the ``hclk`` domain. Both
+are active low. Each is synchronised in its own domain by two flip-flops and
+then used synchronously, because the kit's scan flip-flops have no
+asynchronous reset. While the synchronised ``xclk`` reset is active every
+clock gate in the top and the banks is open and ``frz`` is forced low, so a
+reset always clears a freeze.
+
+Each reset must stay low for at least 16 ns (16 ``xclk`` cycles, 6.4 ``hclk``
+cycles). This covers the two synchroniser stages, one edge with every gate
+open, and the two ``hclk`` cycles in which the AHB side learns that the
+``xclk`` side is in reset.
+
+The outcome of each reset alone is given in the next table.
+
+===========================  =====================================================
+Reset                        Outcome
+===========================  =====================================================
+``xrst_n`` alone             Sequencer, pointers, pipeline, alignment buffers,
+                             link registers, configuration and status registers
+                             and cluster ports return to their reset values. Lists
+                             and value memory keep their contents. AHB transfers
+                             end with ERROR while the ``xclk`` side is in reset,
+                             and a transfer in flight ends with ERROR. Cluster
+                             ports hold ``ld_rdy`` and ``ul_vld`` low and link
+                             words are ignored.
+``hrst_n`` alone             The AHB slave and the ``hclk`` half of the crossing
+                             return to idle. An access that had reached the
+                             ``xclk`` side completes there, and its acknowledge is
+                             discarded. The schedule is not disturbed.
+Both                         Both of the above.
+===========================  =====================================================
+
+After ``xrst_n`` rises, an AHB transfer can still end with ERROR for up to
+four ``hclk`` cycles, until the AHB side sees the ``xclk`` side out of reset.
+
+6.3 Test
+--------
+
+Every flip-flop is a scan flip-flop. Chains are split by clock domain and
+hold at most 400 flip-flops. ``scan_en`` shifts the chains and opens every
+clock gate through its test enable. ``test_mode`` makes each reset
+synchroniser pass its reset pin straight through, so the resets are
+controlled from the pins during test.
+
+7. Memories
+===========
+
+The design uses 32 macros. Each is behind a wrapper and has its own
+simulation model, because the kit's models for these macros are empty or have
+other ports.
+
+======================  ===========  =====  ===================================
+Macro                   Size (um)    Count  Use
+======================  ===========  =====  ===================================
+``fakeregfile_128x64``  8.36 x 33.60 16     Value memory, masked 1R1W
+``fakeram_256x128``     16.72 x 84.0 8      Gather list and scatter list
+``fakeram7_64x28``      14.63 x 6.00 8      Send and receive lists
+======================  ===========  =====  ===================================
+
+A macro's read data hold while the macro is not enabled, so a frozen read
+keeps its output. Each macro has only a typical view and is timed with a 10%
+derate. Figures that rest on it are estimates.
+
+8. Floorplan
+============
+
+8.1 Die
+-------
+
+The die is a rectangle of about 2:1 with the partitions in a row along the
+south edge, separated by channels of at most 8 um. The top's own logic sits
+in a strip along the north edge. The link ports are on the north edge in
+dimension order from west to east, the cluster ports on the south edge under
+their banks, and AHB-Lite, the clocks other than ``xclk``, the resets and the
+test ports on the west edge. ``xclk`` enters at the north edge centre.
+
+8.2 Partition
+-------------
+
+In each bank the four value macros sit in the north half, two on each side
+with their pins facing the centre, and the two list macros in the south half,
+the gather list on the west side and the scatter list on the east side.
+Macros on the west side are mirrored (MY) because the pins of every macro are
+on its left edge. The crossbars lie in the centre column. The cluster-port
+logic lies at the south edge above its pins, and the freeze input, the clock,
+the received bits, the gathered bits and the rows enter at the north edge.
+All four banks are placed R0 with the same pin order. The partition routes on
+M1 to M6, with its supply pins on M6, and starts at 48% utilization.
+
+8.3 Strip
+---------
+
+Each link's pins, registers and alignment buffer lie under its section of
+the north edge. The sequencer, the flags and the address lists lie at the
+centre, and the AHB slave, the crossing and the command registers at the west
+end. The top routes on M1 to M7 and joins the banks' M6 supply pins with M7
+straps.
+
+9. Budgets
+==========
+
+9.1 Freeze path
+---------------
+
+The freeze path runs from the flag registers through the OR to every clock
+gate and macro enable in the top and in the four banks, and must close in one
+period. Its budget at the slow corner (SS, 0.63 V, 100 C, 5% derate) is shown
+in the next table.
+
+====================================================  ======
+Item                                                  ps
+====================================================  ======
+Period less setup uncertainty                         970
+Flag launch and three-input OR                        130
+Top distribution to the four ``frz`` pins             130
+Bank distribution to about 60 enables, merge gate     220
+Clock-gate setup and derate                           110
+Early clock arrival of gates and macros               110
+Slack target at placement                             270
+====================================================  ======
+
+The base revision keeps at least 40 ps of this slack for the ECO.
+
+9.2 Power
+---------
+
+The power estimate counts 2.0 mW for each value macro, 3.0 mW for each list
+macro of the bank and 0.5 mW for each address-list macro, added to the macros'
+own clock-pin energy, and about 12 mW of logic in each bank and 8 mW in the
+top. The total of about 230 mW is an upper estimate. The static IR-drop limit
+of 3% per rail is shared, with 1.5% at the top up to the bank pins and 1.5%
+inside the bank.
+
+10. ECO provisions
+==================
+
+The base revision reserves the enable bit ``INV_EN`` in the control register
+and the sticky status register ``INV_STATUS``, which read as zero. Every clock
+gate that a flip-flop of the ECO joins is sized for its load after the ECO.
+About 10% of the sites beside each alignment buffer and the freeze logic stay
+free.
