@@ -38,8 +38,9 @@ Port                     Dir   Width  Function
 ``lnk_start``            in    1      Starts the schedule of every board in one cycle.
 =======================  ====  =====  ==================================================
 
-A word sampled with ``lnk{d}_rx_vld`` high while the link is open enters the
-link's input register at that edge. Word ``k`` of a schedule is on
+A word sampled with ``lnk{d}_rx_vld`` high while the link is open (from the
+start edge ``S`` until completion or abort) enters the link's input register
+at that edge. Word ``k`` of a schedule is on
 ``lnk{d(k)}_tx_data`` in the cycle after edge ``t0 + k + 4``, where
 ``t0 = S + 1`` and ``S`` is the edge at which ``lnk_start`` is sampled high in
 the ready state.
@@ -65,11 +66,14 @@ A word moves at an edge at which both valid and ready are high. Load word
 the bank's window, and unload word ``n`` is read from the same place. Each
 direction has its own word pointer, which counts 0 to 511 and wraps. Both
 pointers are cleared by the ``xclk`` reset and by the ``CLU_RESET`` command.
+``CLU_RESET`` also discards an offered unload word, and a load handshake at
+the same edge is written at the old pointer.
 The number of cycles between transfers is not specified.
 
 The ports move words only in the idle state. ``ld_rdy`` and ``ul_vld`` are low
 in every other state and in reset. Once ``ul_vld`` is high it stays high with
-the same data until the word moves, unless the unit leaves the idle state. The
+the same data until the word moves, unless the unit leaves the idle state or
+``CLU_RESET`` is written. The
 unload word is then discarded without a transfer, the pointer keeps its value,
 and the word is read again from the value memory when the unit is next idle.
 A handshake seen at the edge that leaves the idle state completes.
@@ -104,8 +108,11 @@ and completes with wait states (``ahb_hreadyout`` low) until the ``xclk``
 side answers. An ERROR is given in two cycles as AHB-Lite requires. A
 transfer gets ERROR when its size or alignment is wrong, its address is not
 mapped, it is not allowed in the present state (section 4), or the ``xclk``
-side is in reset. While ``hrst_n`` is active, ``ahb_hreadyout`` is high,
-``ahb_hresp`` low and no transfer is accepted.
+side is in reset. While the synchronised ``hclk`` reset is active (from at most two ``hclk``
+edges after ``hrst_n`` falls until two edges after it rises),
+``ahb_hreadyout`` is high, ``ahb_hresp`` low and no transfer is accepted. A
+transfer accepted in the two edges before it is carried out or ended by the
+reset, and the master must not count on its outcome.
 
 2.4 Clocks, resets and test
 ---------------------------
@@ -234,7 +241,8 @@ Write of a list or the value memory           OKAY     ERROR    ERROR    ERROR
 ============================================  =======  =======  =======  =======
 
 Writes to read-only registers are ignored with OKAY. Every access while the
-``xclk`` side is in reset gives ERROR.
+``xclk`` side is in reset gives ERROR. A write that meets the start of an
+``xclk`` reset can have been performed although it ends with ERROR.
 
 4.2 Requests that meet
 ----------------------
@@ -254,7 +262,8 @@ AHB access and cluster transfer on one value word      The order is free. Softwa
 Cluster load and unload of one word                    The order is free.
 Cluster handshake at the edge that leaves idle         The transfer completes.
 Word arriving at a full buffer with no read            The word is dropped and ``RX_OVERFLOW`` is set.
-AHB access in the cycles after ``xrst_n`` rises        ERROR for at most four ``hclk`` cycles, then OKAY.
+AHB access in the cycles after ``xrst_n`` rises        ERROR for at most five ``hclk`` cycles, then OKAY.
+Transfer in flight when ``xrst_n`` falls               ERROR. A write may still have been performed.
 =====================================================  ======================================================
 
 5. Partition ports

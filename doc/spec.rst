@@ -75,8 +75,7 @@ cable (section 3.4).
 ---------
 
 A schedule is started in two steps. Software first writes the ``OPEN``
-command in the idle state. The unit enters the ready state and its link
-inputs start to accept words. Every board of the system is then started in
+command in the idle state, and the unit enters the ready state. Every board of the system is then started in
 one exchange cycle by the ``xclk``-synchronous input ``lnk_start``, which the
 system drives to all boards together.
 
@@ -118,9 +117,12 @@ list entry ``a(k)`` of that bank. The send row of bank ``b`` is field ``b``
 --------------------------------------
 
 Each link has an input register and an alignment buffer of four words. A
-word is taken from a link only while its input is open (ready, running or
-frozen state). In the idle state, in reset and after an abort, link words are
-discarded. The word in a link's input register is written into that link's
+word is taken from a link only while its input is open, which is from the
+start edge ``S`` until the schedule completes or is aborted (running and
+frozen states). In the idle and ready states and in reset, link words are
+discarded. No word of a schedule can arrive before edge ``S + 6``, so a ready
+unit loses nothing, and a stray word that arrives while it waits for
+``lnk_start`` never becomes word 0. The word in a link's input register is written into that link's
 buffer at the next edge, unless it is read at that edge. When the buffer holds
 four words and no word is read at that edge, the arriving word is dropped and
 the sticky bit ``RX_OVERFLOW[d]`` is set.
@@ -163,15 +165,18 @@ latency in whole cycles. The word can be read from edge ``t0 + k + 6 + L`` on,
 and waits ``RX_WAIT - L`` cycles in the buffer. Software sets ``RX_WAIT`` to
 the largest ``L`` of the four links. Every link whose ``L`` lies within four
 cycles of that value is absorbed with no error and no effect on the result.
-A longer link sets ``RX_MISSING``, and a link more than four cycles shorter
-sets ``RX_OVERFLOW``.
+A longer link sets ``RX_MISSING``. A link more than four cycles shorter
+sets ``RX_OVERFLOW``, and also ``RX_MISSING``, because every dropped word
+leaves one read empty.
 
 3.6 Completion
 --------------
 
 The last value write of a schedule is at edge ``t0 + RD + K + 2``. At that edge
 the unit returns to idle, both pointers return to ``{0, 0}``, the link inputs
-close, and the sticky bit ``DONE`` is set. The transmit pointer is idle from
+close and the input registers and alignment buffers are emptied, and the
+sticky bit ``DONE`` is set. A word left over by a wrong ``RX_WAIT`` therefore
+never enters the next schedule. The transmit pointer is idle from
 edge ``t0 + K`` on.
 
 3.7 Memory ordering
@@ -243,9 +248,12 @@ state, ``frozen_q``, both pointers, the pipeline valid bits, the flags and
 ``aw_vld``, and empties and closes the alignment buffers. It keeps the lists,
 the value memory, the configuration registers, ``aw_data`` and the sticky
 status bits. After an abort, software waits until every peer has stopped
-sending, then writes ``OPEN`` on every board before any board starts. Words
-that arrive between the abort and ``OPEN`` are discarded and never taken as
-words of the next schedule.
+sending, then writes ``OPEN`` on every board. Words that arrive before the
+next start edge are discarded and never taken as words of the next schedule.
+Because a word still in a cable arrives after its sender has stopped, the
+system drives ``lnk_start`` no earlier than the largest cable latency plus 5
+cycles after the last word was sent by any board. The links carry no tag that
+would let the hardware discard a word that arrives later than that.
 
 5. Configuration and readback
 =============================
@@ -317,7 +325,15 @@ Both                         Both of the above.
 ===========================  =====================================================
 
 After ``xrst_n`` rises, an AHB transfer can still end with ERROR for up to
-four ``hclk`` cycles, until the AHB side sees the ``xclk`` side out of reset.
+five ``hclk`` cycles, until the AHB side sees the ``xclk`` side out of reset.
+A transfer that ends with ERROR because of an ``xclk`` reset may still have
+been performed, since the access and the reset can meet at one edge.
+
+The minimum reset length holds only because every access is bounded in
+``xclk``. The ``xclk`` side acknowledges an access within 7 ``xclk`` cycles
+of taking its request, a list read-modify-write in a bank included. A longer
+access would let an acknowledge from before an ``hclk`` reset complete the
+first transfer after it.
 
 6.3 Test
 --------
@@ -335,16 +351,17 @@ The design uses 32 macros. Each is behind a wrapper and has its own
 simulation model, because the kit's models for these macros are empty or have
 other ports.
 
-======================  ===========  =====  ===================================
-Macro                   Size (um)    Count  Use
-======================  ===========  =====  ===================================
-``fakeregfile_128x64``  8.36 x 33.60 16     Value memory, masked 1R1W
-``fakeram_256x128``     16.72 x 84.0 8      Gather list and scatter list
-``fakeram7_64x28``      14.63 x 6.00 8      Send and receive lists
-======================  ===========  =====  ===================================
+======================  =============  =====  =================================
+Macro                   Size (um)      Count  Use
+======================  =============  =====  =================================
+``fakeregfile_128x64``  8.36 x 33.60   16     Value memory, masked 1R1W
+``fakeram_256x128``     16.72 x 84.00  8      Gather list and scatter list
+``fakeram7_64x28``      14.63 x 6.00   8      Send and receive lists
+======================  =============  =====  =================================
 
 A macro's read data hold while the macro is not enabled, so a frozen read
-keeps its output. Each macro has only a typical view and is timed with a 10%
+keeps its output until a configuration read uses that macro. The registers
+that the output feeds are held, so such a readback changes no frozen state. Each macro has only a typical view and is timed with a 10%
 derate. Figures that rest on it are estimates.
 
 8. Floorplan
