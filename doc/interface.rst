@@ -67,16 +67,20 @@ the bank's window, and unload word ``n`` is read from the same place. Each
 direction has its own word pointer, which counts 0 to 511 and wraps. Both
 pointers are cleared by the ``xclk`` reset and by the ``CLU_RESET`` command.
 ``CLU_RESET`` also discards an offered unload word, and a load handshake at
-the same edge is written at the old pointer.
-The number of cycles between transfers is not specified.
+the same edge is written at the old pointer. The number of cycles between
+transfers is not specified.
 
-The ports move words only in the idle state. ``ld_rdy`` and ``ul_vld`` are low
-in every other state and in reset. Once ``ul_vld`` is high it stays high with
-the same data until the word moves, unless the unit leaves the idle state or
-``CLU_RESET`` is written. The
-unload word is then discarded without a transfer, the pointer keeps its value,
-and the word is read again from the value memory when the unit is next idle.
-A handshake seen at the edge that leaves the idle state completes.
+The ports move words only in the idle state. ``ld_rdy`` and ``ul_vld`` follow
+a registered copy of the state, so they fall one edge after the unit leaves
+the idle state and rise no earlier than one edge after it returns. A
+handshake at that first edge completes, and its word is written before any
+schedule access. Both are low while the ``xclk`` side is in reset.
+
+Once ``ul_vld`` is high it stays high with the same data until the word
+moves, unless the unit leaves the idle state or ``CLU_RESET`` is written. The
+unload word is then discarded without a transfer, the pointer keeps its
+value, and the word is read again from the value memory when the unit is
+next idle.
 
 2.3 AHB-Lite slave
 ------------------
@@ -260,7 +264,7 @@ A sticky bit set and cleared at one edge               The bit stays set.
 Configuration write while running or frozen            ERROR; nothing changes (the freeze holds).
 AHB access and cluster transfer on one value word      The order is free. Software must not mix them.
 Cluster load and unload of one word                    The order is free.
-Cluster handshake at the edge that leaves idle         The transfer completes.
+Cluster handshake at the edge after leaving idle       The transfer completes.
 Word arriving at a full buffer with no read            The word is dropped and ``RX_OVERFLOW`` is set.
 AHB access in the cycles after ``xrst_n`` rises        ERROR for at most five ``hclk`` cycles, then OKAY.
 Transfer in flight when ``xrst_n`` falls               ERROR. A write may still have been performed.

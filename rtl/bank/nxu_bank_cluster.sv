@@ -39,6 +39,37 @@ module nxu_bank_cluster
   assign reset_active = ~xrst_n;
 
   // --------------------------------------------------------------------------
+  // Port open
+  // --------------------------------------------------------------------------
+
+  logic port_open;
+  logic open_enable;
+  logic open_gclk;
+
+  // The handshake outputs follow a registered copy of idle, so that no path
+  // runs from the idle pin to a cluster pin. Both ports therefore close one
+  // edge after the unit leaves idle; a word taken at that edge is written
+  // long before the first schedule access at t0 + 2.
+  assign open_enable = (idle ^ port_open) | reset_active;
+
+  nxu_clock_gate #(
+    .DRIVE (1)
+  ) u_open_gate (
+    .clk     (clk),
+    .en      (open_enable),
+    .test_en (scan_en),
+    .gclk    (open_gclk)
+  );
+
+  always_ff @(posedge open_gclk) begin
+    if (!xrst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= idle;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Load
   // --------------------------------------------------------------------------
 
@@ -57,7 +88,7 @@ module nxu_bank_cluster
 
   // An accepted word waits one cycle when a configuration write holds the
   // port, so the port stops accepting for that cycle.
-  assign clu_ld_rdy  = idle & xrst_n & ~(load_pending & write_blocked);
+  assign clu_ld_rdy  = port_open & xrst_n & ~(load_pending & write_blocked);
   assign load_move   = clu_ld_vld & clu_ld_rdy;
   assign value_write = load_pending & ~write_blocked;
   assign write_row   = load_target[POINTER_BITS-1:2];
@@ -157,7 +188,7 @@ module nxu_bank_cluster
   // It is dropped when the unit leaves idle and read again on return.
   assign value_read  = idle & ~unload_full & ~unload_pending & ~read_blocked;
   assign read_row    = unload_pointer[POINTER_BITS-1:2];
-  assign clu_ul_vld  = unload_full & idle & xrst_n;
+  assign clu_ul_vld  = unload_full & port_open & xrst_n;
   assign unload_move = clu_ul_vld & clu_ul_rdy;
 
   for (genvar macro = 0; macro < VALUE_MACROS; macro++) begin : g_unload_macro

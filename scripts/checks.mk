@@ -1,0 +1,130 @@
+# ============================================================================
+# checks.mk
+# Checks of targets that signoff does not measure
+# ============================================================================
+
+OPENROAD     ?= openroad
+STA          ?= sta
+CHECK_DIR    := build/checks
+CHECK_BUILD  ?= build
+CHECK_STAGE  ?= placed
+CHECK_LEVELS := nxu_bank nxu_top
+
+# OpenROAD and OpenSTA open each log with their banner and licence
+SHOW_LOG = grep -v -i -e '^openroad' -e '^opensta' -e '^features' -e 'license' -e 'copying' -e 'warranty' -e '^warning' -e '^$$'
+
+FLOORPLAN_CHECKS   := $(addprefix check-floorplan-,$(CHECK_LEVELS))
+VT_CHECKS          := $(addprefix check-vt-,$(CHECK_LEVELS))
+SCAN_CHECKS        := $(addprefix check-scan-shift-,$(CHECK_LEVELS))
+FLAT_RUNS          := ss-func ss-shift ff-func ff-shift
+FLAT_CHECKS        := $(addprefix check-flat-sta-,$(FLAT_RUNS))
+FLAT_PLACED_CHECKS := $(addprefix check-flat-sta-placed-,$(FLAT_RUNS))
+
+.PHONY: checks check-floorplan check-vt check-four-state check-four-state-netlist
+.PHONY: check-scan-shift check-ir-split check-flat-sta check-flat-sta-placed check-faults
+.PHONY: $(FLOORPLAN_CHECKS) $(VT_CHECKS) $(SCAN_CHECKS) $(FLAT_CHECKS) $(FLAT_PLACED_CHECKS)
+
+# Every check, on the CHECK_STAGE databases and signoff's own views
+checks: check-floorplan check-vt check-four-state check-four-state-netlist check-scan-shift check-ir-split check-flat-sta
+
+check-floorplan:       $(FLOORPLAN_CHECKS)
+check-vt:              $(VT_CHECKS)
+check-scan-shift:      $(SCAN_CHECKS)
+check-flat-sta:        $(FLAT_CHECKS)
+check-flat-sta-placed: $(FLAT_PLACED_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Netlists written from databases
+# ----------------------------------------------------------------------------
+
+define netlist_rule
+$(CHECK_DIR)/netlists/$(1)/%.v: $(CHECK_BUILD)/%/$(1).odb scripts/write_netlist.tcl
+	@mkdir -p $$(@D)
+	ODB=$$< NETLIST=$$@ $$(OPENROAD) -no_init -exit scripts/write_netlist.tcl > $$(@:.v=.log) 2>&1 \
+	  || { tail -5 $$(@:.v=.log); exit 1; }
+endef
+$(foreach stage,$(sort placed $(CHECK_STAGE)),$(eval $(call netlist_rule,$(stage))))
+
+STAGE_NETLISTS  := $(CHECK_DIR)/netlists/$(CHECK_STAGE)
+PLACED_NETLISTS := $(CHECK_DIR)/netlists/placed
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins, macros, layers and scan chains
+# ----------------------------------------------------------------------------
+
+$(FLOORPLAN_CHECKS): check-floorplan-%: $(CHECK_BUILD)/%/$(CHECK_STAGE).odb $(CHECK_BUILD)/%/floorplan.odb
+	@mkdir -p $(CHECK_DIR)/$*
+	@DESIGN=$* ODB=$(CHECK_BUILD)/$*/$(CHECK_STAGE).odb FLOORPLAN_ODB=$(CHECK_BUILD)/$*/floorplan.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/$*/floorplan.log 2>&1; \
+	  status=$$?; $(SHOW_LOG) $(CHECK_DIR)/$*/floorplan.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------------
+
+$(VT_CHECKS): check-vt-%: $(CHECK_BUILD)/%/$(CHECK_STAGE).odb
+	@mkdir -p $(CHECK_DIR)/$*
+	@ODB=$< $(OPENROAD) -no_init -exit scripts/vt_mix.tcl > $(CHECK_DIR)/$*/vt_mix.log 2>&1; \
+	  status=$$?; $(SHOW_LOG) $(CHECK_DIR)/$*/vt_mix.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+check-four-state:
+	scripts/four_state.sh
+
+check-four-state-netlist: $(STAGE_NETLISTS)/nxu_top.v $(STAGE_NETLISTS)/nxu_bank.v
+	FOUR_STATE_DIR=$(CHECK_DIR)/four_state_netlist scripts/four_state.sh $^
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+check-scan-shift-nxu_bank: $(STAGE_NETLISTS)/nxu_bank.v
+	scripts/scan_shift.sh nxu_bank $<
+
+check-scan-shift-nxu_top: $(STAGE_NETLISTS)/nxu_top.v $(STAGE_NETLISTS)/nxu_bank.v
+	scripts/scan_shift.sh nxu_top $^
+
+# ----------------------------------------------------------------------------
+# IR drop split
+# ----------------------------------------------------------------------------
+
+check-ir-split:
+	scripts/ir_split.py --bank build/signoff/nxu_bank/report.json --top build/signoff/nxu_top/report.json
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Signoff's final netlists and parasitics, one corner and mode a session
+$(FLAT_CHECKS): check-flat-sta-%:
+	@mkdir -p $(CHECK_DIR)/flat_sta
+	@CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
+	  $(STA) -no_init -exit scripts/flat_sta.tcl > $(CHECK_DIR)/flat_sta/$*.log 2>&1; \
+	  status=$$?; grep -e '^flat_sta' -e 'worst' -e 'endpoints' -e '^Error' $(CHECK_DIR)/flat_sta/$*.log; exit $$status
+
+# Placed netlists without parasitics, an estimate while no level is routed
+$(FLAT_PLACED_CHECKS): check-flat-sta-placed-%: $(PLACED_NETLISTS)/nxu_top.v $(PLACED_NETLISTS)/nxu_bank.v
+	@mkdir -p $(CHECK_DIR)/flat_sta_placed
+	@PLACED=1 TOP_NETLIST=$(PLACED_NETLISTS)/nxu_top.v BANK_NETLIST=$(PLACED_NETLISTS)/nxu_bank.v \
+	  CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
+	  $(STA) -no_init -exit scripts/flat_sta.tcl > $(CHECK_DIR)/flat_sta_placed/$*.log 2>&1; \
+	  status=$$?; grep -e '^flat_sta' -e 'worst' -e 'endpoints' -e '^Error' $(CHECK_DIR)/flat_sta_placed/$*.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Fault demonstrations
+# ----------------------------------------------------------------------------
+
+# Each check is seen to fail once on a damaged copy of placed inputs
+check-faults: $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(level)/placed.odb $(CHECK_BUILD)/$(level)/floorplan.odb) \
+              $(PLACED_NETLISTS)/nxu_bank.v $(PLACED_NETLISTS)/nxu_top.v
+	ODB=$(CHECK_BUILD)/nxu_bank/placed.odb tests/faults/check_floorplan.sh nxu_bank
+	ODB=$(CHECK_BUILD)/nxu_top/placed.odb tests/faults/check_floorplan.sh nxu_top
+	ODB=$(CHECK_BUILD)/nxu_bank/placed.odb tests/faults/vt_mix.sh nxu_bank
+	ODB=$(CHECK_BUILD)/nxu_top/placed.odb tests/faults/vt_mix.sh nxu_top
+	tests/faults/four_state.sh
+	tests/faults/scan_shift.sh $(PLACED_NETLISTS)/nxu_bank.v
+	tests/faults/ir_split.sh
+	TOP_NETLIST=$(PLACED_NETLISTS)/nxu_top.v BANK_NETLIST=$(PLACED_NETLISTS)/nxu_bank.v tests/faults/flat_sta.sh

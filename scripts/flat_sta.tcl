@@ -1,0 +1,192 @@
+# ============================================================================
+# flat_sta.tcl
+# Flat timing of the top with its four banks
+# ============================================================================
+
+# One corner and one mode a session
+set corner [string tolower $::env(CORNER)]
+set mode   $::env(MODE)
+if {$corner ni {ss ff} || $mode ni {func shift}} {
+  error "CORNER must be ss or ff and MODE func or shift, not $corner and $mode"
+}
+
+proc from_env {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Sign-off views by default. A placed run names its netlists and reads no
+# parasitics, and its figures are estimates.
+set placed       [from_env PLACED 0]
+set spef_corner  [string toupper $corner]
+set top_netlist  [from_env TOP_NETLIST  build/signoff/nxu_top/layout/final.v]
+set bank_netlist [from_env BANK_NETLIST build/signoff/nxu_bank/layout/final.v]
+set top_spef     [from_env TOP_SPEF     build/signoff/nxu_top/parasitics/$spef_corner.spef]
+set bank_spef    [from_env BANK_SPEF    build/signoff/nxu_bank/parasitics/$spef_corner.spef]
+set sdc_file     [from_env SDC          constraints/nxu_top.$mode.sdc]
+
+set inputs [list $top_netlist $bank_netlist $sdc_file]
+if {!$placed} {
+  lappend inputs $top_spef $bank_spef
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    error "cannot read $file"
+  }
+}
+set stage [expr {$placed ? "placed netlists without parasitics and with ideal clocks, an estimate that is not signed off" \
+  : "final netlists and extracted parasitics"}]
+puts "flat_sta: $corner $mode, $stage"
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set library_dir [from_env PLATFORM_DIR /opt/orfs/flow/platforms/asap7]/lib/NLDM
+set kit_corner  [string toupper $corner]
+
+# The families and dates that the flow maps to
+foreach family {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {
+  lassign [split $family _] group date
+  foreach vt {RVT LVT SLVT} {
+    set stem $library_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib
+    if {[file readable $stem]} {
+      read_liberty $stem
+    } elseif {[file readable $stem.gz]} {
+      read_liberty $stem.gz
+    } else {
+      error "no Liberty file $stem"
+    }
+  }
+}
+
+# The macros have a typical view only, which the SDC derates
+foreach macro {fakeregfile_128x64 fakeram_256x128 fakeram7_64x28} {
+  read_liberty $library_dir/$macro.lib
+}
+
+# ============================================================================
+# Netlists, parasitics and constraints
+# ============================================================================
+
+read_verilog $bank_netlist
+read_verilog $top_netlist
+link_design nxu_top
+
+# Every port of every bank must meet a top net. A bus that the top connects
+# by name while the bank netlist has one port a bit would stay open.
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+foreach bank $banks {
+  if {[get_cells -quiet $bank] eq ""} {
+    error "the top has no instance $bank"
+  }
+  set pins [get_pins -quiet $bank/*]
+  if {[llength $pins] == 0} {
+    error "$bank is not linked to the bank netlist"
+  }
+  set open {}
+  foreach pin $pins {
+    if {[$pin net] eq "NULL"} {
+      lappend open [get_name $pin]
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] of [llength $pins] pins of $bank are open, such as [join [lrange $open 0 4] {, }]"
+  }
+}
+
+if {!$placed} {
+  foreach bank $banks {
+    read_spef -path $bank $bank_spef
+  }
+  read_spef $top_spef
+}
+
+read_sdc $sdc_file
+if {!$placed} {
+  set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set failures {}
+
+proc slack_ps {value} {
+  return [expr {[sta::time_sta_ui $value]}]
+}
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_tns -digits 1
+
+foreach {side name} {max setup min hold} {
+  set worst [slack_ps [sta::worst_slack_cmd $side]]
+  puts [format "worst %-5s slack %8.1f ps" $name $worst]
+  if {$worst < 0} {
+    lappend failures [format "%s slack %.1f ps" $name $worst]
+  }
+}
+
+# Freeze path: from the flag registers of the top through each bank's frz
+# pin to the clock-gate and macro enables behind it
+puts "\nFreeze path through each bank's frz pin"
+foreach bank $banks {
+  set pin [get_pins $bank/frz]
+  report_checks -through $pin -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  report_checks -through $pin -path_delay min -format full_clock_expanded -digits 1
+
+  set ends [find_timing_paths -through $pin -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {$ends eq ""} {
+    lappend failures "no timed path through $bank/frz"
+    continue
+  }
+  set kinds [dict create]
+  foreach path_end $ends {
+    set endpoint [$path_end pin]
+    set cell     [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $endpoint]]]
+    set pin_name [get_property $endpoint lib_pin_name]
+    if {[string match */ICG* $cell]} {
+      set kind "clock-gate enable"
+    } elseif {[string match */fake* $cell]} {
+      set kind "macro pin"
+    } else {
+      set kind "other"
+    }
+    set slack [slack_ps [$path_end slack]]
+    if {![dict exists $kinds $kind]} {
+      dict set kinds $kind [list 0 $slack]
+    }
+    lassign [dict get $kinds $kind] count worst
+    dict set kinds $kind [list [expr {$count + 1}] [expr {min($worst, $slack)}]]
+  }
+  dict for {kind figures} $kinds {
+    lassign $figures count worst
+    puts [format "  %-8s %-18s %5d endpoints, worst setup slack %8.1f ps" $bank $kind $count $worst]
+  }
+  set worst [tcl::mathfunc::min {*}[lmap {kind figures} $kinds {lindex $figures 1}]]
+  if {![dict exists $kinds "clock-gate enable"]} {
+    lappend failures "no clock-gate enable is reached through $bank/frz"
+  }
+
+  # The ECO spends part of the base revision's freeze slack
+  if {$worst < 0} {
+    lappend failures [format "%s freeze path slack %.1f ps" $bank $worst]
+  } elseif {$corner eq "ss" && $mode eq "func" && $worst < 40.0} {
+    lappend failures [format "%s freeze path slack %.1f ps, under the 40 ps kept for the ECO" $bank $worst]
+  }
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+set label [expr {$placed ? " (placed, not signed off)" : ""}]
+if {[llength $failures] > 0} {
+  puts "flat_sta $corner $mode$label: FAIL, [join $failures {; }]"
+  exit 1
+}
+puts "flat_sta $corner $mode$label: PASS"
