@@ -270,6 +270,33 @@ AHB access in the cycles after ``xrst_n`` rises        ERROR for at most five ``
 Transfer in flight when ``xrst_n`` falls               ERROR. A write may still have been performed.
 =====================================================  ======================================================
 
+4.3 Timing of commands and status
+---------------------------------
+
+A command or register write takes effect at the first ``xclk`` edge after
+the ``xclk`` side performs the access, and the access rules of section 4.1 use
+the state in that cycle. A sticky status bit is set at the edge after its
+event, except ``DONE``, which is set at the completion edge. ``CAUSE_TRIG`` and
+``CAUSE_BP`` read as the frozen flag ANDed with the enable and the flag that
+froze the unit. Size, alignment, unmapped-address and reset errors are
+answered on ``hclk`` without a crossing.
+
+The start and the pointers behave as follows.
+
+* ``lnk_start`` starts the schedule only if the unit is ready at edge ``S`` and
+  is not aborted at ``S`` or ``S + 1``. ``STATE`` reads running from ``t0``.
+* After edge ``t0 + K`` the transmit pointer keeps its last step with
+  ``VALID`` low, and both pointers return to ``{0, 0}`` at completion.
+* ``RX_PTR`` loads at every read, including a read that finds no word.
+* A word that arrives one cycle late sets ``RX_MISSING`` at its own read and
+  is taken by the next read of that link, so the following steps of that
+  dimension receive their predecessors' words. ``RX_WAIT`` must therefore
+  cover the longest cable.
+* At an abort edge no word is sent and ``aw_data`` keeps its value. An abort at
+  the completion edge wins, and ``DONE`` is not set.
+* A ``CMD`` write with both ``ABORT`` and ``CLU_RESET`` aborts and ignores
+  ``CLU_RESET``.
+
 5. Partition ports
 ==================
 
@@ -312,6 +339,11 @@ Port                     Dir   Width  Function
 ``scan_in``              in    4      Scan chain inputs
 ``scan_out``             out   4      Scan chain outputs
 =======================  ====  =====  ==================================================
+
+The bank has no abort pin. It drops every step in its pipeline while
+``idle`` is high, and the top keeps ``idle`` low from ``OPEN`` until completion
+or abort. ``cfg_ack`` follows ``cfg_req`` after two or three cycles, and
+``cfg_rdata`` is zero in a write's acknowledge.
 
 ``cfg_req`` is high for one cycle, and ``cfg_wr``, ``cfg_space``, ``cfg_index``,
 ``cfg_word`` and ``cfg_wdata`` stay stable from that cycle until ``cfg_ack``. The

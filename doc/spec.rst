@@ -117,10 +117,10 @@ list entry ``a(k)`` of that bank. The send row of bank ``b`` is field ``b``
 --------------------------------------
 
 Each link has an input register and an alignment buffer of four words. A
-word is taken from a link only while its input is open, which is from the
-start edge ``S`` until the schedule completes or is aborted (running and
-frozen states). In the idle and ready states and in reset, link words are
-discarded. No word of a schedule can arrive before edge ``S + 6``, so a ready
+word is taken from a link only while its input is open, which is when the
+unit was running or frozen in the cycle before the edge that samples the
+word, and that edge does not complete or abort the schedule. In the idle and
+ready states and in reset, link words are discarded. No word of a schedule can arrive before edge ``S + 6``, so a ready
 unit loses nothing, and a stray word that arrives while it waits for
 ``lnk_start`` never becomes word 0. The word in a link's input register is written into that link's
 buffer at the next edge, unless it is read at that edge. When the buffer holds
