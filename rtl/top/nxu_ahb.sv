@@ -6,7 +6,6 @@
 module nxu_ahb (
   input  logic        hclk,
   input  logic        rst_n,
-  input  logic        rst_pin_n,
   input  logic        scan_en,
 
   // AHB-Lite
@@ -231,10 +230,9 @@ module nxu_ahb (
     hrdata_q <= resp_rdata & {32{rst_n}};
   end
 
-  // The reset pin forces the idle response at once, because the synchronised
-  // reset reaches this logic up to three cycles after the pin falls.
+  // Registered outputs only, so no path runs from the reset pin to a port
   assign ahb_hrdata    = hrdata_q;
-  assign ahb_hreadyout = hreadyout_q | ~rst_pin_n;
-  assign ahb_hresp     = hresp_q & rst_pin_n;
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp     = hresp_q;
 
 endmodule

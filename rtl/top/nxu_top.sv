@@ -289,7 +289,6 @@ module nxu_top
   nxu_ahb u_ahb (
     .hclk          (hclk),
     .rst_n         (hrst_sync_n),
-    .rst_pin_n     (hrst_n),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
