@@ -1,25 +1,65 @@
 {
   "top": "nxu_bank",
-  "files": ["rtl/nxu_pkg.sv", "rtl/lib/*.sv", "rtl/bank/*.sv"],
+  "files": [
+    "rtl/nxu_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/bank/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "xclk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "xclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "xrst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "xrst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "nxu_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=freeze +seed=2",
+      "+test=skew +seed=3",
+      "+test=start_stale +seed=4",
+      "+test=abort_words +seed=5",
+      "+test=access +seed=6",
+      "+test=cluster +seed=7",
+      "+test=resets +seed=8",
+      "+test=reset_phases +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/nxu_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/nxu_bank.tcl", "sdc": ["constraints/nxu_bank.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/nxu_bank.tcl",
+    "sdc": [
+      "constraints/nxu_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

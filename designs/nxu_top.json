@@ -1,26 +1,77 @@
 {
   "top": "nxu_top",
-  "files": ["rtl/nxu_pkg.sv", "rtl/lib/*.sv", "rtl/bank/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/nxu_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/bank/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "xclk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "xclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "xrst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hrst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "xrst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "nxu_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=freeze +seed=2",
+      "+test=skew +seed=3",
+      "+test=start_stale +seed=4",
+      "+test=abort_words +seed=5",
+      "+test=access +seed=6",
+      "+test=cluster +seed=7",
+      "+test=resets +seed=8",
+      "+test=reset_phases +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/nxu_model.sv",
-  "macros": ["nxu_bank", "fakeregfile_128x64", "fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "nxu_bank",
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/nxu_top.tcl", "sdc": ["constraints/nxu_top.func.sdc"]},
-  "goal": {"figure": "bench_tx_bits_per_cycle", "claimed": 64},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/nxu_top.tcl",
+    "sdc": [
+      "constraints/nxu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_bits_per_cycle",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

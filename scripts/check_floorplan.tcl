@@ -338,15 +338,18 @@ proc layer_level {name} {
   return $level
 }
 
-# The flow settings name the signal routing layers
+# The flow settings name the signal and clock routing layers
 set setting_layers {}
-foreach variable [$settings eval {info vars *routing_layer*}] {
+foreach variable [$settings eval {info vars *_layers}] {
+  if {$variable ni {signal_layers clock_layers}} {
+    continue
+  }
   foreach layer [regexp -all -inline {M\d+} [$settings eval [list set $variable]]] {
     lappend setting_layers [list $variable $layer]
   }
 }
 if {$setting_layers eq ""} {
-  judge setting_layer 0 "$settings_file sets no *routing_layer* variable"
+  judge setting_layer 0 "$settings_file sets no signal_layers or clock_layers"
 } else {
   set highest [lindex [lsort -integer -decreasing -index 1 [lmap entry $setting_layers {
     list [lindex $entry 0] [layer_level [lindex $entry 1]]

@@ -94,8 +94,8 @@ fi
 limit=$([[ $level == nxu_bank ]] && echo 6 || echo 7)
 cp "flow/$level.tcl" "$work/settings_good.tcl"
 cp "flow/$level.tcl" "$work/settings_bad.tcl"
-echo "set max_routing_layer M$limit" >> "$work/settings_good.tcl"
-echo "set max_routing_layer M$((limit + 1))" >> "$work/settings_bad.tcl"
+echo "set signal_layers M2-M$limit" >> "$work/settings_good.tcl"
+echo "set signal_layers M2-M$((limit + 1))" >> "$work/settings_bad.tcl"
 check ODB="$odb" FLOORPLAN_ODB="$floorplan" SETTINGS="$work/settings_good.tcl" > "$work/undamaged.log" 2>&1 || true
 expect setting_layer setting_layer ODB="$odb" FLOORPLAN_ODB="$floorplan" SETTINGS="$work/settings_bad.tcl"
 

@@ -1,0 +1,190 @@
+# ============================================================================
+# Makefile
+# Suining-NXU build by level and flow stage
+# ============================================================================
+
+export FLOW_HOME    ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS      ?= 8
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+TIME     := /usr/bin/time -f "%e s, %M kB"
+
+BANK_RTL := $(wildcard rtl/*.sv rtl/lib/*.sv rtl/bank/*.sv)
+TOP_RTL  := $(BANK_RTL) $(wildcard rtl/top/*.sv)
+
+.PHONY: bank bank-synth bank-floorplan bank-place bank-views
+.PHONY: top top-synth top-floorplan top-place
+.PHONY: clean-bank clean-top
+.PHONY: bank-cts bank-route bank-final top-cts top-route top-final signoff FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Levels and stages
+# ----------------------------------------------------------------------------
+
+bank:           bank-views
+bank-synth:     build/nxu_bank/synth.v
+bank-floorplan: build/nxu_bank/floorplan.odb
+bank-place:     build/nxu_bank/placed.odb
+bank-views:     build/nxu_bank/views/nxu_bank.lef
+
+top:            top-place
+top-synth:      build/nxu_top/synth.v
+top-floorplan:  build/nxu_top/floorplan.odb
+top-place:      build/nxu_top/placed.odb
+
+# The top places the banks from their abstract and timing views
+BANK_VIEWS := build/nxu_bank/views/nxu_bank.lef \
+              build/nxu_bank/views/nxu_bank_ss.lib \
+              build/nxu_bank/views/nxu_bank_tt.lib \
+              build/nxu_bank/views/nxu_bank_ff.lib
+
+build/nxu_top/floorplan.odb: $(BANK_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Kit views unpacked for the tools
+# ----------------------------------------------------------------------------
+
+KIT_LIB_SOURCE := $(PLATFORM_DIR)/lib/NLDM
+
+build/%/kit/.unpacked:
+	mkdir -p $(@D)
+	for lib in $(KIT_LIB_SOURCE)/asap7sc7p5t_*VT_*_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  case $$lib in *.gz) zcat $$lib > $(@D)/$$name ;; *) cp $$lib $(@D)/$$name ;; esac; \
+	done
+	for lib in $(KIT_LIB_SOURCE)/fake*.lib; do \
+	  name=$$(basename $$lib .lib); \
+	  for corner in ss tt ff; do \
+	    sed "1,5s/library *( *$$name *)/library ($${name}_$$corner)/" $$lib > $(@D)/$${name}_$$corner.lib; \
+	  done; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# One stage of one level, with its log and run time in build/LEVEL/logs
+define run_stage
+	mkdir -p build/$(1)/logs build/$(1)/reports
+	DESIGN=$(1) KIT_LIB_DIR=build/$(1)/kit $(4) $(TIME) -o build/$(1)/logs/$(2).time $(3) > build/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+endef
+
+build/nxu_bank/synth.v: $(BANK_RTL)
+build/nxu_top/synth.v:  $(TOP_RTL)
+
+build/%/synth.v: flow/synth.tcl flow/kit.tcl flow/%.tcl build/%/kit/.unpacked
+	$(call run_stage,$*,synth,$(YOSYS) -c flow/synth.tcl)
+
+build/%/floorplan.odb: build/%/synth.v flow/floorplan.tcl flow/common.tcl flow/kit.tcl flow/%.tcl
+	$(call run_stage,$*,floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+
+build/%/placed.odb: build/%/floorplan.odb flow/place.tcl flow/common.tcl flow/kit.tcl flow/%.tcl constraints/%.func.sdc constraints/%.sdc
+	$(call run_stage,$*,place,$(OPENROAD) -no_init -exit flow/place.tcl)
+
+# Abstract and timing views of the bank, one corner a session, from the
+# stage that its settings name (make top-place BANK_VIEW_SOURCE=placed takes
+# the placed bank)
+BANK_VIEW_SOURCE ?= $(shell sed -n 's/^set view_source *//p' flow/nxu_bank.tcl)
+
+build/nxu_bank/views/nxu_bank.lef: build/nxu_bank/$(BANK_VIEW_SOURCE).odb flow/views.tcl flow/common.tcl constraints/nxu_bank.func.sdc
+	mkdir -p $(@D)
+	$(call run_stage,nxu_bank,views_ss,$(OPENROAD) -no_init -exit flow/views.tcl,VIEW_CORNER=ss VIEW_SOURCE=$(BANK_VIEW_SOURCE))
+	$(call run_stage,nxu_bank,views_tt,$(OPENROAD) -no_init -exit flow/views.tcl,VIEW_CORNER=tt VIEW_SOURCE=$(BANK_VIEW_SOURCE))
+	$(call run_stage,nxu_bank,views_ff,$(OPENROAD) -no_init -exit flow/views.tcl,VIEW_CORNER=ff VIEW_SOURCE=$(BANK_VIEW_SOURCE))
+
+build/nxu_bank/views/nxu_bank_ss.lib build/nxu_bank/views/nxu_bank_tt.lib build/nxu_bank/views/nxu_bank_ff.lib: build/nxu_bank/views/nxu_bank.lef
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+bank-cts:       build/nxu_bank/cts.odb
+bank-route:     build/nxu_bank/route.odb
+bank-final:     build/nxu_bank/final.gds build/nxu_bank/reports/clock_slew.txt
+top-cts:        build/nxu_top/cts.odb
+top-route:      build/nxu_top/route.odb
+top-final:      build/nxu_top/final.gds build/nxu_top/reports/clock_slew.txt
+
+# These stages follow the content of their inputs, not their dates. The sums
+# of a stage's inputs are kept in build/LEVEL/stamps/STAGE.md5 after each
+# run, and the stage runs again only when they differ, so a restored build
+# folder is taken as it is.
+define content_stage
+	@mkdir -p build/$(1)/stamps build/$(1)/logs build/$(1)/reports
+	@md5sum $(filter-out FORCE,$^) > build/$(1)/stamps/$(2).new
+	@if [ -f $@ ] && cmp -s build/$(1)/stamps/$(2).new build/$(1)/stamps/$(2).md5; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	  rm build/$(1)/stamps/$(2).new; \
+	else \
+	  echo "$(1) $(2)"; \
+	  rm -f build/$(1)/stamps/$(2).md5; \
+	  DESIGN=$(1) KIT_LIB_DIR=build/$(1)/kit $(TIME) -o build/$(1)/logs/$(2).time $(3) > build/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -30 build/$(1)/logs/$(2).log; rm -f build/$(1)/stamps/$(2).new; exit 1; }; \
+	  mv build/$(1)/stamps/$(2).new build/$(1)/stamps/$(2).md5; \
+	fi
+endef
+
+.SECONDEXPANSION:
+
+LAYOUT_SCRIPTS = flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/$*.tcl constraints/$*.func.sdc constraints/$*.sdc
+
+# The top's tree is balanced to the banks' clock latency in their views
+build/nxu_top/cts.odb: $(BANK_VIEWS)
+# The top's GDS takes in the bank's
+build/nxu_top/final.odb: build/nxu_bank/final.gds
+
+build/%/cts.odb: build/%/placed.odb flow/cts.tcl $$(LAYOUT_SCRIPTS) FORCE
+	$(call content_stage,$*,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+build/%/route.odb: build/%/cts.odb flow/route.tcl $$(LAYOUT_SCRIPTS) FORCE
+	$(call content_stage,$*,route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+build/%/final.odb: build/%/route.odb flow/finish.tcl flow/stream.py $$(LAYOUT_SCRIPTS) FORCE
+	$(call content_stage,$*,finish,$(OPENROAD) -no_init -exit flow/finish.tcl)
+
+build/%/final.gds build/%/final.def build/%/final.spef: build/%/final.odb ;
+
+# Clock pin slew at TT, held to 60 ps
+build/%/reports/clock_slew.txt: build/%/final.odb flow/clock_slew.tcl $$(LAYOUT_SCRIPTS) FORCE
+	$(call content_stage,$*,clock_slew,$(OPENROAD) -no_init -exit flow/clock_slew.tcl)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from the checkout to GDS, then the sign-off command on each.
+# The bank's run is judged first, because the top's reads its report.
+SIGNOFF_JOBS ?= 8
+
+signoff: bank-final top-final
+	status=0; \
+	signoff run signoff/nxu_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/nxu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------------
+
+clean-bank:
+	rm -rf build/nxu_bank/synth.v build/nxu_bank/*.odb build/nxu_bank/views build/nxu_bank/reports build/nxu_bank/logs
+
+clean-top:
+	rm -rf build/nxu_top/synth.v build/nxu_top/*.odb build/nxu_top/reports build/nxu_top/logs
+
+# ----------------------------------------------------------------------------
+# Proofs, protocol models, own checks and CI
+# ----------------------------------------------------------------------------
+
+include formal/formal.mk
+include model/model.mk
+include scripts/checks.mk
+include ci/ci.mk

@@ -1,0 +1,145 @@
+# ============================================================================
+# nxu_top.tcl
+# Unit settings by flow stage
+# ============================================================================
+
+set top_module        nxu_top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set rtl_files         [concat rtl/nxu_pkg.sv [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/bank/*.sv]] [lsort [glob rtl/top/*.sv]]]
+set blackbox_modules  {nxu_bank}
+set macro_masters     {fakeram7_64x28}
+set clock_period      1000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The banks enter as their own abstract and timing views
+set block_views       {nxu_bank build/nxu_bank/views}
+
+# Rows, south to north: a band of 8 rows for the cluster port buffers under
+# the banks, the banks, and the strip. The strip holds the top's cells and
+# the eight address lists at 45%, and never less than 90 rows (24.30 um).
+# At 67 rows (18.09 um, the plan's 2,700 um2 at 43% over 350 um) the lists
+# took 12 um of the strip's height at its centre, where about 700 nets
+# cross, and global routing overflowed on every horizontal layer there. The
+# die is 361 x 185 um, 1.95:1.
+set south_rows        8
+set strip_utilization 0.45
+set strip_min_rows    90
+set core_margin       1.08
+set channel_width     4.0
+
+# The halo is across x only. It cuts the rows in the 4 um channels between
+# banks, which would be too short for taps, and keeps the band and strip rows
+# whole.
+set macro_halo        {2.0 0.0}
+set tap_distance      25
+
+# Address lists at the strip centre, pins facing the sequencer between them
+set list_centre_gap   12.0
+set list_pin_gap      4.0
+
+# Links on the north edge by dimension, AHB beside the strip on the west
+# edge, and clocks, resets, test and scan below it
+set link_pin_pitch    0.480
+set ahb_pin_pitch     0.192
+set ahb_ports         {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq ahb_hsel ahb_haddr* ahb_htrans*
+                       ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* hclk}
+set test_pin_pitch    0.960
+set test_ports        {scan_out* scan_in* scan_en test_mode xrst_n hrst_n}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Static drop at the top: 1.5% of 0.70 V is 10.5 mV from the chip grid's
+# feeds on the M7 straps to the banks' M6 pins. The upper estimate is
+# 230 mW, 330 mA a rail over 361 x 179 um, 5.1 uA/um2 on average.
+#   M7, 0.544 um every 5.4 um (0.74 ohm/um), carries 5.4 um x 5.1 uA/um2 =
+#     28 uA/um. Fed every 50 um along each strap it drops
+#     28 uA/um x 0.74 ohm/um x 50^2 / 8 = 6.4 mV.
+#   Each bank (76 mA) takes its current through about 450 crossings of M7
+#     straps and M6 pins a net, 0.17 mA each, under 1 mV in the V6 cuts.
+#   The strip's own 25 mA spreads over M6 straps every 5.4 um and M5 straps
+#     every 4.32 um, as in the bank, under 1 mV.
+# M8 and M9 stay unused, since the kit gives them no resistance.
+set supply_pin_layer  M7
+#                     layer  width  spacing  pitch  offset
+set grid_straps       {M5    0.120  0.072    4.320  1.000
+                       M6    0.288  0.096    5.400  1.000
+                       M7    0.544  0.096    5.400  1.000}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.60
+set cell_padding      0
+set setup_margin      0
+
+# Seven xclk chains and one hclk chain. The banks' chains pass through the
+# top's own scan ports.
+set scan_chains       {xclk {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18]
+                             scan_in[19] scan_out[19] scan_in[20] scan_out[20] scan_in[21] scan_out[21]
+                             scan_in[22] scan_out[22]}
+                       hclk {scan_in[23] scan_out[23]}}
+set max_chain_length  400
+set scan_band_height  5.0
+set first_stage_pattern *.stage1*_reg*
+
+# Freeze path from the match flags to the bank pins and the top's gates
+set freeze_start      {get_cells {trig_hit_reg bp_hit_reg}}
+
+# The ECO joins the link slices (input registers and alignment buffers) and
+# the freeze term, whose cone ends at the banks' frz pins
+set eco_room_cells    {u_dsw.g_link*}
+set eco_room_cones    {u_bank*/frz}
+set eco_room_fraction 0.10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The banks are sinks whose insertion delay comes from their timing views
+set clock_port        xclk
+set cts_root_buffer   BUFx12_ASAP7_75t_L
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size  12
+set cts_cluster_diameter 30
+set memory_clock_buffer BUFx12_ASAP7_75t_L
+set branch_buffer     BUFx8_ASAP7_75t_L
+set branch_length     30
+set held_test_ports   {scan_en test_mode}
+
+# Delay buffers in front of the banks' clock pins, each about a step
+set block_delay_buffer BUFx4_ASAP7_75t_L
+set block_delay_step  20
+
+set hold_margin       5
+set cts_setup_margin  10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set layer_adjustments {}
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set stream_macros     {build/nxu_bank/final.gds}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set view_source       final

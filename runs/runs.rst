@@ -1,0 +1,50 @@
+.. ============================================================================
+.. runs.rst
+.. Table of Suining-NXU runs
+.. ============================================================================
+
+==============
+Run table
+==============
+
+1. Flow runs
+============
+
+The flow runs below are listed in the order they were made. WNS and TNS are
+setup figures at SS in the func mode, hold is at FF, and area is the
+standard-cell area. A dash marks a stage that the run did not reach.
+
+=====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
+Run    Level     Stage reached     WNS (ps)   TNS (ps)  Hold      Overflow    DRC       Cells  Area    Util.       Note
+=====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
+P1     bank      synthesis         \-         \-        \-        \-          \-        20993  6099    \-          First synthesis, RVT and LVT
+P2     bank      placement         -25.4      -44.1     \-        \-          \-        \-     2510    48%         Path idle pin to clu_ld_rdy (record P2)
+P3     top       synthesis         \-         \-        \-        \-          \-        6374   1630    \-          Banks as hardened blocks
+P4     top       placement         -361.3     -13660    \-        \-          \-        \-     \-      \-          Reset pin to ahb_hresp (record P4)
+T1     top       global route      \-         \-        \-        4638        \-        \-     \-      \-          Strip of 67 rows; centre cut (record T1)
+P5     bank      placement         -11.4      -15.7     \-        \-          \-        20925  \-      48.0%       After P2 fix
+P6     top       placement         +1.5       0.0       \-        \-          \-        6389   \-      \-          Strip of 90 rows, die 361 x 185 um
+C1     bank      global route      -24.7      \-        +5.1      0           \-        20784  \-      \-          After clock tree; detailed route open
+=====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
+
+2. Verification runs
+====================
+
+==== ============================================ ============================================================
+Run  What                                         Result
+==== ============================================ ============================================================
+B1   ``signoff --only lock,design,bench``, top    8 of 9 runs pass; tx and rx 64.00 bits per cycle; 38.6 s RTL
+M1   ``signoff --only mutants``, top              24 of 30 (80%), control 18 of 20 (90%); 457 s at 3 cores
+F1   ``make formal``                              Both proofs pass; each failed on a broken copy
+D1   ``make model``                               Three checks pass after the specification changes (record D1)
+S1   Flat STA, placed netlists, SS func           +132.5 ps setup, +11.7 ps hold, freeze path +408.4 ps (estimate)
+==== ============================================ ============================================================
+
+The cell counts P1 and P3 were taken at the first synthesis of each level.
+With ``VALUE_MACROS`` at 4 the levels hold about 90,000 cells at synthesis
+(4 x 20,925 and 6,389). Hold buffers, scan repair and the clock trees add to
+that at placement and after the tree (C1 shows 20,784 cells in the bank after
+the tree, against 20,925 at synthesis, because placement repair removed
+buffers), so 4 stays the value nearest to 96,000 placed cells with the 32
+macros of the plan. The placed count of the whole design is taken once both
+levels are routed.
