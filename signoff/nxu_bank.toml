@@ -20,6 +20,45 @@ sdc  = ["constraints/nxu_bank.func.sdc"]
 name = "shift"
 sdc  = ["constraints/nxu_bank.shift.sdc"]
 
+# Port budgets, derived from the top's timing in the partition's SDC
+[[timing.port]]
+name     = ["frz"]
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name     = ["tx_row*", "rx_row*"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["gth_bits*", "cfg_ack", "cfg_rdata*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = ["xrst_n", "idle", "tx_vld", "tx_ptr*", "rx_vld", "rx_ptr*", "rx_bits*", "clu_reset",
+            "cfg_req", "cfg_wr", "cfg_space*", "cfg_index*", "cfg_word*", "cfg_wdata*"]
+modes    = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name      = ["clu_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # Macros and their own models
 [[macro]]
 name  = "fakeregfile_128x64"

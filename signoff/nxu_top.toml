@@ -25,7 +25,7 @@ sdc  = ["constraints/nxu_top.shift.sdc"]
 name = "nxu_bank"
 lef  = "build/nxu_bank/views/nxu_bank.lef"
 gds  = "build/nxu_bank/final.gds"
-lib  = { slow = "build/nxu_bank/views/nxu_bank_ss.lib", fast = "build/nxu_bank/views/nxu_bank_ff.lib" }
+lib  = { slow = "build/nxu_bank/views/nxu_bank_ss.lib", typical = "build/nxu_bank/views/nxu_bank_tt.lib", fast = "build/nxu_bank/views/nxu_bank_ff.lib" }
 report = "build/signoff/nxu_bank/report.json"
 
 [[macro]]
@@ -39,6 +39,13 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
+
+# Scan ports in the functional mode, where only their hold matters
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 
 # Scan
 [[inserted]]
