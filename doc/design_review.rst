@@ -57,7 +57,7 @@ testbench (``+test=NAME``) and of the flow.
      - medium
      - The pointers skip empty dimensions, and the receive side reads at a
        fixed delay (spec 3.1, 3.4).
-     - ``empty`` (schedule {64, 0, 64, 64})
+     - ``workload`` (schedules {64, 0, 64, 64} and five other shapes with empty dimensions)
    * - DR-06
      - As DR-01, seen from the receive side, where a replayed same-row read and
        write returned the new data.
@@ -77,7 +77,7 @@ testbench (``+test=NAME``) and of the flow.
      - high
      - The synchronised reset opens every clock gate and forces ``frz`` low
        (spec 6.2).
-     - ``reset`` (reset while frozen), gate-level runs from all ones
+     - ``resets`` and ``reset_phases`` (reset while frozen, each reset alone and together), gate-level runs from all ones
    * - DR-09
      - As DR-03.
      - high
@@ -95,7 +95,7 @@ testbench (``+test=NAME``) and of the flow.
      - high
      - The flags are computed one cycle early and registered beside
        ``aw_data`` and ``tx_ptr`` (spec 4.1).
-     - Formal proof of the flags, placed and flat timing of the freeze path
+     - Formal proof of the freeze flags, placed and flat timing of the freeze path
    * - DR-12
      - ICGx1 cannot drive 32 flip-flops within the 60 ps clock slew limit.
      - medium
@@ -126,7 +126,8 @@ testbench (``+test=NAME``) and of the flow.
 ================
 
 A second review worked five more cases through the plan. Each held, and the
-specification was changed as the next table shows.
+specification was changed as the next table shows. The clock-slew check of
+case 5 runs on the clock tree of the ECO revision, which is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -151,21 +152,21 @@ specification was changed as the next table shows.
      - high
      - ``OPEN`` only readies the unit, and the system input ``lnk_start``
        starts every board in one cycle (spec 3.2).
-     - ``start``
+     - ``start_stale``
    * - 3
      - A trigger flag not qualified by a valid word froze the next schedule on
        the stale last word of the previous one.
      - high
      - ``trig_hit_q`` is loaded at every unfrozen edge and is 1 only when a
        valid word enters ``aw_data`` and matches (spec 4.1).
-     - ``stale``
+     - ``start_stale`` and the formal proof of the freeze flags
    * - 4
      - Link words that arrived after an abort or reset were taken as the first
        words of the next schedule.
      - high
      - Link inputs are closed in idle, so such words are discarded until
        ``OPEN`` (spec 3.4, 4.4).
-     - ``late``
+     - ``abort_words``
    * - 5
      - Clock gates sized for the base load were overloaded by the ECO's
        flip-flops on a frozen clock tree.
@@ -173,3 +174,38 @@ specification was changed as the next table shows.
      - Every gate that an ECO flip-flop joins is sized for its load after the
        ECO (spec 10).
      - Clock slew of the ECO revision
+
+3. Protocol models
+==================
+
+The Murphi models of the link exchange and of the clock crossing were run on
+the specification before the RTL. Their seven findings and the changes that
+followed are in run record D1. The ones that changed behaviour at the ports
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A board took a word in the ready state and read it as word 0.
+     - high
+     - Link inputs open only while running or frozen (spec 3.4).
+     - ``abort_words``, ``start_stale``
+   * - L3
+     - A word left over by a short ``RX_WAIT`` entered the next schedule.
+     - medium
+     - Completion empties the buffers (spec 3.6).
+     - ``skew``
+   * - C2
+     - An access of 8 cycles let a stale acknowledge complete the first
+       transfer after a 16 ns fabric-clock reset.
+     - high
+     - Accesses are bounded at 7 ``xclk`` cycles (spec 6.2).
+     - Crossing model. The access time of the RTL is not yet measured by a
+       test (open).

@@ -33,8 +33,10 @@ C1     bank      global route      -24.7      \-        +5.1      0           \-
 ==== ============================================ ============================================================
 Run  What                                         Result
 ==== ============================================ ============================================================
-B1   ``signoff --only lock,design,bench``, top    8 of 9 runs pass; tx and rx 64.00 bits per cycle; 38.6 s RTL
+B1   ``signoff --only lock,design,bench``, top    8 of 9 runs pass (``cluster`` failed); 64.00 bits per cycle
 M1   ``signoff --only mutants``, top              24 of 30 (80%), control 18 of 20 (90%); 457 s at 3 cores
+B2   ``make ci`` on a clean clone, bench part     9 of 9 runs pass at both levels; 38.5 s and 36.1 s of RTL
+\    ``make ci``, mutants                         bank 30 of 30 and 19 of 20; top 24 of 30 and 18 of 20
 F1   ``make formal``                              Both proofs pass; each failed on a broken copy
 D1   ``make model``                               Three checks pass after the specification changes (record D1)
 S1   Flat STA, placed netlists, SS func           +132.5 ps setup, +11.7 ps hold, freeze path +408.4 ps (estimate)

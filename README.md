@@ -27,14 +27,17 @@ full size from committed files. The clock tree, routing and sign-off of both
 levels are in progress and not yet reached from committed files (see
 `runs/runs.rst`). RTL is not frozen.
 
-The table below gives the targets against the measured results. Each figure
+The table below gives the targets against the measured results. The flow
+figures come from builds of the tree committed as 3dad1ae, and B2 from
+`make ci` on a clean clone of that commit. Each figure
 names the run that made it, and every run is recorded in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | B1, `+test=workload` |
-| Testbench runs on RTL | all pass | 8 of 9 pass (`cluster` fails) | B1 |
-| Mutants, all and control | 85% and 70% | 80% (24 of 30) and 90% (18 of 20) | M1 |
+| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | B2, `+test=workload` |
+| Testbench runs on RTL, both levels | all pass | 9 of 9 at each level | B2 |
+| Mutants, bank: all and control | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | B2 |
+| Mutants, top: all and control | 85% and 70% | 80% (24 of 30) and 90% (18 of 20), open | B2 |
 | Formal: bank holds under `frz`, freeze flags | proved | both proved (abc pdr, k-induction) | F1 |
 | Protocol models (link, crossing) | no error | no error after the specification changes | D1 |
 | Cells at first synthesis, bank | about 21,000 | 20,925 | P5 |
@@ -92,10 +95,14 @@ the floorplan and scan target checks. Other targets are listed below.
 
 ## Open items
 
-* The `cluster` testbench run fails on RTL (unload word mismatch); listed in
-  `tb/pending`.
-* Mutants reach 80% of the 30 drawn over all modules against 85%. The
+* At the top, mutants reach 80% of the 30 drawn over all modules against
+  85%, listed in `signoff/pending`. The
   survivors are single mux inputs of the gather crossbar, a list-write bit
   that four read-modify-writes of one entry invert back, a reset of a
   configuration flag, and a receive-list enable.
+* The partition's cluster handshake outputs still depend on its reset pin
+  within the cycle, which costs 24.5 ps of setup at placement (P5 and C1).
+  A registered copy of the reset inside the bank was tried and failed the
+  `reset_phases` run, because the port then stayed ready for one cycle of
+  reset; the budget split between the levels is the next candidate.
 * The clock tree, routing, GDS and sign-off of both levels, and the ECO.
