@@ -24,10 +24,10 @@ set block_views       {nxu_bank build/nxu_bank/views}
 # Rows, south to north: a band of 8 rows for the cluster port buffers under
 # the banks, the banks, and the strip. The strip holds the top's cells and
 # the eight address lists at 45%, and never less than 90 rows (24.30 um).
-# At 67 rows (18.09 um, the plan's 2,700 um2 at 43% over 350 um) the lists
-# took 12 um of the strip's height at its centre, where about 700 nets
-# cross, and global routing overflowed on every horizontal layer there. The
-# die is 361 x 185 um, 1.95:1.
+# At 67 rows (18.09 um, 2,700 um2 of cells and lists at 43% over 350 um)
+# the lists took 12 um of the strip's height at its centre, where about 700
+# nets cross, and global routing overflowed on every horizontal layer there.
+# The die is 362 x 185 um, 1.96:1.
 set south_rows        8
 set strip_utilization 0.45
 set strip_min_rows    90
