@@ -22,9 +22,12 @@ P2     bank      placement         -25.4      -44.1     \-        \-          \-
 P3     top       synthesis         \-         \-        \-        \-          \-        6374   1630    \-          Banks as hardened blocks
 P4     top       placement         -361.3     -13660    \-        \-          \-        \-     \-      \-          Reset pin to ahb_hresp (record P4)
 T1     top       global route      \-         \-        \-        4638        \-        \-     \-      \-          Strip of 67 rows; centre cut (record T1)
-P5     bank      placement         -11.4      -15.7     \-        \-          \-        20925  \-      48.0%       After P2 fix
+P5     bank      placement         -11.4      -15.7     \-        \-          \-        20925  \-      48.0%       After P2 fix; reset pin to cluster pins
 P6     top       placement         +1.5       0.0       \-        \-          \-        6389   \-      \-          Strip of 90 rows, die 361 x 185 um
+P7     bank      placement         -24.5      -42.7     \-        \-          \-        20645  \-      48.0%       Clean clone of e03918f, 479 s under load
+P8     top       placement         +3.9       0.0       \-        \-          \-        8051   \-      \-          Placed bank views; die 362 x 185 um
 C1     bank      global route      -24.7      \-        +5.1      0           \-        20784  \-      \-          After clock tree; detailed route open
+C2     top       global route      +0.3       \-        +0.6      0           \-        10806  \-      \-          Interim bank views; cut of 757 nets
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 2. Verification runs

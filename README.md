@@ -18,7 +18,8 @@ has 32 SRAM macros (16 value, 8 list and 8 address-list macros).
 
 The picture shows the placed top (run P6 below): the four banks in a row
 along the south edge, and the top's strip along the north edge with the eight
-address lists (orange), flip-flops (blue) and clock gates (red).
+address lists (orange), flip-flops (blue) and clock gates (red). It is made
+by `make picture` from the placed database.
 
 ## Status
 
@@ -27,9 +28,10 @@ full size from committed files. The clock tree, routing and sign-off of both
 levels are in progress and not yet reached from committed files (see
 `runs/runs.rst`). RTL is not frozen.
 
-The table below gives the targets against the measured results. The flow
-figures come from builds of the tree committed as 3dad1ae, and B2 from
-`make ci` on a clean clone of that commit. Each figure
+The table below gives the targets against the measured results. P7 and B2 come
+from `make ci` on a clean clone of commit e03918f. P8 is `make top-place
+BANK_VIEW_SOURCE=placed` on the tree committed as 3dad1ae, since `make
+top-place` alone now waits for the routed bank. Each figure
 names the run that made it, and every run is recorded in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
@@ -40,15 +42,15 @@ names the run that made it, and every run is recorded in `runs/runs.rst`.
 | Mutants, top: all and control | 85% and 70% | 80% (24 of 30) and 90% (18 of 20), open | B2 |
 | Formal: bank holds under `frz`, freeze flags | proved | both proved (abc pdr, k-induction) | F1 |
 | Protocol models (link, crossing) | no error | no error after the specification changes | D1 |
-| Cells at first synthesis, bank | about 21,000 | 20,925 | P5 |
+| Cells at first synthesis, bank | about 21,000 | 20,925 | P7 |
 | Cells at first synthesis, top's own | about 12,000 | 6,389 | P6 |
-| Partition utilization at start | 48% | 48.0% | P5 |
-| Placed setup WNS at SS, bank | at least -50 ps | -11.4 ps | P5 |
-| Placed setup WNS at SS, top | at least -50 ps | +1.5 ps | P6 |
+| Partition utilization at start | 48% | 48.0% | P7 |
+| Placed setup WNS at SS, bank | at least -50 ps | -24.5 ps | P7 |
+| Placed setup WNS at SS, top | at least -50 ps | +3.9 ps | P8 |
 | Flat setup and hold at SS, placed estimate | at least 0 ps | +132.5 ps and +11.7 ps | S1 |
 | Freeze path slack into the banks, placed estimate | at least 40 ps | +408.4 ps | S1 |
-| SLVT share per level | at most 25% | 0.1% top, 0.1% bank | P5, P6 |
-| Die outline | about 2:1 | 361 x 185 um (1.95) | P6 |
+| SLVT share per level | at most 25% | 0.2% top, 0.3% bank | P7, P8 |
+| Die outline | about 2:1 | 362 x 185 um (1.96) | P8 |
 | Clock slew, setup and hold after routing, IR drop, DRC, LVS | signoff | not yet run | |
 
 Flat timing S1 is an estimate on placed netlists with ideal clocks and no
