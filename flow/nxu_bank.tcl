@@ -129,7 +129,9 @@ set layer_adjustments {M2 0.50 M3 0.35 M4 0.20}
 # Finish
 # ----------------------------------------------------------------------------
 
-set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The filler of each row matches the Vt of the cells beside it
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set stream_macros     {}
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,7 @@ P7     bank      placement         -24.5      -42.7     \-        \-          \-
 P8     top       placement         +3.9       0.0       \-        \-          \-        8051   \-      \-          Placed bank views; die 362 x 185 um
 C1     bank      global route      -24.7      \-        +5.1      0           \-        20784  \-      \-          After clock tree; detailed route open
 C2     top       global route      +0.3       \-        +0.6      0           \-        10806  \-      \-          Interim bank views; cut of 757 nets
+R1     bank      finish            -103.5     -9857     -3.7      0           0         20784  2383    \-          Extracted; scatter-list paths (record R1)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 2. Verification runs

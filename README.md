@@ -24,9 +24,10 @@ by `make picture` from the placed database.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size from committed files. The clock tree, routing and sign-off of both
-levels are in progress and not yet reached from committed files (see
-`runs/runs.rst`). RTL is not frozen.
+full size from committed files. The partition has been routed once with no
+router marker (run R1), and misses setup at SS by 103.5 ps after extraction,
+on the scatter-list paths. The top is in detailed routing. Neither level has
+a finished whole sign-off run, and RTL is not frozen.
 
 The table below gives the targets against the measured results. P7 and B2 come
 from `make ci` on a clean clone of commit e03918f. P8 is `make top-place
@@ -51,7 +52,10 @@ names the run that made it, and every run is recorded in `runs/runs.rst`.
 | Freeze path slack into the banks, placed estimate | at least 40 ps | +408.4 ps | S1 |
 | SLVT share per level | at most 25% | 0.2% top, 0.3% bank | P7, P8 |
 | Die outline | about 2:1 | 362 x 185 um (1.96) | P8 |
-| Clock slew, setup and hold after routing, IR drop, DRC, LVS | signoff | not yet run | |
+| Setup and hold after routing, bank, extracted | at least 0 ps | -103.5 ps and -3.7 ps | R1 |
+| Clock slew at TT, bank | at most 60 ps | 45.4 ps | R1 |
+| Router markers, bank | 0 | 0 | R1 |
+| IR drop, DRC, LVS, whole sign-off | signoff | not finished | |
 
 Flat timing S1 is an estimate on placed netlists with ideal clocks and no
 parasitics, and it is not a sign-off figure. Figures that depend on the
