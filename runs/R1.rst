@@ -31,10 +31,12 @@ Global route    -24.7       \-          +5.1
 Finish          -103.5      -9,857      -3.7
 ==============  ==========  ==========  ==========
 
-A whole sign-off run of this database was started. The checks lock, size,
-structure, design, grid, placement, lvs, crossings, equiv, routing, bench
-and macros had passed when this record was written, and the rest had not
-finished. The database came from the flow scripts as they stood during the
+The whole sign-off run of this database (W1) failed slack, electrical and
+record, and passed the other 25 checks, DRC and LVS among them. Power on the
+workload was 42.2 mW and the static drop 0.77%. Besides the scatter paths,
+slack shows -12.2 ps from ``xrst_n`` to ``clu_ul_vld`` and -4.8 ps of hold
+at FF from two input ports, and electrical shows 320 pins over the slew limit
+at SS, because the flow has no repair after routing yet. The database came from the flow scripts as they stood during the
 run, and it has not yet been rebuilt from committed files. The scatter path
 needs a pipeline or placement change, and the next run judges it at global
 route.

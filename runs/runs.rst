@@ -44,6 +44,7 @@ B2   ``make ci`` on a clean clone, bench part     9 of 9 runs pass at both level
 F1   ``make formal``                              Both proofs pass; each failed on a broken copy
 D1   ``make model``                               Three checks pass after the specification changes (record D1)
 S1   Flat STA, placed netlists, SS func           +132.5 ps setup, +11.7 ps hold, freeze path +408.4 ps (estimate)
+W1   ``signoff run signoff/nxu_bank.toml`` on R1  FAIL: 25 pass; slack, electrical, record fail (excerpt in excerpts/)
 ==== ============================================ ============================================================
 
 The cell counts P1 and P3 were taken at the first synthesis of each level.

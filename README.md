@@ -26,8 +26,10 @@ by `make picture` from the placed database.
 The design is **not signed off**. Both levels are synthesized and placed at
 full size from committed files. The partition has been routed once with no
 router marker (run R1), and misses setup at SS by 103.5 ps after extraction,
-on the scatter-list paths. The top is in detailed routing. Neither level has
-a finished whole sign-off run, and RTL is not frozen.
+on the scatter-list paths. The top is in detailed routing. Its whole sign-off
+run (W1) passed 25 checks, DRC and LVS among them, and failed slack,
+electrical and record. The top has no whole sign-off run yet, and RTL is not
+frozen.
 
 The table below gives the targets against the measured results. P7 and B2 come
 from `make ci` on a clean clone of commit e03918f. P8 is `make top-place
@@ -55,7 +57,10 @@ names the run that made it, and every run is recorded in `runs/runs.rst`.
 | Setup and hold after routing, bank, extracted | at least 0 ps | -103.5 ps and -3.7 ps | R1 |
 | Clock slew at TT, bank | at most 60 ps | 45.4 ps | R1 |
 | Router markers, bank | 0 | 0 | R1 |
-| IR drop, DRC, LVS, whole sign-off | signoff | not finished | |
+| Whole sign-off run, bank | SIGNOFF PASS | FAIL: 25 checks pass, slack, electrical and record fail | W1 |
+| Power and static IR drop, bank | 1.5% | 42.2 mW, 0.77% (5.4 mV) | W1 |
+| Coverage, bank | 90% lines and branches | 100% and 97.9% | W1 |
+| Whole sign-off run, top | SIGNOFF PASS | not run | |
 
 Flat timing S1 is an estimate on placed netlists with ideal clocks and no
 parasitics, and it is not a sign-off figure. Figures that depend on the
