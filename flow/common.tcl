@@ -72,6 +72,23 @@ proc read_constraints {sdc_file} {
   }
 }
 
+# The flow times paths into a hardened block's pins with more uncertainty
+# than sign-off does, since flat timing reads the block worse than its views
+proc read_flow_constraints {sdc_file} {
+  global block_views block_pin_uncertainty
+  read_constraints $sdc_file
+  if {![info exists block_pin_uncertainty] || $block_pin_uncertainty eq ""} return
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $block_views [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/$::clock_port]
+    }
+  }
+  dict for {check value} $block_pin_uncertainty {
+    set_clock_uncertainty -$check $value $pins
+  }
+}
+
 proc check_constraints {} {
   set clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
   if {!$clean} {

@@ -8,7 +8,7 @@ source flow/stage_report.tcl
 
 read_db $build_dir/placed.odb
 read_timing_views
-read_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$top_module.func.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -31,7 +31,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $held_test_ports]
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
-read_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$top_module.func.sdc
 
 # ============================================================================
 # Tree
@@ -119,13 +119,20 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 # Nets of the ungated tree by depth: the root net, then every net that a
 # tree buffer (clkbuf) drives from it. The delay chains (delaybuf) that
 # balance the gated branches end the walk.
-proc tree_nets {root_net} {
+proc tree_nets {root_net {buffer_patterns clkbuf_*}} {
   set nets  [list [list $root_net 0]]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     lassign [lindex $nets $index] net depth
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+      set name [$inst getName]
+      set matched 0
+      foreach pattern $buffer_patterns {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+      if {[$iterm isInputSignal] && $matched && [$inst findITerm Y] ne "NULL"} {
         lappend nets [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
       }
     }
@@ -200,7 +207,7 @@ set branch_master [$db findMaster $branch_buffer]
 set limit [expr {$branch_length * $dbu}]
 set group_size [expr {10 * $dbu}]
 set index 0
-foreach entry [tree_nets $root_net] {
+foreach entry [tree_nets $root_net $branch_walk] {
   set net [lindex $entry 0]
   lassign [driver_location $net] driver_x driver_y
   if {$driver_x eq ""} continue
@@ -251,7 +258,7 @@ report_stage_timing cts_tree
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again
 set ::clock_tree_built 1
-read_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$top_module.func.sdc
 estimate_parasitics -placement
 
 # A hardened block's registers sit at its clock pin's arrival plus the mean
@@ -325,13 +332,76 @@ if {$memory_clock_lead ne ""} {
   }
 }
 
+# Registers on port paths must be clocked within 50 ps of the mean at every
+# corner. The tree builder left three groups 54 to 77 ps early at SS in run
+# W3 (the cluster port's open register on a branch of its own, and two
+# link slices). Delay buffers go in front of the driver of each such leaf
+# until its port registers are within the window of the mean at SS.
+proc port_registers {} {
+  set clock_pins {}
+  foreach direction {-from -to} ports [list [all_inputs -no_clocks] [all_outputs]] {
+    foreach end [find_timing_paths $direction $ports -group_path_count 100000 -endpoint_path_count 1] {
+      foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || ![regexp {^S?DFF|^SDF} [get_property $cell ref_name]]} continue
+        foreach cell_pin [get_pins -of_objects $cell] {
+          if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+            dict set clock_pins [get_full_name $cell_pin] $cell_pin
+          }
+        }
+      }
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+if {$port_register_window ne ""} {
+  set delay_master [$db findMaster $block_delay_buffer]
+  set mean [mean_clock_arrival $clock_port ss]
+  set leaves [dict create]
+  foreach pin [port_registers] {
+    if {![dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock_port]} continue
+    dict lappend leaves [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $pin
+  }
+  puts [format "Port registers: %d on %d leaves, mean %.1f ps" [llength [concat {*}[dict values $leaves]]] [dict size $leaves] $mean]
+  set index 0
+  dict for {net_name pins} $leaves {
+    set net [$block findNet $net_name]
+    for {set count 0} {$count < 8} {incr count} {
+      set arrivals [lmap pin $pins {pin_arrival $pin ss}]
+      set early [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]
+      set late  [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+      if {$early <= $port_register_window || $late + $block_delay_step > $port_register_window} break
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+      lassign [centre $input] x y
+      set buffer [new_buffer delaybuf_port_$index $delay_master $x $y]
+      set delay_net [odb::dbNet_create $block clknet_delay_port_$index]
+      $delay_net setSigType CLOCK
+      [$buffer findITerm A] connect [$input getNet]
+      [$buffer findITerm Y] connect $delay_net
+      $input connect $delay_net
+      estimate_parasitics -placement
+      incr index
+    }
+    if {$count > 0} {
+      puts [format "%s: %d delay buffers, port registers %.1f ps early and %.1f ps late" $net_name $count $early $late]
+    }
+  }
+}
+
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 check_macros

@@ -227,7 +227,7 @@ if {$top_module eq "nxu_bank"} {
       set master [$inst getMaster]
       set width  [microns [$master getWidth]]
       set height [microns [$master getHeight]]
-      set y      [expr {$core_ury - $row * $height}]
+      set y      [expr {$core_ury - $row * $height - ($row - 1) * $list_row_gap}]
       switch $index {
         0 { set x [expr {$centre - $list_centre_gap / 2 - 2 * $width - $list_pin_gap}]; set orient MY }
         1 { set x [expr {$centre - $list_centre_gap / 2 - $width}];                     set orient MY }
@@ -258,11 +258,12 @@ if {$top_module eq "nxu_bank"} {
     place_pin_row [list $name] south [microns [expr {([$box xMin] + [$box xMax]) / 2}]] 0
   }
 
-  # AHB and hclk on the west edge beside the strip, the rest beside the banks
+  # AHB, then the test ports, from the strip's north end down the west edge
   set ahb [ports_matching $ahb_ports]
-  place_pin_row $ahb west [expr {$die_height - $core_margin - $ahb_pin_pitch * [llength $ahb]}] $ahb_pin_pitch
+  set ahb_start [expr {$die_height - $core_margin - $ahb_pin_pitch * [llength $ahb]}]
+  place_pin_row $ahb west $ahb_start $ahb_pin_pitch
   set test [ports_matching $test_ports]
-  place_pin_row $test west [expr {$bank_y + $bank_height / 2 - $test_pin_pitch * [llength $test] / 2}] $test_pin_pitch
+  place_pin_row $test west [expr {$ahb_start - $test_pin_pitch * [llength $test]}] $test_pin_pitch
 
 }
 
@@ -315,7 +316,7 @@ foreach {layer width spacing pitch offset} $grid_straps {
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Macros reach the grid from their M4 rails, banks from their M6 pins
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo [lrepeat 4 [lindex $macro_halo 0]]
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $macro_grid_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 if {$block_views ne ""} {
   define_pdn_grid -name banks -macro -cells [dict keys $block_views] -voltage_domains CORE

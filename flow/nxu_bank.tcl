@@ -27,6 +27,7 @@ set block_views       {}
 set core_rows         571
 set core_margin       1.08
 set macro_halo        {2.0 2.0}
+set macro_grid_halo   {2.0 2.0 2.0 2.0}
 
 # The core width puts cells, taps and macros at 48% of the core. Taps at a 25 um
 # pitch, with an endcap at each end of the centre rows, take 0.35% of it.
@@ -108,6 +109,7 @@ set cts_cluster_diameter 30
 set memory_clock_buffer BUFx12_ASAP7_75t_L
 set branch_buffer     BUFx8_ASAP7_75t_L
 set branch_length     30
+set branch_walk       {clkbuf_*}
 set held_test_ports   {scan_en}
 
 # A clock gate further than this from the centre of its registers is moved
@@ -117,12 +119,14 @@ set gate_move_distance 10
 # The memories stay on the taps one level below the root, where they are
 # clocked about 75 ps ahead of the registers (run R4)
 set memory_clock_lead {}
+set port_register_window {}
 
 # Hold at FF read 9 ps worse after extraction than in the global-route
 # estimate (runs R1 and R2, on cluster and scan inputs), and flat timing
 # reads hold inside a bank 4 to 6 ps worse than alone, so the bank keeps
 # 15 ps in hand
 set hold_margin       15
+set hold_buffer_percent 20
 set cts_setup_margin  10
 
 # ----------------------------------------------------------------------------

@@ -34,24 +34,37 @@ set strip_min_rows    90
 set core_margin       1.08
 set channel_width     4.0
 
-# The halo is across x only. It cuts the rows in the 4 um channels between
-# banks, which would be too short for taps, and keeps the band and strip rows
-# whole.
-set macro_halo        {2.0 0.0}
+# The halo cuts the rows 2 um beside each macro, which empties the 4 um
+# channels between banks, which would be too short for taps, and one row
+# (0.54 um) over and under it. With no halo in y (run W3) the lowest supply
+# rails of the strip lay on the banks' top edge and shorted to their M2
+# obstruction in 8 places.
+set macro_halo        {2.0 0.54}
+# The power grid keeps no halo around the address lists. With 2 um (run W3)
+# pdngen left the two rows under the lists with no via to the straps above,
+# and their cells drew current along 40 um of M2 rail: 6.04% of drop.
+set macro_grid_halo   {0 0 0 0}
 set tap_distance      25
 
-# Address lists at the strip centre, pins facing the sequencer between them
+# Address lists at the strip centre, pins facing the sequencer between them.
+# The send lists sit 1.08 um over the receive lists: abutting (run W3), a
+# send list's lowest pin stood too close to the list below (4 M4 spacing
+# markers).
 set list_centre_gap   12.0
 set list_pin_gap      4.0
+set list_row_gap      1.08
 
-# Links on the north edge by dimension, AHB beside the strip on the west
-# edge, and clocks, resets, test and scan below it
+# Links on the north edge by dimension. AHB, clocks, resets and test ports
+# on the west edge beside the strip, AHB from its north end down. Placed
+# beside bank 0 (run W3), where no row is, the test ports' buffers went
+# into the port band, and 27 nets crossed the banks' 156 um unbuffered, so
+# two scan outputs broke the slew limit at 4 pins.
 set link_pin_pitch    0.480
-set ahb_pin_pitch     0.192
+set ahb_pin_pitch     0.144
 set ahb_ports         {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq ahb_hsel ahb_haddr* ahb_htrans*
-                       ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* hclk}
-set test_pin_pitch    0.960
-set test_ports        {scan_out* scan_in* scan_en test_mode xrst_n hrst_n}
+                       ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* hclk hrst_n}
+set test_pin_pitch    0.144
+set test_ports        {scan_out* scan_in* scan_en test_mode xrst_n}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -123,6 +136,10 @@ set cts_cluster_diameter 30
 set memory_clock_buffer BUFx12_ASAP7_75t_L
 set branch_buffer     BUFx8_ASAP7_75t_L
 set branch_length     30
+# The search for long branches goes on through the builder's delay chains.
+# A gate on a leaf below one was left 75 um from its driver in run W3
+# (148 ps at TT).
+set branch_walk       {clkbuf_* delaybuf_*}
 set held_test_ports   {scan_en test_mode}
 
 # A clock gate further than this from the centre of its registers is moved
@@ -133,11 +150,25 @@ set gate_move_distance 10
 # which covers their 50 ps of hold and leaves their inputs most of the cycle
 set memory_clock_lead 80
 
+# Registers on port paths are held within 25 ps of the mean at SS, half of
+# the limit, before repair and routing move them
+set port_register_window 25
+
 # Delay buffers in front of the banks' clock pins, each about a step
 set block_delay_buffer BUFx4_ASAP7_75t_L
 set block_delay_step  20
 
-set hold_margin       5
+# Routing took 6 ps of hold from an input register's path after a 5 ps
+# margin (-1.0 ps at FF in run W3). Hold buffers may reach 40% of the
+# cells, since the banks' inputs take some 2,000 (RSZ-0060 at 20%).
+set hold_margin       10
+set hold_buffer_percent 40
+
+# Flat timing of run T6 (O1) read paths into the banks at least 22 ps worse
+# for setup and 13 ps worse for hold than the top did with the banks' views
+# and a 5 ps hold margin, so the flow gives the banks' clock pins 20 ps more
+# setup and 8 ps more hold uncertainty than sign-off does
+set block_pin_uncertainty {setup 50 hold 18}
 set cts_setup_margin  10
 
 # ----------------------------------------------------------------------------

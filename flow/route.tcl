@@ -9,7 +9,7 @@ source flow/stage_report.tcl
 read_db $build_dir/cts.odb
 read_timing_views
 set ::clock_tree_built 1
-read_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$top_module.func.sdc
 set_dont_use $dont_use_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -34,7 +34,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
