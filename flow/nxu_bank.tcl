@@ -78,6 +78,7 @@ set grid_straps       {M5    0.120  0.072    4.320  1.000
 set repair_design_options {}
 
 set place_density     0.45
+set port_band_registers {}
 set cell_padding      0
 set setup_margin      0
 

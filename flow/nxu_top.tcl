@@ -101,6 +101,11 @@ set grid_straps       {M5    0.120  0.072    4.320  1.000
 set repair_design_options {-max_wire_length 60}
 
 set place_density     0.45
+
+# The register that closes the cluster ports feeds gates under all four
+# banks. Placed by the placer beside its reset source in the strip (run T7),
+# its output crossed a bank unbuffered and missed the port budget by 24 ps.
+set port_band_registers {clu_open_q_reg}
 set cell_padding      0
 set setup_margin      0
 

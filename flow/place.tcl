@@ -47,6 +47,18 @@ if {$eco_room_cells ne ""} {
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Registers that drive ports on the south edge across the whole die go to
+# the middle of the port band
+set core [$block getCoreArea]
+foreach name $port_band_registers {
+  set inst [$block findInst $name]
+  set x [expr {([$core xMin] + [$core xMax] - [[$inst getMaster] getWidth]) / 2}]
+  set y [expr {[$core yMin] + 2 * [[$inst getMaster] getHeight]}]
+  $inst setLocation $x $y
+  puts "[$inst getName] placed at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+}
+
 estimate_parasitics -placement
 report_design_area
 
@@ -212,6 +224,24 @@ foreach {domain ports} $scan_chains {
     $buffer setPlacementStatus PLACED
     puts "Chain $scan_in to $scan_out: [llength $ordered] flops"
   }
+}
+
+# A port band register's scan load lies in the strip, so it is driven from
+# a buffer of its own, away from the register's path to the ports
+foreach name $port_band_registers {
+  set inst   [$block findInst $name]
+  set output [$inst findITerm QN]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] scan_branch_$name]
+  set branch [odb::dbNet_create $block ${name}_scan]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      $iterm connect $branch
+    }
+  }
+  [$buffer findITerm A] connect [$output getNet]
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
 }
 
 # Constant drivers left without a load
