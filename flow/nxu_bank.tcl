@@ -28,6 +28,7 @@ set core_rows         571
 set core_margin       1.08
 set macro_halo        {2.0 2.0}
 set macro_grid_halo   {2.0 2.0 2.0 2.0}
+set macro_grid_straps {}
 
 # The core width puts cells, taps and macros at 48% of the core. Taps at a 25 um
 # pitch, with an endcap at each end of the centre rows, take 0.35% of it.

@@ -82,6 +82,13 @@ set test_ports        {scan_out* scan_in* scan_en test_mode xrst_n}
 #     every 4.32 um, as in the bank, under 1 mV.
 # M8 and M9 stay unused, since the kit gives them no resistance.
 set supply_pin_layer  M7
+
+# Each address list draws about 4.9 mA from its M4 rails. With the core
+# grid alone one M6 strap crossed a send list, and three V5 arrays carried
+# its current (1.88% at the list in run T7). M6 straps every 1.35 um over
+# the lists give each about a dozen.
+#                        layer  width  spacing  pitch  offset
+set macro_grid_straps  {M6     0.288  0.096    1.350  0.675}
 #                     layer  width  spacing  pitch  offset
 set grid_straps       {M5    0.120  0.072    4.320  1.000
                        M6    0.288  0.096    5.400  1.000
