@@ -75,7 +75,7 @@ proc read_constraints {sdc_file} {
 # The flow times paths into a hardened block's pins with more uncertainty
 # than sign-off does, since flat timing reads the block worse than its views
 proc read_flow_constraints {sdc_file} {
-  global block_views block_pin_uncertainty
+  global block_views block_pin_uncertainty freeze_start freeze_end freeze_path_margin clock_period
   read_constraints $sdc_file
   if {![info exists block_pin_uncertainty] || $block_pin_uncertainty eq ""} return
   set pins {}
@@ -86,6 +86,11 @@ proc read_flow_constraints {sdc_file} {
   }
   dict for {check value} $block_pin_uncertainty {
     set_clock_uncertainty -$check $value $pins
+  }
+
+  # Freeze paths keep their margin for the ECO
+  if {$freeze_path_margin ne ""} {
+    set_max_delay [expr {$clock_period - $freeze_path_margin}] -from [{*}$freeze_start] -to [{*}$freeze_end]
   }
 }
 

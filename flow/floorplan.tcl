@@ -318,14 +318,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Macros reach the grid from their M4 rails, banks from their M6 pins
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $macro_grid_halo
 add_pdn_connect -grid macros -layers {M4 M5}
-set lower M5
-foreach {layer width spacing pitch offset} $macro_grid_straps {
-  add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
-  add_pdn_connect -grid macros -layers [list $lower $layer] {*}[via_rule $lower $layer]
-  set lower $layer
-}
 if {$macro_grid_straps ne ""} {
-  add_pdn_connect -grid macros -layers [list $lower M7] {*}[via_rule $lower M7]
+  add_pdn_stripe -grid macros -layer M5 {*}$macro_grid_straps
+  add_pdn_connect -grid macros -layers {M5 M6}
 }
 if {$block_views ne ""} {
   define_pdn_grid -name banks -macro -cells [dict keys $block_views] -voltage_domains CORE

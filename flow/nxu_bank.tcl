@@ -92,6 +92,7 @@ set first_stage_pattern *.stage1*_reg*
 
 # Freeze path from the frz pin to the clock-gate and macro enables
 set freeze_start      {get_ports frz}
+set freeze_path_margin {}
 
 # The bank holds no ECO cells
 set eco_room_cells    {}

@@ -84,11 +84,12 @@ set test_ports        {scan_out* scan_in* scan_en test_mode xrst_n}
 set supply_pin_layer  M7
 
 # Each address list draws about 4.9 mA from its M4 rails. With the core
-# grid alone one M6 strap crossed a send list, and three V5 arrays carried
-# its current (1.88% at the list in run T7). M6 straps every 1.35 um over
-# the lists give each about a dozen.
-#                        layer  width  spacing  pitch  offset
-set macro_grid_straps  {M6     0.288  0.096    1.350  0.675}
+# grid alone three M5 straps crossed a list, and three V5 arrays under the
+# one M6 strap over it carried its current (1.88% at a send list in run
+# T7). M6 straps every 1.35 um over the lists overflowed M6 in global
+# routing (T8), so the lists' grid has M5 straps every 1.08 um instead,
+# about thirteen V5 arrays a list.
+set macro_grid_straps  {-width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.540}
 #                     layer  width  spacing  pitch  offset
 set grid_straps       {M5    0.120  0.072    4.320  1.000
                        M6    0.288  0.096    5.400  1.000
@@ -128,6 +129,13 @@ set first_stage_pattern *.stage1*_reg*
 
 # Freeze path from the match flags to the bank pins and the top's gates
 set freeze_start      {get_cells {trig_hit_reg bp_hit_reg}}
+set freeze_end        {get_pins u_bank*/frz}
+
+# The ECO needs 40 ps of the freeze path in flat timing. In run T7 flat
+# timing read the path into bank 3 43 ps worse than the top did with the
+# banks' views, 23 ps beyond the banks' extra setup uncertainty, so the
+# flow holds it to 70 ps against that uncertainty.
+set freeze_path_margin 70
 
 # The ECO joins the link slices (input registers and alignment buffers) and
 # the freeze term, whose cone ends at the banks' frz pins
