@@ -379,7 +379,9 @@ south edge, separated by channels of at most 8 um. The top's own logic sits
 in a strip along the north edge. The link ports are on the north edge in
 dimension order from west to east, the cluster ports on the south edge under
 their banks, and AHB-Lite, the clocks other than ``xclk``, the resets and the
-test ports on the west edge. ``xclk`` enters at the north edge centre.
+test ports on the west edge beside the strip. ``xclk`` enters at the north
+edge centre. No row lies beside a partition on the west edge, so a port
+there would reach its logic only across a partition.
 
 8.2 Partition
 -------------
@@ -468,4 +470,14 @@ Partitions                   four in a row, R0, 4.00 um channels, 3.24 um
                              above the south edge
 Top strip                    90 rows (24.3 um) along the north edge
 Port band                    8 rows under the partitions
+Address lists                two rows at the strip centre, 1.06 um apart
+Top rows kept from macros    2.00 um in x, 0.54 um in y
+West edge ports              AHB-Lite, ``hclk`` and ``hrst_n``, then the
+                             test ports and ``xrst_n``, every 0.144 um from
+                             the strip's north end
 ===========================  =============================================
+
+The last three rows date from layout T7. With the lists abutting, no
+keep-out in y and the test ports beside bank 0, layout T6 had spacing
+markers at the lists, supply shorts at the partitions' top edge and slew
+faults on the test nets.

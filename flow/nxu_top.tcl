@@ -80,6 +80,10 @@ set test_ports        {scan_out* scan_in* scan_en test_mode xrst_n}
 #     straps and M6 pins a net, 0.17 mA each, under 1 mV in the V6 cuts.
 #   The strip's own 25 mA spreads over M6 straps every 5.4 um and M5 straps
 #     every 4.32 um, as in the bank, under 1 mV.
+# Sign-off read 11.9 mV at the banks' pins and 11.0 mV at the lists in run
+# T9, about twice this estimate, so the M7 straps stand every 2.7 um. Each
+# strap then carries half the current and the banks' pins and lists get
+# twice the V6 arrays.
 # M8 and M9 stay unused, since the kit gives them no resistance.
 set supply_pin_layer  M7
 
@@ -93,7 +97,7 @@ set macro_grid_straps  {-width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.540}
 #                     layer  width  spacing  pitch  offset
 set grid_straps       {M5    0.120  0.072    4.320  1.000
                        M6    0.288  0.096    5.400  1.000
-                       M7    0.544  0.096    5.400  1.000}
+                       M7    0.544  0.096    2.700  1.000}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -110,10 +114,12 @@ set repair_design_options {-max_wire_length 60}
 
 set place_density     0.45
 
-# The register that closes the cluster ports feeds gates under all four
-# banks. Placed by the placer beside its reset source in the strip (run T7),
-# its output crossed a bank unbuffered and missed the port budget by 24 ps.
-set port_band_registers {clu_open_q_reg}
+# Registers placed in the middle of the port band after global placement.
+# The cluster ports' open register went there in run T9, since at global
+# route of T7 its path to the ports missed by 24 ps, but its clock then
+# came 160 um up a channel (257 ps of slew at TT), while T7's repair had
+# met that path with the register in the strip (+33 ps at SS in W6).
+set port_band_registers {}
 set cell_padding      0
 set setup_margin      0
 

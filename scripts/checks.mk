@@ -21,11 +21,12 @@ FLAT_CHECKS        := $(addprefix check-flat-sta-,$(FLAT_RUNS))
 FLAT_PLACED_CHECKS := $(addprefix check-flat-sta-placed-,$(FLAT_RUNS))
 
 .PHONY: checks check-floorplan check-vt check-four-state check-four-state-netlist
-.PHONY: check-scan-shift check-ir-split check-flat-sta check-flat-sta-placed check-faults
+.PHONY: check-scan-shift check-ir-split check-flat-sta check-flat-sta-placed check-faults check-access-bound
 .PHONY: $(FLOORPLAN_CHECKS) $(VT_CHECKS) $(SCAN_CHECKS) $(FLAT_CHECKS) $(FLAT_PLACED_CHECKS)
 
 # Every check, on the CHECK_STAGE databases and signoff's own views
-checks: check-floorplan check-vt check-four-state check-four-state-netlist check-scan-shift check-ir-split check-flat-sta
+checks: check-floorplan check-vt check-four-state check-four-state-netlist check-scan-shift check-ir-split check-flat-sta \
+        check-access-bound
 
 check-floorplan:       $(FLOORPLAN_CHECKS)
 check-vt:              $(VT_CHECKS)
@@ -126,6 +127,16 @@ $(FLAT_PLACED_CHECKS): check-flat-sta-placed-%: $(PLACED_NETLISTS)/nxu_top.v $(P
 	  status=$$?; grep -e '^flat_sta' -e 'worst' -e 'endpoints' -e '^Error' $(CHECK_DIR)/flat_sta_placed/$*.log; exit $$status
 
 # ----------------------------------------------------------------------------
+# Access time
+# ----------------------------------------------------------------------------
+
+# Every xclk access of every bench run against the 7-cycle bound, with a probe
+# bound into the register block. The same runs include one at a bound of 2,
+# which must fail.
+check-access-bound:
+	tests/faults/access_bound.sh all
+
+# ----------------------------------------------------------------------------
 # Fault demonstrations
 # ----------------------------------------------------------------------------
 
@@ -139,4 +150,5 @@ check-faults: $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(level)/placed.odb
 	tests/faults/four_state.sh
 	tests/faults/scan_shift.sh $(PLACED_NETLISTS)/nxu_bank.v
 	tests/faults/ir_split.sh
+	tests/faults/access_bound.sh
 	TOP_NETLIST=$(PLACED_NETLISTS)/nxu_top.v BANK_NETLIST=$(PLACED_NETLISTS)/nxu_bank.v tests/faults/flat_sta.sh
