@@ -207,5 +207,5 @@ are listed below.
        transfer after a 16 ns fabric-clock reset.
      - high
      - Accesses are bounded at 7 ``xclk`` cycles (spec 6.2).
-     - Crossing model. The access time of the RTL is not yet measured by a
-       test (open).
+     - Crossing model, and ``make check-access-bound``, which reads at
+       most 6 cycles in every bench run.
