@@ -151,6 +151,7 @@ set layer_adjustments {M2 0.50 M3 0.35 M4 0.20}
 # and capacitance.
 set route_setup_margin  60
 set repair_setup_margin 10
+set hold_vt_slack       {}
 set repair_slew_margin  20
 
 # ----------------------------------------------------------------------------

@@ -214,6 +214,11 @@ set route_setup_margin  30
 set repair_setup_margin 10
 set repair_slew_margin  20
 
+# Registers that launch paths under 5 ps of hold at FF after routing move
+# to a slower Vt, which costs up to 20 ps of their setup slack at SS
+set hold_vt_slack       5
+set hold_vt_setup_cost  20
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

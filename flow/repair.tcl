@@ -74,6 +74,30 @@ for {set round 0} {$round < 2} {incr round} {
   puts "Slew round $round: $swaps drivers moved to a faster Vt"
   if {$swaps == 0} break
 }
+# A register that launches a hold miss at FF moves to a slower Vt, where its
+# output keeps the setup slack at SS for it. Routing took a few ps of hold
+# from paths between neighbouring flops (-2.6 ps in sign-off of T10).
+if {$hold_vt_slack ne ""} {
+  set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+  set starts {}
+  foreach end [find_timing_paths -path_delay min -slack_max $hold_vt_slack -group_path_count 1000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $end startpoint]]
+    if {$cell ne "" && [regexp {^S?DFF|^SDF} [get_property $cell ref_name]]} {
+      lappend starts [get_full_name $cell]
+    }
+  }
+  set swaps 0
+  foreach name [lsort -unique $starts] {
+    set master [get_property [get_cells $name] ref_name]
+    set target [string map $slower $master]
+    set output [get_pins $name/QN]
+    if {$target ne $master && [get_property $output slack_max] > $repair_setup_margin + $hold_vt_setup_cost} {
+      replace_cell $name $target
+      incr swaps
+    }
+  }
+  puts "Hold: $swaps launching registers moved to a slower Vt"
+}
 report_stage_timing repair
 
 # The swaps go to a fresh session on the routed database, since the nets of
