@@ -90,7 +90,64 @@ Run    Tree            Global route    Extracted       Vt repair       Cells
 =====  ==============  ==============  ==============  ==============  ======
 T7     +10.5 / +10.0   -23.9 / +7.8    -17.1 / -4.5    +9.4 / -4.5     12,512
 T9     +10.1 / +10.0   -1.5 / -0.1     -6.3 / -2.9     +3.9 / -2.9     13,079
+T10    +6.8 / +10.0    -51.1 / -4.5    -8.2 / -3.9     +10.5 / -3.9    13,205
 =====  ==============  ==============  ==============  ==============  ======
 
 Each entry gives setup at SS and hold at FF in ps. Detailed routing took 29
-minutes on 8 threads for T7 and 28 for T9.
+minutes on 8 threads for T7 and 28 for T9. At T10's global route the
+cluster ports' open register missed its port budget by 51.1 ps in the
+flow's estimate, and extraction and the Vt repair met it (+56.3 ps for the
+cluster outputs in W10).
+Layout T10
+==========
+
+T10 was built in a clean clone by ``make signoff``, the bank from the
+scripts of f72adb5 and the top from those of cc493eb. The rebuilt bank's
+netlist and DEF are identical to R4's. Global routing had no overflow, and
+the busiest cut of the strip lay at its centre::
+
+    Strip above y = 159.57 um, 14515 nets with guides
+    Busiest cut at x = 178.0 um: 809 nets
+
+Detailed routing took 32 minutes on 8 threads and ended with no marker.
+The first whole run of the top (W9) met everything but one hold path at FF,
+a scan path between neighbouring flops::
+
+    fail hold/func/FF: -0.002593 ns (at least 0), steps[6]_reg/QN to
+    trig_value[8]_reg/SI; 1 of 5185 endpoints miss
+
+The repair stage now moves a register that launches a path with under 5 ps
+of hold at FF to a slower Vt, where its output keeps the setup slack for it.
+The repair, finish and clock slew stages ran again from the scripts of
+5c430e8 and moved ``steps[5]`` and ``steps[6]`` from SLVT to LVT. The second
+whole run (W10, recorded) signed the top off::
+
+    SIGNOFF PASS nxu_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The figures of the signed-off layouts are given in the next table.
+
+=============================  ====================  ====================
+Figure                         Bank (W8)             Top (W10)
+=============================  ====================  ====================
+Setup at SS                    +11.8 ps              +12.2 ps
+Hold at FF                     +1.2 ps               +2.1 ps
+Port skew at SS                within limit          46.6 ps (limit 50)
+Static drop, VDD and VSS       0.69% and 0.66%       1.12% and 1.13%
+Power on the workload          42.3 mW               197.5 mW with banks
+Cells                          21,603                13,205
+=============================  ====================  ====================
+
+The own checks (O2) passed on both layouts. Flat timing across the levels
+read +2.8 ps of setup at SS and +0.6 ps of hold at FF in the functional
+mode, and the freeze path kept 77.2 ps into bank 2 and 81.5 ps into bank 3.
+The own clock slew check read 53.3 ps at TT, and the drop split 1.86% (VDD)
+and 1.79% (VSS) in all against 3%.
+
+The sign-off runs and the own checks were started by hand in the clone, so
+that they could run side by side, instead of by ``make signoff`` itself. One
+own-check call of make found the top's settings newer than its floorplan and
+began to rebuild it. It was stopped during placement, and the checks then ran
+with ``make -o`` on the final databases. The floorplan database that it
+wrote was not compared with the first. Sign-off and the checks read the
+final databases.

@@ -12,7 +12,9 @@ Run table
 
 The flow runs below are listed in the order they were made. WNS and TNS are
 setup figures at SS in the func mode, hold is at FF, and area is the
-standard-cell area. A dash marks a stage that the run did not reach.
+standard-cell area. A dash marks a stage that the run did not reach. From T7
+on, the flow's figures carry 20 ps more setup and 8 ps more hold uncertainty
+at the banks' clock pins than sign-off does.
 
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 Run    Level     Stage reached     WNS (ps)   TNS (ps)  Hold      Overflow    DRC       Cells  Area    Util.       Note
@@ -36,6 +38,10 @@ T3     top       detailed route    +7.5       \-        +1.3      0           4 
 T4     top       global route      -77.5      -3633     +1.3      0           \-        10559  1654    \-          Address-list clocks early (record T6)
 T5     top       global route      -152.1     -428      -4.2      0           \-        11216  1702    \-          Long control net (record T6)
 T6     top       finish            +10.3      0         +2.2      0           4         12691  1909    \-          Frozen RTL to GDS (record T6)
+T7     top       finish            +9.4       0         -4.5      0           0         12512  1848    \-          Floorplan and tree fixes (record T10)
+T8     top       global route      \-         \-        \-        32          \-        \-     \-      \-          M6 over the lists (record T10)
+T9     top       finish            +3.9       0         -2.9      0           0         13079  1893    \-          M5 over the lists (record T10)
+T10    top       finish            +12.2      0         -3.9      0           0         13205  1897    \-          M7 every 2.7 um, clean clone (record T10)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 2. Verification runs
@@ -57,6 +63,12 @@ W3   Whole top run on T6, ``--record``            FAIL: 18 pass; routing, IR, sl
 W4   Whole bank run on R4, ``--record``           SIGNOFF PASS, 27 checks (record W3)
 W5   Top run on T6, timing, SDC, crossings only   Crossings, SDC and shift setup pass after the fixes; hold, skew, slew open
 O1   Own checks on R4 and T6                      Floorplan, Vt mix, four-state, scan shift pass; flat timing misses (record W3)
+W6   Whole top run on T7                          FAIL: 23 pass; drop 1.88% open, four stale pending rows, record
+W7   Top run on T9, IR only                       Drop 1.71% at a bank's pins, 1.57% at a list
+W8   Whole bank run on the clean-clone rebuild    SIGNOFF PASS, 28 checks; netlist and DEF identical to R4
+W9   Whole top run on T10, stopped after slack    Hold -2.6 ps at FF on one scan path; repair moved two flops
+W10  Whole top run on T10, ``--record``           SIGNOFF PASS (record T10)
+O2   Own checks on the clean-clone R4 and T10     Every check passes, flat timing and access time included
 ==== ============================================ ============================================================
 
 The cell counts P1 and P3 were taken at the first synthesis of each level.

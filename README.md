@@ -16,58 +16,60 @@ has 32 SRAM macros (16 value, 8 list and 8 address-list macros).
 
 ![Routed top level](doc/img/top_placed.png)
 
-The picture shows the routed top (layout T6): the four banks in a row along
+The picture shows the routed top (layout T10): the four banks in a row along
 the south edge, and the top's strip along the north edge with the eight
 address lists (orange), flip-flops (blue) and clock gates (red). It is made
 by `make picture` from the final database.
 
 ## Status
 
-The design is **not signed off**. RTL is frozen at commit a8a1b85 (the
-specification, section 11). Both levels have been built from placement to
-GDS from the scripts of a8a1b85 and through a whole `signoff run` each. The
-partition gives **SIGNOFF PASS** (run W4 on layout R4, 27 checks). The top
-(layout T6, runs W3 and W5) passes the bench, gate-level runs on both
-netlists, coverage, mutants, DRC, LVS, equivalence, crossings and setup in
-both modes, and misses routing (4 spacing markers and 8 supply shorts from
-two floorplan faults), static IR drop, four slew pins, one port register's
-skew and 1 ps of hold. Flat timing across the levels misses 11.8 ps of setup
-and 12.8 ps of hold in the func mode. Every miss stands in `signoff/pending`
-with its figure and cause, and the run records in `runs/` give the details.
+Both levels are **signed off** on the base revision: `signoff run` gives
+SIGNOFF PASS for the partition (run W8, 28 checks) and for the top (run W10,
+layout T10). RTL is frozen at commit a8a1b85 (the specification, section 11).
+The own checks pass on both final layouts (run O2), flat timing across the
+levels included.
+
+Both levels were rebuilt from a clean clone with `make signoff`. The bank's
+stages ran the scripts of f72adb5 and gave a netlist and DEF identical to
+layout R4. The top's stages through the finish ran the scripts of cc493eb,
+then the repair, finish and clock slew stages ran again with those of
+5c430e8, which moved two flops to a slower Vt for a 2.6 ps hold miss found by
+the first top run (W9). The later commits change only documents and the
+pending list. The sign-off runs and own checks were started by hand in that
+clone, so that they could run side by side, rather than by the one `make
+signoff` command, and no single `make signoff` has yet run from a checkout of
+the last commit.
 
 The table gives the targets against the measured results. Each figure names
-the run that made it; the runs are listed in `runs/runs.rst`. The layouts R4
-and T6 were built stage by stage in the working tree while the scripts were
-changed, so their stages ran the commands of a8a1b85 with two exceptions:
-T6's route stage read the functional-mode budget of the scan outputs as
-250 ps and its repair and finish as 0 ps, where a8a1b85 gives 50 ps. `make
-signoff` has not yet rebuilt both levels from a clean checkout in one run.
+the run that made it; the runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W3, `+test=workload` |
-| Testbench runs on RTL and both netlists, top | all pass | 4 of 4 runs, gate level from random and all-ones starts | W3 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W3 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W4 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W3 |
+| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W10, `+test=workload` |
+| Testbench runs on RTL and both netlists, top | all pass | 4 of 4 runs, gate level from random and all-ones starts | W10 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W10 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W8 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W10 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O2 |
 | Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 |
-| Cells placed, all levels | about 96,000 | 99,103 (12,691 top, 4 x 21,603 bank) | W4, W3 |
+| Cells placed, all levels | about 96,000 | 99,617 (13,205 top, 4 x 21,603 bank) | W8, W10 |
 | Partition utilization at start | 48% | 48.0% | O1 |
-| Die outline | about 2:1 | 362.8 x 185.0 um (1.96) | W3 |
-| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W4 |
-| Setup, top, func and shift at SS | 0 ps | +10.3 ps and met | W3, W5 |
-| Hold, top, at FF | 0 ps | -1.0 ps, open | W3, W5 |
-| Flat setup and hold across the levels, func | 0 ps | -11.8 ps at SS and -12.8 ps at FF, open | O1 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO | +41.5 ps | O1 |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 148.1 ps (open) | R4, T6 |
-| Router markers | 0 | bank 0, top 4 (open) | W4, W3 |
-| DRC | clean | both clean | W4, W3 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 6.04% (open) | W4, W3 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W4, W3 |
-| SLVT share | 25% per level | bank 1.2%, top 5.3% | own check on R4, T6 |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O1 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O1 |
-| Whole sign-off run | SIGNOFF PASS | bank SIGNOFF PASS; top FAIL | W4, W3 |
+| Die outline | about 2:1 | 362.8 x 185.0 um (1.96) | W10 |
+| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W8 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +12.2 ps and +2.1 ps | W10 |
+| Flat setup and hold across the levels, func | 0 ps | +2.8 ps at SS and +0.6 ps at FF | O2 |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO | +77.2 ps | O2 |
+| Port skew at SS, top | 50 ps | 46.6 ps | W10 |
+| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | R4, T10 |
+| Router markers | 0 | bank 0, top 0 | W8, W10 |
+| DRC and LVS | clean | both clean | W8, W10 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.12% (VDD) and 1.13% (VSS) | W8, W10 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W8, W10 |
+| SLVT share | 25% per level | bank 1.15%, top 2.84% | O2 |
+| Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O2 |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O2 |
+| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W8, W10 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -114,18 +116,8 @@ below.
 
 ## Open items
 
-* Top routing: the two rows of address lists abut, so each send list's
-  `rdata[0]` pin stands too close to the list below (4 markers), and the
-  strip's lowest M2 supply rails touch the banks' obstruction (8 shorts).
-  Both need a floorplan change and a new top layout.
-* Top IR drop of 6.04% against its 1.5% share, at the clock delay buffers
-  among the address lists, where the lists cut the lower rails.
-* Top clock slew of 148.1 ps at TT at one link gate's clock pin, the skew of
-  the new cluster-port register (77 ps against 50 ps), four slew pins on two
-  scan chain ends, and 1 ps of hold on one link input.
-* Flat timing across the levels misses 11.8 ps of setup (top
-  configuration data into a value macro of the east bank) and 12.8 ps of
-  hold (an east-bank cluster input against the mean-arrival budget).
-* The 7-cycle access bound that the 16 ns reset minimum relies on is not
-  measured by a test.
 * The ECO revision and the hand-off views of both revisions.
+* A `make signoff` run from a checkout of the last commit, in one command.
+* The access-time check runs the bench through `signoff run --only bench`
+  with a probe bound into the register block, because the bench itself may
+  not reach inside the design. It is not part of CI.
