@@ -181,10 +181,11 @@ signoff/nxu_top.power.toml: build/nxu_top/floorplan.odb scripts/power_sources.tc
 # The project's own checks follow on the final databases; every one runs,
 # and the target fails if any failed.
 signoff: bank-final top-final signoff/nxu_top.power.toml
+	mkdir -p build/logs
 	status=0; \
-	signoff run signoff/nxu_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/nxu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	$(TIME) -o build/logs/signoff_nxu_bank.time signoff run signoff/nxu_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(TIME) -o build/logs/signoff_nxu_top.time signoff run signoff/nxu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(TIME) -o build/logs/checks.time $(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

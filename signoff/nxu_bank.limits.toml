@@ -25,3 +25,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"             # partition outline at 48% utilization: 87.16 x 156.33 um
+max = 13700

@@ -70,3 +70,7 @@ min = 64
 [[goal]]
 figure = "bench_rx_bits_per_cycle"  # FIGURE rx_bits_per_cycle of the workload run
 min = 64
+
+[[goal]]
+figure = "die_area_um2"             # outline frozen at RTL freeze: 362.83 x 184.95 um
+max = 67200
