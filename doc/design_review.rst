@@ -10,8 +10,8 @@ Suining-NXU design review
 1. Findings
 ===========
 
-The plan was reviewed by engineers who had no part in it and who had only
-the requirements and the plan. Each finding below is a case that failed on
+The plan was reviewed against the requirements alone, by reviewers who had
+no part in it and were given only the requirements and the plan. Each finding below is a case that failed on
 the plan, with its severity, the change that the specification now carries,
 and the test or run that covers it. Run names are those of the top-level
 testbench (``+test=NAME``) and of the flow.
@@ -175,7 +175,73 @@ case 5 runs on the clock tree of the ECO revision, which is not built yet.
        ECO (spec 10).
      - Clock slew of the ECO revision
 
-3. Protocol models
+3. ECO review
+=============
+
+The specification of the ECO (spec 10) was reviewed before its patch was
+written, against the requirements alone, by a reviewer who had no part in
+it. The review worked freeze timing, stale flags, meeting events, clock-gate
+load, scan order and the cell count through the specification, and found the
+faults in the next table. The cases that held are listed after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A write of 1 to ``VALID`` while the unit stayed frozen on an invalid
+       word met a set at the same edge, because every frozen edge was a
+       freeze edge, so the bit could not be cleared while frozen.
+     - medium
+     - ``VALID`` is set only at the edge at which ``frozen_q`` loads 1, and a
+       clear while frozen leaves the register zero (spec 10.3, 10.4).
+     - ``invalid`` (clear while frozen)
+   * - E-2
+     - An invalid word that arrived one cycle late was taken by the next read
+       of its link, so ``STEP`` held the next step while the specification
+       called it the word's own step.
+     - medium
+     - ``STEP`` and ``DIM`` are defined as the step of the read that took the
+       word, with the late-word case in the table (spec 10.3, 10.4).
+     - ``invalid`` (late invalid word)
+   * - E-3
+     - The term ``aw_vld & aw_inv_q`` launched from ``aw_vld``, which also
+       drives the four banks' receive valid, and added a gate level ahead of
+       the OR, about 40 ps on the freeze path at SS.
+     - medium
+     - A flag ``inv_hit_q`` is registered beside ``trig_hit_q``, and the term
+       is ``inv_en & inv_hit_q`` (spec 10.2).
+     - Flat timing of the freeze path on the ECO layout, freeze flag proof
+   * - E-4
+     - The cell count of about 100 had no breakdown and no definition of an
+       added or a moved cell, so the limit of 150 could not be checked.
+     - low
+     - The count is itemised and both terms are defined, and the ECO stage
+       reports them (spec 10.6).
+     - ``[frozen]`` figures and the goal on added and moved cells
+   * - E-5
+     - With ``VALID`` left set from an earlier freeze, a later freeze on a
+       trigger word that was also invalid could not be told from one on the
+       trigger alone.
+     - low
+     - ``STATUS`` bit 13 ``CAUSE_INV`` and ``FLAGS`` bit 2 ``INV_HIT`` are
+       read like the trigger's bits (spec 10.3, interface 3.2).
+     - ``invalid`` (three causes in one cycle, sticky status across abort)
+
+The cases that held were the freeze edge and the readback after it, an
+invalid last word of a schedule, a next schedule after an invalid word, a
+flag left in a buffer at completion or abort, ``INV_EN`` written outside the
+idle state, an invalid word with a trigger match and a breakpoint, an invalid
+word at an abort edge, a set and a clear at one edge, invalid words while
+frozen, idle, ready or in reset, each reset alone, the four-state start, the
+load of every clock gate after the ECO, and the scan chains' length.
+
+4. Protocol models
 ==================
 
 The Murphi models of the link exchange and of the clock crossing were run on

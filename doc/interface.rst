@@ -33,8 +33,9 @@ Port                     Dir   Width  Function
                                       ``lnk{d}_tx_data``. Low in reset, idle and frozen.
 ``lnk{d}_rx_data``       in    64     Word received on link ``d``.
 ``lnk{d}_rx_vld``        in    1      ``lnk{d}_rx_data`` holds a word at this edge.
-``lnk{d}_rx_inv``        in    1      Invalid-word flag of the link layer. Unread in
-                                      the base revision.
+``lnk{d}_rx_inv``        in    1      Invalid-word flag of the link layer, sampled
+                                      with ``lnk{d}_rx_vld``. Unread in the base
+                                      revision (spec 10.1).
 ``lnk_start``            in    1      Starts the schedule of every board in one cycle.
 =======================  ====  =====  ==================================================
 
@@ -179,7 +180,8 @@ Offset  Name         Bits    Field          Access  Function
 0x00    ID           31:0    ID             RO      0x4E58_0104 (revision 1, VALUE_MACROS 4)
 0x04    CTRL         0       TRIG_EN        RW      Freeze on a trigger word
 \                    1       BP_EN          RW      Freeze at the breakpoint
-\                    2       INV_EN         RO      Reserved for the ECO, reads 0
+\                    2       INV_EN         RW      Freeze on an invalid word (ECO revision;
+                                                   reads 0 in the base revision)
 \                    11:8    RX_WAIT        RW      Read delay ``RD = 6 + RX_WAIT``
 0x08    CMD          0       OPEN           WO      Idle to ready; opens the link inputs
 \                    1       ABORT          WO      Any state to idle
@@ -190,6 +192,7 @@ Offset  Name         Bits    Field          Access  Function
 \                    7:4     RX_OVERFLOW    W1C     Word dropped at a full buffer, per link
 \                    11:8    RX_MISSING     W1C     No word at a read, per link
 \                    12      DONE           W1C     A schedule completed
+\                    13      CAUSE_INV      RO      Frozen by an invalid word (ECO revision)
 0x10    IRQ_EN       0       FROZEN         RW      Interrupt while frozen
 \                    1       DONE           RW      Interrupt while DONE is set
 \                    2       ERROR          RW      Interrupt while any RX_OVERFLOW or RX_MISSING
@@ -213,7 +216,14 @@ Offset  Name         Bits    Field          Access  Function
 0x38    AW_HI        31:0    DATA           RO      ``aw_data`` bits 63:32
 0x3C    FLAGS        0       TRIG_HIT       RO      ``trig_hit_q``
 \                    1       BP_HIT         RO      ``bp_hit_q``
-0x40    INV_STATUS   8:0     \-             RO      Reserved for the ECO, reads 0
+\                    2       INV_HIT        RO      ``inv_hit_q`` (ECO revision)
+0x40    INV_STATUS   5:0     STEP           RO      Step of the read that took the first
+                                                   invalid word that froze the unit (ECO
+                                                   revision, spec 10.3)
+\                    7:6     DIM            RO      Its dimension
+\                    8       VALID          W1C     A freeze on an invalid word happened.
+                                                   Writing 1 clears the whole register.
+\                    8:0     \-             RO      Base revision: reserved, reads 0
 ======  ===========  ======  =============  ======  =============================================
 
 All fields not listed read as zero and ignore writes. The reset value of
@@ -234,7 +244,7 @@ Access                                        Idle     Ready    Running  Frozen
 ============================================  =======  =======  =======  =======
 Read of any register                          OKAY     OKAY     OKAY     OKAY
 Write of CTRL, STEPS, BREAK, TRIG, MASK       OKAY     ERROR    ERROR    ERROR
-Write of STATUS (W1C), IRQ_EN                 OKAY     OKAY     OKAY     OKAY
+Write of STATUS or INV_STATUS (W1C), IRQ_EN   OKAY     OKAY     OKAY     OKAY
 Write of ID, TX_PTR, RX_PTR, AW, FLAGS        OKAY     OKAY     OKAY     OKAY
 CMD with OPEN (and no ABORT)                  OKAY     ERROR    ERROR    ERROR
 CMD with ABORT                                OKAY     OKAY     OKAY     OKAY
@@ -259,7 +269,8 @@ Case                                                   Outcome
 Value row read and written at one edge                 The read returns the old data.
 Two scatter lanes on one window position               The higher lane's bit is written.
 OPEN and ABORT in one write                            ABORT; the unit is idle.
-A sticky bit set and cleared at one edge               The bit stays set.
+A sticky bit set and cleared at one edge               The bit stays set. ``INV_STATUS`` takes the new step.
+Invalid word, trigger match and breakpoint at once     One freeze. Each cause is recorded under its enable.
 ``lnk_start`` outside the ready state                  Ignored.
 Configuration write while running or frozen            ERROR; nothing changes (the freeze holds).
 AHB access and cluster transfer on one value word      The order is free. Software must not mix them.
@@ -276,9 +287,10 @@ Transfer in flight when ``xrst_n`` falls               ERROR. A write may still 
 A command or register write takes effect at the first ``xclk`` edge after
 the ``xclk`` side performs the access, and the access rules of section 4.1 use
 the state in that cycle. A sticky status bit is set at the edge after its
-event, except ``DONE``, which is set at the completion edge. ``CAUSE_TRIG`` and
+event, except ``DONE``, which is set at the completion edge, and ``VALID`` of
+``INV_STATUS``, which is set at the freeze edge. ``CAUSE_TRIG`` and
 ``CAUSE_BP`` read as the frozen flag ANDed with the enable and the flag that
-froze the unit. Size, alignment, unmapped-address and reset errors are
+froze the unit, and ``CAUSE_INV`` likewise in the ECO revision. Size, alignment, unmapped-address and reset errors are
 answered on ``hclk`` without a crossing.
 
 The start and the pointers behave as follows.

@@ -440,14 +440,168 @@ top. The total of about 230 mW is an upper estimate. The static IR-drop limit
 of 3% per rail is shared, with 1.5% at the top up to the bank pins and 1.5%
 inside the bank.
 
-10. ECO provisions
-==================
+10. ECO revision
+================
 
 The base revision reserves the enable bit ``INV_EN`` in the control register
-and the sticky status register ``INV_STATUS``, which read as zero. Every clock
-gate that a flip-flop of the ECO joins is sized for its load after the ECO.
-About 10% of the sites beside each alignment buffer and the freeze logic stay
-free.
+and the sticky status register ``INV_STATUS``, which read as zero, and leaves
+the link inputs ``lnk{d}_rx_inv`` unread. The ECO revision uses them. Its RTL
+is the base RTL with the patch in ``eco/``, and its layout is the routed base
+layout with the cells of section 10.6 added. Partitions, macros, pins and the
+top's clock tree are unchanged.
+
+10.1 Invalid words
+------------------
+
+During lane repair the link layer marks a received word as invalid with
+``lnk{d}_rx_inv``, sampled with the word. The flag travels with its word
+through the link's input register and alignment buffer. A word that is
+discarded (link closed, or dropped at a full buffer) is discarded with its
+flag. ``lnk{d}_rx_inv`` is ignored in every cycle in which ``lnk{d}_rx_vld``
+is low.
+
+10.2 Freeze term
+----------------
+
+With ``INV_EN`` set, the unit also freezes on an invalid word of the active
+dimension. A third flag, ``inv_hit_q``, is registered beside ``trig_hit_q``,
+and the freeze term gains a third input.
+
+.. code-block:: text
+
+   frz    = run_q & ((trig_en & trig_hit_q) | (bp_en & bp_hit_q) | (inv_en & inv_hit_q))
+   freeze = frz | frozen_q
+
+``inv_hit_q`` is loaded at every edge that is not frozen. It is 1 when a
+valid word whose flag is set enters ``aw_data`` at that edge, and 0 otherwise,
+so it is true in exactly the cycle in which ``aw_data`` holds an invalid word.
+The term freezes the unit with the timing of the trigger. An invalid word
+``i``, read at edge ``R = t0 + RD + i``, gives the freeze edge ``R + 1``, with
+the word in ``aw_data`` and writes of words up to ``i - 3`` made. Section 4.2
+gives what holds.
+
+A stale flag never freezes a later schedule, for the reason given for the
+trigger flag in section 4.1. ``inv_hit_q`` falls at the edge after the last
+read of a schedule and at every abort, ``frz`` is qualified by ``run_q``, and
+the alignment buffers are emptied at completion and abort, so a flag left in
+a buffer entry is never taken with a word of the next schedule.
+
+10.3 Status register
+--------------------
+
+``INV_STATUS`` records the first freeze on an invalid word. Its fields are
+given in the next table.
+
+======  ======  ===============================================================
+Bits    Field   Function
+======  ======  ===============================================================
+5:0     STEP    Step of the read that took the invalid word
+7:6     DIM     Dimension of that read
+8       VALID   The unit froze on an invalid word. W1C.
+======  ======  ===============================================================
+
+``VALID`` is set at the edge at which ``frozen_q`` loads 1 while
+``inv_en & inv_hit_q`` is true, and at no later edge of that freeze. If
+``VALID`` was clear, or is cleared at that edge, ``STEP`` and ``DIM`` load the
+receive pointer, and otherwise they keep the step of the earlier freeze. The
+receive pointer is the step of the read that took the word. That is the
+word's own step unless the word arrived late (``RX_MISSING``), in which case
+it was taken by the next read of its link, one step later. Writing 1 to
+``VALID`` clears the register to zero in any state, while frozen too. A set
+and a clear at one edge leave ``VALID`` set, with the new step. An abort keeps
+the register, and a reset of the ``xclk`` side clears it.
+
+``STATUS`` bit 13 (``CAUSE_INV``) reads as ``frozen_q & inv_en & inv_hit_q``,
+as ``CAUSE_TRIG`` does for the trigger, and ``FLAGS`` bit 2 reads
+``inv_hit_q``. They tell the cause of the present freeze when ``VALID`` is
+still set from an earlier one.
+
+10.4 Cases
+----------
+
+The outcome of each case that meets the new term is given in the next table.
+
+========================================================  ==========================================================
+Case                                                      Outcome
+========================================================  ==========================================================
+Invalid word of the active dimension, ``INV_EN`` set      Freeze at the next edge. ``VALID`` set, step recorded.
+Invalid word, ``INV_EN`` clear                            No freeze. The word is written as a valid one.
+Invalid word on a link that is not being read             Waits in its buffer. It freezes the unit when it is read
+                                                          as a word of the active dimension, and is discarded at
+                                                          completion or abort if it never is.
+Invalid word that arrives one cycle late                  ``RX_MISSING`` at its own read. Taken by the next read
+                                                          of its link, which freezes the unit. ``STEP`` is that
+                                                          read's step.
+Invalid word while idle or ready                          Discarded with its word (link closed).
+Invalid word while frozen                                 Written into the buffer, never read. No change to
+                                                          ``INV_STATUS``.
+``VALID`` cleared while frozen                            The register reads zero until the next freeze.
+Invalid word in ``aw_data`` at an abort edge              Abort wins. No freeze, and ``INV_STATUS`` is unchanged.
+Invalid word during ``xclk`` reset, or its first cycle    Discarded. Reset clears ``INV_EN`` and ``INV_STATUS``.
+after
+Invalid word, trigger match and breakpoint in one cycle   One freeze edge. ``CAUSE_TRIG``, ``CAUSE_BP``,
+                                                          ``CAUSE_INV`` and ``VALID`` are set, each under its own
+                                                          enable.
+Invalid word after a freeze by another cause              None. The registers that would read it are held.
+Missing word (``RX_MISSING``)                             ``inv_hit_q`` is low, so no freeze on that step.
+========================================================  ==========================================================
+
+10.5 Software use
+-----------------
+
+Software sets ``INV_EN`` with the rest of ``CTRL`` while idle. After a freeze
+it reads ``STATUS`` and ``INV_STATUS`` to find the cause and the step, reads
+the state back, writes ``ABORT``, and clears ``VALID``. A base revision reads
+``INV_EN`` back as 0 after writing 1, which identifies it.
+
+10.6 Implementation
+-------------------
+
+The ECO adds the flip-flops listed in the next table, each on an existing
+clock gate that was sized for it in the base revision.
+
+===============================  =====  ==================================  ========  =========
+Flip-flops                       Count  Clock gate                          Size      Flops on
+                                                                                      the gate
+===============================  =====  ==================================  ========  =========
+Input register flag, per link    4      ``u_gate_input_high`` of the link   ICGx5     33
+Buffer entry flags, per link     16     ``u_gate_high`` of the entry        ICGx5     33
+``inv_hit_q``                    1      ``u_gate_flag``                     ICGx1     3
+``inv_en``                       1      ``u_gate_small``                    ICGx3     18
+``INV_STATUS``                   9      ``u_gate_status``                   ICGx3     19
+===============================  =====  ==================================  ========  =========
+
+The status gate's enable gains the set and clear of ``INV_STATUS``, which are
+ORed into it. The freeze gate gains ``inv_en & inv_hit_q & run_q``, ORed
+into its output, and each response flop that an ECO field reaches gains an
+OR gate at its input. Each new flip-flop is a scan flip-flop and is stitched
+into the chain of a flip-flop on the same clock gate, directly after it, so
+chain count, scan ports and clock domains are unchanged. The longest chain of
+the base revision holds 286 flip-flops, well under the limit of 400. The flag
+inputs ``lnk{d}_rx_inv`` get input buffers like every other port.
+
+The freeze path keeps the budget of section 9.1. The new term launches from
+a flag beside ``trig_hit_q``, as the other two do, and adds one OR stage at
+the freeze gate, which the 40 ps kept in the base revision covers.
+
+The planned cells are given in the next table. The ECO may add or move at
+most 150 top cells in all. A cell counts as added when it is not in the base
+layout and as moved when it is in the base layout at another place. Base
+cells are not moved, and fill cells are not counted. The ECO stage reports
+both counts.
+
+=============================================  =====
+Item                                           Cells
+=============================================  =====
+Flip-flops                                     31
+Port buffers                                   4
+Flag select in the links and across them       about 20
+``inv_hit_q`` and the freeze term              about 4
+``INV_EN`` write and ``INV_STATUS`` update     about 30
+Readback terms and their OR gates              about 20
+Status gate enable                             about 4
+Total before timing and hold repair            about 113
+=============================================  =====
 
 11. RTL freeze
 ==============

@@ -5,7 +5,7 @@
 
 source flow/kit.tcl
 source flow/$::env(DESIGN).tcl
-set build_dir build/$top_module
+set build_dir build/$::env(DESIGN)
 file mkdir $build_dir/reports
 
 # Pinned so that runs repeat

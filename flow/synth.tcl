@@ -6,7 +6,7 @@
 yosys -import
 source flow/kit.tcl
 source flow/$::env(DESIGN).tcl
-set build_dir build/$top_module
+set build_dir build/$::env(DESIGN)
 
 # ----------------------------------------------------------------------------
 # Libraries

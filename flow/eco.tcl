@@ -1,0 +1,548 @@
+# ============================================================================
+# eco.tcl
+# Functional ECO on the routed base top
+# ============================================================================
+
+source flow/common.tcl
+source flow/stage_report.tcl
+
+# ============================================================================
+# Cells of the patch
+# ============================================================================
+
+set patch_file $build_dir/eco_cells.tcl
+set terms {}
+foreach {term target} $eco_targets {
+  lappend terms --term $term
+}
+exec python3 flow/eco_patch.py --base $eco_base_synth --eco $build_dir/synth.v \
+  --liberty $::env(KIT_LIB_DIR)/*.lib {*}$terms --out $patch_file >@ stdout 2>@ stderr
+source $patch_file
+
+# ============================================================================
+# Base layout
+# ============================================================================
+
+read_db $eco_base_db
+read_timing_views
+set ::clock_tree_built 1
+read_flow_constraints constraints/$top_module.func.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set base_insts [$block getInsts]
+
+# Fill is redone once the new cells are placed
+remove_fillers
+set base_insts [lmap inst $base_insts {expr {[string match FILLER* [[$inst getMaster] getName]] ? [continue] : $inst}}]
+global_route -start_incremental
+
+# ============================================================================
+# Netlist edits
+# ============================================================================
+
+# Names in the database carry escaped brackets, as the netlist's do
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Every net whose pins change loses its wires and is routed again
+set touched {}
+set new_insts {}
+
+proc touch_net {net} {
+  global touched
+  dict set touched [$net getName] $net
+}
+
+# A base net that loses a base pin is routed again; the nets of new cells
+# are added to the list once the cells are placed
+proc eco_connect {inst pin net} {
+  global new_set
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    if {![info exists new_set([$inst getName])]} {
+      touch_net [$iterm getNet]
+    }
+    $iterm disconnect
+  }
+  $iterm connect $net
+  if {![info exists new_set([$inst getName])]} {
+    touch_net $net
+  }
+}
+
+proc make_inst {name master_name} {
+  global block db new_insts
+  set name [db_name $name]
+  if {[$block findInst $name] ne "NULL"} {
+    error "instance $name exists in the base layout"
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend new_insts $inst
+  set ::new_set($name) 1
+  return $inst
+}
+
+proc make_net {name} {
+  global block
+  set name [db_name $name]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+# A port's signal, after its input buffer. An unread port gets a buffer of
+# its own, as the base flow gives every port.
+proc port_net {port} {
+  global block port_buffer
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set buffer [make_inst eco_input_$port $port_buffer]
+  set output [make_net eco_$port]
+  eco_connect $buffer A $net
+  eco_connect $buffer Y $output
+  return $output
+}
+
+# A signal of the base layout is tapped, once the new cells have their
+# first places, at the buffer of the tree behind its driver that lies
+# nearest to the new cell. On the driver's own net (run E1) a register's
+# output took three new loads and 158 ps at SS.
+proc tree_nets {net} {
+  set found [list $net]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+      lappend found $output
+      lappend nets $output
+    }
+  }
+  return $found
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return ""
+}
+
+# A reference of the patch: a pin of the base layout, a new net or a port
+proc resolve {ref} {
+  global block
+  switch [lindex $ref 0] {
+    base {
+      lassign $ref kind inst_name pin
+      set inst [$block findInst [db_name $inst_name]]
+      if {$inst eq "NULL"} {
+        error "the base layout has no instance $inst_name"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "$inst_name/$pin has no net"
+      }
+      return $net
+    }
+    new  { return [make_net [lindex $ref 1]] }
+    port { return [port_net [lindex $ref 1]] }
+  }
+  error "unknown reference $ref"
+}
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  set inst [make_inst $name $master]
+  foreach connection $connections {
+    lassign $connection pin ref
+    eco_connect $inst $pin [resolve $ref]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Registers on their neighbours' clock-gate leaves and scan chains
+# ----------------------------------------------------------------------------
+
+# The flop whose scan input follows a register's output, through scan
+# buffers; empty when the chain ends at a port there
+proc chain_successor {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set stitched 0
+foreach register $eco_registers {
+  lassign $register name master data output neighbours
+  regsub {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master {SDFHx\1_ASAP7_75t_\2} scan_master
+  set flop [make_inst $name $scan_master]
+  eco_connect $flop D [resolve $data]
+  eco_connect $flop QN [resolve $output]
+
+  set buddy ""
+  set successor ""
+  foreach neighbour $neighbours {
+    set candidate [$block findInst [db_name $neighbour]]
+    if {$candidate eq "NULL"} continue
+    set successor [chain_successor $candidate]
+    if {$successor ne ""} {
+      set buddy $candidate
+      break
+    }
+  }
+  if {$buddy eq ""} {
+    error "$name: no neighbour on its clock gate leads to another scan flop"
+  }
+  eco_connect $flop CLK [[$buddy findITerm CLK] getNet]
+  eco_connect $flop SE  [[$buddy findITerm SE] getNet]
+
+  # Into the chain directly after the neighbour, ahead of its successor
+  set scan_net [$successor getNet]
+  eco_connect $flop SI $scan_net
+  eco_connect [$successor getInst] SI [[$flop findITerm QN] getNet]
+  dict set eco_buddy $name [$buddy getName]
+  incr stitched
+}
+puts "ECO registers: $stitched stitched into the chains of their clock-gate neighbours"
+
+# ----------------------------------------------------------------------------
+# Terms ORed into the base logic
+# ----------------------------------------------------------------------------
+
+# The first cell ahead of a pin that is not a buffer, through the buffer
+# tree that repair built
+proc root_driver {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+array set term_refs {}
+foreach term $eco_terms {
+  lassign $term name ref
+  set term_refs($name) $ref
+}
+
+set term_index 0
+foreach {term target} $eco_targets {
+  lassign $target kind pin_name
+  set term_net [resolve $term_refs($term)]
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin
+  set inst [$block findInst [db_name $inst_name]]
+  if {$inst eq "NULL"} {
+    error "the base layout has no instance $inst_name"
+  }
+  set gate [make_inst eco_or_$term_index $eco_or_cell]
+  $gate setLocation {*}[$inst getLocation]
+  $gate setPlacementStatus PLACED
+  set joined [make_net eco_or_net_$term_index]
+  incr term_index
+  switch $kind {
+    pin {
+      # The pin takes the OR of its old signal and the term
+      set old [[$inst findITerm $pin] getNet]
+      eco_connect $gate A $old
+      eco_connect $gate B $term_net
+      eco_connect $gate Y $joined
+      eco_connect $inst $pin $joined
+    }
+    root {
+      # The whole tree behind the pin takes the OR: the gate goes in at the
+      # first cell ahead of it that is not a buffer
+      set driver [root_driver [$inst findITerm $pin]]
+      set tree_net [$driver getNet]
+      $gate setLocation {*}[[$driver getInst] getLocation]
+      eco_connect [$driver getInst] [[$driver getMTerm] getName] $joined
+      eco_connect $gate A $joined
+      eco_connect $gate B $term_net
+      eco_connect $gate Y $tree_net
+      puts "ECO term $term joins the tree of $pin_name at [[$driver getInst] getName]"
+    }
+    default {
+      error "unknown target kind $kind"
+    }
+  }
+}
+
+# ============================================================================
+# Placement of the new cells
+# ============================================================================
+
+# Each new cell starts at the centre of the cells it connects to, placed
+# ones first, then legalised with every base cell locked
+set unplaced [lmap inst $new_insts {expr {[$inst isPlaced] ? [continue] : $inst}}]
+for {set pass 0} {$pass < 4 && [llength $unplaced]} {incr pass} {
+  set waiting {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst || ![$peer isPlaced] || [[$peer getMaster] isBlock]} continue
+        lassign [$peer getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+          set box [$pin getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      lappend waiting $inst
+      continue
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+if {[llength $unplaced]} {
+  error "[llength $unplaced] new cells have no placed neighbour"
+}
+
+# Base signals move to the nearest buffer of their trees
+set retapped 0
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match eco_* [$net getName]] || [$net getSigType] ni {SIGNAL}} continue
+    if {[string match *CLK* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] in {SE SI}} continue
+    set best $net
+    set best_distance ""
+    foreach candidate [tree_nets $net] {
+      set location [driver_location $candidate]
+      if {$location eq ""} continue
+      lassign $location cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      eco_connect $inst [[$iterm getMTerm] getName] $best
+      incr retapped
+    }
+  }
+}
+puts "ECO: $retapped inputs moved to a nearer buffer of their signal's tree"
+
+set locked {}
+foreach inst $base_insts {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      touch_net [$iterm getNet]
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+puts "ECO: [llength $new_insts] cells added, [dict size $touched] nets rerouted"
+estimate_parasitics -global_routing
+report_stage_timing eco_groute
+
+# ============================================================================
+# Detailed routing and hold of the new paths
+# ============================================================================
+
+proc route_and_extract {stage} {
+  global build_dir platform_dir
+  detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/$stage.spef
+  }
+  report_stage_timing $stage
+}
+
+route_and_extract eco_route
+
+# Hold misses on paths that the ECO made or changed get a chain of delay
+# cells in front of their endpoint. The kit's hold buffers, which the base
+# flow leaves out, give about 35 ps (HB4) and 12 ps (HB1) each at FF and
+# twice that at SS, so a chain is only built where setup keeps twice its
+# delay. The resizer's hold repair is not used here, because it needs global
+# routes of every net and the base database keeps none.
+set hold_cells {HB4xp67_ASAP7_75t_R 35 HB1xp67_ASAP7_75t_R 12}
+set chains 0
+set hold_index 0
+global_route -start_incremental
+foreach corner {ff ss} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $eco_hold_target \
+                  -group_path_count 400 -endpoint_path_count 1] {
+    set end_pin  [get_property $path endpoint]
+    set end_name [get_full_name $end_pin]
+    if {![regexp {^(.*)/([^/]+)$} $end_name -> inst_name pin_name]} continue
+    set inst [$block findInst [db_name $inst_name]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {![info exists new_set([$inst getName])] && ![dict exists $touched [$net getName]]} continue
+    set slack [get_property $path slack]
+    set need  [expr {$eco_hold_target - $slack}]
+    set setup [get_property $end_pin slack_max]
+    set chain {}
+    foreach {cell step} $hold_cells {
+      while {$need > 0 && $setup - 2 * $step > $repair_setup_margin && ($step > 20 || $need <= $step + 5)} {
+        lappend chain $cell
+        set need  [expr {$need - $step}]
+        set setup [expr {$setup - 2 * $step}]
+      }
+    }
+    if {[llength $chain] == 0} {
+      puts "ECO hold: $end_name needs [format %.1f $need] ps and has no setup to spare"
+      continue
+    }
+    set source $net
+    foreach cell $chain {
+      set delay  [make_inst eco_hold_$hold_index $cell]
+      set output [make_net eco_hold_net_$hold_index]
+      incr hold_index
+      $delay setLocation {*}[$inst getLocation]
+      $delay setPlacementStatus PLACED
+      eco_connect $delay A $source
+      eco_connect $delay Y $output
+      set source $output
+    }
+    eco_connect $inst $pin_name $source
+    touch_net $net
+    incr chains
+    puts "ECO hold: $end_name at $corner, [format %.1f $slack] ps, [llength $chain] delay cells"
+  }
+}
+puts "ECO hold: $chains chains, $hold_index delay cells"
+
+if {$hold_index} {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+  foreach inst $new_insts {
+    if {![string match eco_hold_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set hold_net [$iterm getNet]
+      if {$hold_net ne "NULL" && [$hold_net getSigType] ni {POWER GROUND} && [$hold_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$hold_net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+  route_and_extract eco_hold
+}
+foreach corner {ss ff} {
+  report_checks -path_delay min -corner $corner -group_path_count 12 -endpoint_path_count 1 -format end
+}
+report_checks -path_delay max -corner ss -group_path_count 12 -endpoint_path_count 1 -format end
+
+# ============================================================================
+# Count
+# ============================================================================
+
+set channel [open $build_dir/reports/eco_cells.txt w]
+puts $channel "ECO cells added: [llength $new_insts] (limit 150); base cells moved: 0, all held"
+foreach inst $new_insts {
+  puts $channel [format "%-60s %s" [$inst getName] [[$inst getMaster] getName]]
+}
+close $channel
+puts "ECO cells added: [llength $new_insts]"
+
+write_db $build_dir/repair.odb
