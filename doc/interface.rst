@@ -40,8 +40,8 @@ Port                     Dir   Width  Function
 =======================  ====  =====  ==================================================
 
 A word sampled with ``lnk{d}_rx_vld`` high while the link is open (from the
-start edge ``S`` until completion or abort) enters the link's input register
-at that edge. Word ``k`` of a schedule is on
+edge after the start edge ``S`` until completion or abort) enters the link's
+input register at that edge. Word ``k`` of a schedule is on
 ``lnk{d(k)}_tx_data`` in the cycle after edge ``t0 + k + 4``, where
 ``t0 = S + 1`` and ``S`` is the edge at which ``lnk_start`` is sampled high in
 the ready state.

@@ -18,3 +18,17 @@ formal:
 	mkdir -p $(FORMAL_BUILD)
 	$(call formal_run,bank_hold)
 	$(call formal_run,freeze_flags)
+
+# ----------------------------------------------------------------------------
+# ECO revision, on the patched RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: formal-eco formal-eco-broken
+
+formal-eco: eco-sources
+	mkdir -p $(FORMAL_BUILD)
+	$(call formal_run,freeze_flags_eco)
+
+# Passes only when the proof fails on each damaged copy
+formal-eco-broken: eco-sources
+	tests/faults/formal_eco.sh
