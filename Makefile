@@ -165,8 +165,9 @@ FORCE:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from the checkout to GDS, then the sign-off command on each.
-# The bank's run is judged first, because the top's reads its report.
+# Both levels and both revisions from the checkout to GDS, the hand-off
+# views, then the sign-off command on each configuration. The bank's run is
+# judged first, because the top's runs read its report.
 SIGNOFF_JOBS ?= 8
 
 # Feed points of the top's IR run, where a chip grid with straps every 50 um
@@ -178,14 +179,19 @@ signoff/nxu_top.power.toml: build/nxu_top/floorplan.odb scripts/power_sources.tc
 	ODB=$< FEED_PITCH=50 SOURCES=$@ $(OPENROAD) -no_init -exit scripts/power_sources.tcl > build/nxu_top/logs/power_sources.log 2>&1 \
 	  || { tail -5 build/nxu_top/logs/power_sources.log; exit 1; }
 
-# The project's own checks follow on the final databases; every one runs,
-# and the target fails if any failed.
-signoff: bank-final top-final signoff/nxu_top.power.toml
+# The project's own checks follow on the final databases of both
+# revisions; every one runs, and the target fails if any failed.
+signoff: bank-final top-final eco-final eco-synth signoff/nxu_top.power.toml
 	mkdir -p build/logs
 	status=0; \
+	$(TIME) -o build/logs/handoff.time $(MAKE) handoff || status=1; \
 	$(TIME) -o build/logs/signoff_nxu_bank.time signoff run signoff/nxu_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(TIME) -o build/logs/signoff_nxu_top.time signoff run signoff/nxu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(TIME) -o build/logs/signoff_nxu_top_eco.time signoff run signoff/nxu_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(TIME) -o build/logs/checks.time $(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	$(TIME) -o build/logs/checks_eco.time $(MAKE) -k checks-eco CHECK_STAGE=final || status=1; \
+	$(TIME) -o build/logs/check_views.time $(MAKE) -k check-views VIEW_REVISION=base || status=1; \
+	$(TIME) -o build/logs/check_views_eco.time $(MAKE) -k check-views VIEW_REVISION=eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -206,15 +212,29 @@ include formal/formal.mk
 include model/model.mk
 include scripts/checks.mk
 include ci/ci.mk
+include eco/eco.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
-# Layout picture of the README, from the final top
+# Layout pictures, from the final databases
 # ----------------------------------------------------------------------------
 
-PYTHON_EXE ?= python3
+PYTHON_EXE  ?= python3
+PICTURE_DIR := build/picture
 
-.PHONY: picture
-picture: build/nxu_top/final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
-	mkdir -p build/picture
-	ODB=build/nxu_top/final.odb BOXES=build/picture/top.boxes $(OPENROAD) -no_init -exit scripts/layout_boxes.tcl > build/picture/boxes.log 2>&1
-	$(PYTHON_EXE) scripts/layout_picture.py build/picture/top.boxes doc/img/top_placed.png 720
+.PHONY: picture bank-picture picture-bank-boxes
+
+picture-bank-boxes: $(CHECK_BUILD)/nxu_bank/final.odb scripts/layout_boxes.tcl
+	mkdir -p $(PICTURE_DIR)
+	ODB=$< BOXES=$(PICTURE_DIR)/bank.boxes $(OPENROAD) -no_init -exit scripts/layout_boxes.tcl > $(PICTURE_DIR)/bank.log 2>&1 \
+	  || { tail -5 $(PICTURE_DIR)/bank.log; exit 1; }
+
+# The README's top, with each bank's content drawn into its outline
+picture: picture-bank-boxes $(CHECK_BUILD)/nxu_top/final.odb scripts/layout_picture.py
+	ODB=$(CHECK_BUILD)/nxu_top/final.odb BOXES=$(PICTURE_DIR)/top.boxes $(OPENROAD) -no_init -exit scripts/layout_boxes.tcl > $(PICTURE_DIR)/top.log 2>&1 \
+	  || { tail -5 $(PICTURE_DIR)/top.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/top.boxes doc/img/top_placed.png 720 --bank $(PICTURE_DIR)/bank.boxes
+
+# The routed bank, with macro names and a legend of the cell groups
+bank-picture: picture-bank-boxes scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/bank.boxes doc/img/bank_routed.png 620 --labels

@@ -4,27 +4,52 @@
 # ============================================================================
 
 CI_OUT   := build/ci
-CI_JOBS  ?= 8
-CI_CHECKS := bank-function top-function bank-flow bank-early top-early bank-targets
+CI_JOBS  ?= 7
 
-.PHONY: ci $(addprefix ci-,$(CI_CHECKS))
+# Two streams run side by side, each a list of checks run one after the
+# other, so that CI stays near 20 minutes on 15 cores
+CI_STREAM_1 := bank-function top-eco-function
+CI_STREAM_2 := top-function bank-flow bank-early top-early bank-targets
+CI_CHECKS   := $(CI_STREAM_1) $(CI_STREAM_2)
 
-# Each check runs on, and the closing line counts passes and failures.
+.PHONY: ci ci-stream $(addprefix ci-,$(CI_CHECKS))
+
+# Each stream's log is printed when both have ended, and the closing line
+# counts passes and failures over both
 ci:
 	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/stream_*
+	@( $(MAKE) --no-print-directory ci-stream CHECKS="$(CI_STREAM_1)" > $(CI_OUT)/stream_1.log 2>&1 ) & \
+	( $(MAKE) --no-print-directory ci-stream CHECKS="$(CI_STREAM_2)" > $(CI_OUT)/stream_2.log 2>&1 ) & \
+	wait; \
+	cat $(CI_OUT)/stream_1.log $(CI_OUT)/stream_2.log; \
+	passed=$$(cat $(CI_OUT)/stream_*.passed | awk '{total += $$1} END {print total}'); \
+	failed=$$(cat $(CI_OUT)/stream_*.failed | awk '{total += $$1} END {print total}'); \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$passed" -eq $(words $(CI_CHECKS)) && test "$$failed" -eq 0
+
+# One stream: each check runs on, and its counts are kept for the total
+ci-stream:
 	@passed=0; failed=0; \
-	for check in $(CI_CHECKS); do \
+	for check in $(CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory ci-$$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	stream=$$(echo "$(CHECKS)" | md5sum | cut -c1-8); \
+	echo $$passed > $(CI_OUT)/stream_$$stream.passed; \
+	echo $$failed > $(CI_OUT)/stream_$$stream.failed; \
 	test $$failed -eq 0
 
 # Function: lock, design, bench, mutants and, since the RTL freeze, coverage
 # at both levels
 ci-bank-function:
 	signoff run signoff/nxu_bank.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/nxu_bank.function
+
+# The ECO revision's patched RTL and testbench
+ci-top-eco-function:
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/nxu_top_eco.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/nxu_top_eco.function
 
 ci-top-function:
 	signoff run signoff/nxu_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/nxu_top.function

@@ -95,32 +95,32 @@ testbench (``+test=NAME``) and of the flow.
      - high
      - The flags are computed one cycle early and registered beside
        ``aw_data`` and ``tx_ptr`` (spec 4.1).
-     - Formal proof of the freeze flags, placed and flat timing of the freeze path
+     - Formal proof of the freeze flags (F1), flat freeze path 70.3 ps against the 40 ps kept (MS1)
    * - DR-12
      - ICGx1 cannot drive 32 flip-flops within the 60 ps clock slew limit.
      - medium
      - The gate size follows its group's load (spec 6.3, 10).
-     - Own clock slew check at TT: bank 58.9 ps (R4); top 148.1 ps at one gate, open (T6)
+     - Own clock slew check at TT: bank 58.9 ps and top 53.3 ps against 60 ps (MS1)
    * - DR-13
      - A grid sized for 116 mW would drop twice its budget at the 230 mW upper
        estimate.
      - high
      - The grid is sized for 230 mW, and the drop is split 1.5% per level
        (spec 9.2).
-     - Sign-off IR runs: bank 0.69% at 42.3 mW (W2); top 6.04% at 197.5 mW, open (W3)
+     - Sign-off IR runs of MS1: bank 0.69% at 42.3 mW, top 1.13% at 197.5 mW with the banks, 1.86% in all
    * - DR-14
      - About 460 nets crossed the strip's busiest cut against about 570 usable
        tracks.
      - high
      - The trigger, breakpoint and step registers sit at the centre, and one
        configuration bus serves all banks.
-     - Global route of T6 with no overflow; busiest strip cut 799 nets at x = 178 um (T6)
+     - Global route of T10 with no overflow and busiest strip cut 809 nets at x = 178 um, rebuilt unchanged by MS1
    * - DR-15
      - Hold buffers, scan and clock trees add 5,000 to 15,000 cells after
        synthesis.
      - medium
      - ``VALUE_MACROS`` stays 4, and the placed count is compared with 96,000.
-     - 99,103 placed cells in all, 12,691 top and 4 x 21,603 bank (W2, W3)
+     - 99,617 placed cells in all, 13,205 top and 4 x 21,603 bank (MS1)
 
 2. Second review
 ================

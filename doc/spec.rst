@@ -396,6 +396,15 @@ the received bits, the gathered bits and the rows enter at the north edge.
 All four banks are placed R0 with the same pin order. The partition routes on
 M1 to M6, with its supply pins on M6, and starts at 48% utilization.
 
+The routed partition of layout R4 (rebuilt unchanged in run MS1) is shown
+in the next figure, with its six macros, the gather and scatter crossbars,
+the clock gates and the cluster-port logic.
+
+.. figure:: img/bank_routed.png
+   :width: 60%
+
+   Routed partition ``nxu_bank``, drawn by ``make bank-picture``.
+
 8.3 Strip
 ---------
 

@@ -61,3 +61,54 @@ build/nxu_top_eco/final.gds build/nxu_top_eco/final.def build/nxu_top_eco/final.
 
 build/nxu_top_eco/reports/clock_slew.txt: build/nxu_top_eco/final.odb flow/clock_slew.tcl $(ECO_SCRIPTS) FORCE
 	$(call content_stage,nxu_top_eco,clock_slew,$(OPENROAD) -no_init -exit flow/clock_slew.tcl)
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO layout
+# ----------------------------------------------------------------------------
+
+ECO_CHECK_DIR   := build/checks/eco
+ECO_NETLIST     := build/checks/netlists/final/nxu_top_eco.v
+BANK_NETLIST_FINAL := build/checks/netlists/final/nxu_bank.v
+ECO_FLAT_CHECKS := $(addprefix check-eco-flat-sta-,$(FLAT_RUNS))
+
+.PHONY: checks-eco check-eco-floorplan check-eco-vt check-eco-four-state check-eco-four-state-netlist
+.PHONY: check-eco-scan-shift check-eco-ir-split check-eco-flat-sta $(ECO_FLAT_CHECKS)
+
+# Every check of the base revision that the ECO can change, on the ECO's
+# final database, its netlist and its sign-off run
+checks-eco: check-eco-floorplan check-eco-vt check-eco-four-state check-eco-four-state-netlist \
+            check-eco-scan-shift check-eco-ir-split check-eco-flat-sta
+
+check-eco-floorplan: build/nxu_top_eco/final.odb build/nxu_top/floorplan.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	@DESIGN=nxu_top ODB=build/nxu_top_eco/final.odb FLOORPLAN_ODB=build/nxu_top/floorplan.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(ECO_CHECK_DIR)/floorplan.log 2>&1; \
+	  status=$$?; $(SHOW_LOG) $(ECO_CHECK_DIR)/floorplan.log; exit $$status
+
+check-eco-vt: build/nxu_top_eco/final.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	@ODB=$< $(OPENROAD) -no_init -exit scripts/vt_mix.tcl > $(ECO_CHECK_DIR)/vt_mix.log 2>&1; \
+	  status=$$?; $(SHOW_LOG) $(ECO_CHECK_DIR)/vt_mix.log; exit $$status
+
+check-eco-four-state: eco-sources
+	FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_DIR=$(ECO_CHECK_DIR)/four_state scripts/four_state.sh
+
+check-eco-four-state-netlist: $(ECO_NETLIST) $(BANK_NETLIST_FINAL) eco-sources
+	FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_DIR=$(ECO_CHECK_DIR)/four_state_netlist scripts/four_state.sh $(ECO_NETLIST) $(BANK_NETLIST_FINAL)
+
+check-eco-scan-shift: $(ECO_NETLIST) $(BANK_NETLIST_FINAL)
+	SCAN_SHIFT_DIR=$(ECO_CHECK_DIR)/scan_shift scripts/scan_shift.sh nxu_top $(ECO_NETLIST) $(BANK_NETLIST_FINAL)
+
+check-eco-ir-split:
+	scripts/ir_split.py --bank build/signoff/nxu_bank/report.json --top build/signoff/nxu_top_eco/report.json
+
+check-eco-flat-sta: $(ECO_FLAT_CHECKS)
+
+# Signoff's final netlists and parasitics of the ECO top and the bank
+$(ECO_FLAT_CHECKS): check-eco-flat-sta-%: $(MENDED_LIB_DIR)/.mended
+	@mkdir -p $(ECO_CHECK_DIR)/flat_sta
+	@CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) SEQ_LIB_DIR=$(MENDED_LIB_DIR) \
+	  TOP_NETLIST=build/signoff/nxu_top_eco/layout/final.v \
+	  TOP_SPEF=build/signoff/nxu_top_eco/parasitics/$(shell echo $(word 1,$(subst -, ,$*)) | tr a-z A-Z).spef \
+	  $(STA) -no_init -exit scripts/flat_sta.tcl > $(ECO_CHECK_DIR)/flat_sta/$*.log 2>&1; \
+	  status=$$?; grep -e '^flat_sta' -e 'worst' -e 'endpoints' -e '^Error' $(ECO_CHECK_DIR)/flat_sta/$*.log; exit $$status

@@ -27,6 +27,9 @@ read_db $eco_base_db
 read_timing_views
 set ::clock_tree_built 1
 read_flow_constraints constraints/$top_module.func.sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $eco_base_spef
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -125,9 +128,15 @@ proc port_net {port} {
 }
 
 # A signal of the base layout is tapped, once the new cells have their
-# first places, at the buffer of the tree behind its driver that lies
-# nearest to the new cell. On the driver's own net (run E1) a register's
-# output took three new loads and 158 ps at SS.
+# first places, at the nearest buffer of the tree behind its driver that has
+# eco_tap_slack of setup slack, and never at the driver's own net when a
+# tree is there. On the driver's own net (run E1) a register's output took
+# three new loads and 158 ps at SS, and the reset's first inverter thirteen
+# (run E4, 66 ps on the banks' reset). Cells on the freeze path take the
+# point where the signal arrives earliest at them instead, the driver's own
+# net included, with eco_tap_ps_per_um for each micron of wire: at the
+# nearest buffer (run E2) the freeze term took the reset from a leaf with 26
+# loads, 120 ps late.
 proc tree_nets {net} {
   set found [list $net]
   set nets [list $net]
@@ -147,10 +156,10 @@ proc tree_nets {net} {
   return $found
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
   }
   return ""
@@ -319,6 +328,7 @@ foreach {term target} $eco_targets {
       eco_connect $gate A $joined
       eco_connect $gate B $term_net
       eco_connect $gate Y $tree_net
+      set freeze_gate_net $tree_net
       puts "ECO term $term joins the tree of $pin_name at [[$driver getInst] getName]"
     }
     default {
@@ -326,6 +336,56 @@ foreach {term target} $eco_targets {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Freeze term
+# ----------------------------------------------------------------------------
+
+# The new cells ahead of the freeze gate lie on the freeze path, which has
+# one period to every partition. They take the strongest drive of their
+# function in LVT, and their base inputs are tapped where they arrive
+# earliest.
+proc drive_variant {master_name} {
+  global db
+  if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> stem drive suffix vt]} {
+    return $master_name
+  }
+  foreach size {6 4 3 2} {
+    foreach candidate [list ${stem}x${size}${suffix}_ASAP7_75t_L ${stem}x${size}_ASAP7_75t_L] {
+      if {$size > $drive && [$db findMaster $candidate] ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return ${stem}x${drive}${suffix}_ASAP7_75t_L
+}
+
+set critical {}
+set nets [list $freeze_gate_net]
+while {[llength $nets]} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![info exists new_set([$inst getName])] || [dict exists $critical [$inst getName]]} continue
+    dict set critical [$inst getName] $inst
+    if {[regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] ni {CLK SE SI}} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+}
+dict for {name inst} $critical {
+  set master [[$inst getMaster] getName]
+  set stronger [drive_variant $master]
+  if {$stronger ne $master && [$db findMaster $stronger] ne "NULL"} {
+    $inst swapMaster [$db findMaster $stronger]
+  }
+}
+puts "ECO: [dict size $critical] cells on the freeze path, each at its strongest LVT drive"
 
 # ============================================================================
 # Placement of the new cells
@@ -379,16 +439,27 @@ foreach inst $new_insts {
     set net [$iterm getNet]
     if {$net eq "NULL" || [string match eco_* [$net getName]] || [$net getSigType] ni {SIGNAL}} continue
     if {[string match *CLK* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] in {SE SI}} continue
+    set on_freeze_path [dict exists $critical [$inst getName]]
     set best $net
-    set best_distance ""
-    foreach candidate [tree_nets $net] {
-      set location [driver_location $candidate]
-      if {$location eq ""} continue
-      lassign $location cx cy
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
+    set best_cost ""
+    set candidates [tree_nets $net]
+    foreach candidate $candidates {
+      set driver [driver_of $candidate]
+      if {$driver eq ""} continue
+      if {!$on_freeze_path && $candidate eq $net && [llength $candidates] > 1} continue
+      set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {$pin eq ""} continue
+      if {$candidate ne $net && [get_property $pin slack_max] < $eco_tap_slack} continue
+      lassign [[$driver getInst] getLocation] cx cy
+      set microns [expr {(abs($cx - $x) + abs($cy - $y)) / double([$block getDbUnitsPerMicron])}]
+      set cost $microns
+      if {$on_freeze_path} {
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        set cost [expr {$arrival + $eco_tap_ps_per_um * $microns}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
         set best $candidate
-        set best_distance $distance
+        set best_cost $cost
       }
     }
     if {$best ne $net} {
@@ -450,6 +521,9 @@ proc route_and_extract {stage} {
 }
 
 route_and_extract eco_route
+write_db $build_dir/eco_route.odb
+report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner ff -group_path_count 12 -endpoint_path_count 1 -format end
 
 # Hold misses on paths that the ECO made or changed get a chain of delay
 # cells in front of their endpoint. The kit's hold buffers, which the base
@@ -461,48 +535,63 @@ set hold_cells {HB4xp67_ASAP7_75t_R 35 HB1xp67_ASAP7_75t_R 12}
 set chains 0
 set hold_index 0
 global_route -start_incremental
+# The misses are listed first, because the paths found go stale once the
+# netlist changes
+set misses {}
 foreach corner {ff ss} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $eco_hold_target \
-                  -group_path_count 400 -endpoint_path_count 1] {
-    set end_pin  [get_property $path endpoint]
-    set end_name [get_full_name $end_pin]
-    if {![regexp {^(.*)/([^/]+)$} $end_name -> inst_name pin_name]} continue
-    set inst [$block findInst [db_name $inst_name]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    if {![info exists new_set([$inst getName])] && ![dict exists $touched [$net getName]]} continue
-    set slack [get_property $path slack]
-    set need  [expr {$eco_hold_target - $slack}]
-    set setup [get_property $end_pin slack_max]
-    set chain {}
-    foreach {cell step} $hold_cells {
-      while {$need > 0 && $setup - 2 * $step > $repair_setup_margin && ($step > 20 || $need <= $step + 5)} {
-        lappend chain $cell
-        set need  [expr {$need - $step}]
-        set setup [expr {$setup - 2 * $step}]
-      }
-    }
-    if {[llength $chain] == 0} {
-      puts "ECO hold: $end_name needs [format %.1f $need] ps and has no setup to spare"
-      continue
-    }
-    set source $net
-    foreach cell $chain {
-      set delay  [make_inst eco_hold_$hold_index $cell]
-      set output [make_net eco_hold_net_$hold_index]
-      incr hold_index
-      $delay setLocation {*}[$inst getLocation]
-      $delay setPlacementStatus PLACED
-      eco_connect $delay A $source
-      eco_connect $delay Y $output
-      set source $output
-    }
-    eco_connect $inst $pin_name $source
-    touch_net $net
-    incr chains
-    puts "ECO hold: $end_name at $corner, [format %.1f $slack] ps, [llength $chain] delay cells"
+  sta::redirect_string_begin
+  report_checks -path_delay min -corner $corner -group_path_count 400 -endpoint_path_count 1 -format end
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> end_name slack]} continue
+    if {$slack >= $eco_hold_target || [dict exists $misses $end_name]} continue
+    dict set misses $end_name [list $corner $slack]
   }
+}
+dict for {end_name miss} $misses {
+  lassign $miss corner slack
+  if {![regexp {^(.*)/([^/]+)$} $end_name -> inst_name pin_name]} continue
+  set inst [$block findInst [db_name $inst_name]]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  if {![info exists new_set([$inst getName])] && ![dict exists $touched [$net getName]]} {
+    puts "ECO hold: $end_name at $corner, [format %.1f $slack] ps, left as the base has it"
+    continue
+  }
+  set end_pin [get_pins -quiet [db_name $end_name]]
+  if {$end_pin eq ""} {
+    error "ECO hold: no pin $end_name"
+  }
+  set setup [get_property $end_pin slack_max]
+  set need [expr {$eco_hold_target - $slack}]
+  set chain {}
+  foreach {cell step} $hold_cells {
+    while {$need > 0 && $setup - 2 * $step > $repair_setup_margin && ($step > 20 || $need <= $step + 5)} {
+      lappend chain $cell
+      set need  [expr {$need - $step}]
+      set setup [expr {$setup - 2 * $step}]
+    }
+  }
+  if {[llength $chain] == 0} {
+    puts "ECO hold: $end_name needs [format %.1f $need] ps and has no setup to spare"
+    continue
+  }
+  set source $net
+  foreach cell $chain {
+    set delay  [make_inst eco_hold_$hold_index $cell]
+    set output [make_net eco_hold_net_$hold_index]
+    incr hold_index
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    eco_connect $delay A $source
+    eco_connect $delay Y $output
+    set source $output
+  }
+  eco_connect $inst $pin_name $source
+  touch_net $net
+  incr chains
+  puts "ECO hold: $end_name at $corner, [format %.1f $slack] ps, [llength $chain] delay cells"
 }
 puts "ECO hold: $chains chains, $hold_index delay cells"
 
@@ -538,7 +627,7 @@ report_checks -path_delay max -corner ss -group_path_count 12 -endpoint_path_cou
 # ============================================================================
 
 set channel [open $build_dir/reports/eco_cells.txt w]
-puts $channel "ECO cells added: [llength $new_insts] (limit 150); base cells moved: 0, all held"
+puts $channel [format "ECO cells added: %d, limit 150. Base cells moved: none, all are held." [llength $new_insts]]
 foreach inst $new_insts {
   puts $channel [format "%-60s %s" [$inst getName] [[$inst getMaster] getName]]
 }

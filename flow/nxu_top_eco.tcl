@@ -26,7 +26,7 @@ set eco_base_synth    build/nxu_top/synth.v
 # A pin target ORs the term into that pin; a root target ORs it in at the
 # first cell ahead of the pin that is not a buffer, so that the pin's whole
 # buffer tree takes the new function.
-set eco_or_cell       OR2x2_ASAP7_75t_R
+set eco_or_cell       OR2x2_ASAP7_75t_SL
 set eco_targets       [list \
   u_seq.inv_stop        {root u_bank0/frz} \
   u_csr.inv_status_en   {pin u_csr.u_gate_status.g_x3.u_icg/ENA}]
@@ -42,3 +42,10 @@ set eco_hold_target   5
 # The ECO spends the freeze path's reserve, and keeps the 30 ps by which
 # flat timing read the path worse than the flow (run O1)
 set freeze_path_margin 30
+
+# A base signal is tapped at the nearest buffer of its tree with 60 ps of
+# setup slack or more, and on the freeze path where it arrives earliest at
+# the new cell, with 0.3 ps for each micron of wire
+set eco_base_spef     build/nxu_top/final.spef
+set eco_tap_ps_per_um 0.3
+set eco_tap_slack     60

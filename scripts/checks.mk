@@ -22,6 +22,7 @@ FLAT_PLACED_CHECKS := $(addprefix check-flat-sta-placed-,$(FLAT_RUNS))
 
 .PHONY: checks check-floorplan check-vt check-four-state check-four-state-netlist
 .PHONY: check-scan-shift check-ir-split check-flat-sta check-flat-sta-placed check-faults check-access-bound
+.PHONY: check-views
 .PHONY: $(FLOORPLAN_CHECKS) $(VT_CHECKS) $(SCAN_CHECKS) $(FLAT_CHECKS) $(FLAT_PLACED_CHECKS)
 
 # Every check, on the CHECK_STAGE databases and signoff's own views
@@ -33,6 +34,19 @@ check-vt:              $(VT_CHECKS)
 check-scan-shift:      $(SCAN_CHECKS)
 check-flat-sta:        $(FLAT_CHECKS)
 check-flat-sta-placed: $(FLAT_PLACED_CHECKS)
+
+# Shift mode holds every clock gate open, and the kit's condition on each
+# ICG's falling arc then disables its default arc, so that no rising edge
+# would reach a gated register. The timer reads copies without it.
+MENDED_LIB_DIR := $(CHECK_DIR)/liberty
+
+$(MENDED_LIB_DIR)/.mended:
+	@mkdir -p $(@D)
+	@for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_220123.lib*; do \
+	  zcat -f $$lib | sed '/timing_type : combinational_fall;/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/}' \
+	    > $(@D)/$$(basename $$lib .gz); \
+	done
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # Netlists written from databases
@@ -112,19 +126,80 @@ strip-cut: $(CHECK_BUILD)/nxu_top/groute.odb scripts/strip_cut.tcl
 # ----------------------------------------------------------------------------
 
 # Signoff's final netlists and parasitics, one corner and mode a session
-$(FLAT_CHECKS): check-flat-sta-%:
+$(FLAT_CHECKS): check-flat-sta-%: $(MENDED_LIB_DIR)/.mended
 	@mkdir -p $(CHECK_DIR)/flat_sta
-	@CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
+	@CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) SEQ_LIB_DIR=$(MENDED_LIB_DIR) \
 	  $(STA) -no_init -exit scripts/flat_sta.tcl > $(CHECK_DIR)/flat_sta/$*.log 2>&1; \
 	  status=$$?; grep -e '^flat_sta' -e 'worst' -e 'endpoints' -e '^Error' $(CHECK_DIR)/flat_sta/$*.log; exit $$status
 
 # Placed netlists without parasitics, an estimate while no level is routed
-$(FLAT_PLACED_CHECKS): check-flat-sta-placed-%: $(PLACED_NETLISTS)/nxu_top.v $(PLACED_NETLISTS)/nxu_bank.v
+$(FLAT_PLACED_CHECKS): check-flat-sta-placed-%: $(PLACED_NETLISTS)/nxu_top.v $(PLACED_NETLISTS)/nxu_bank.v $(MENDED_LIB_DIR)/.mended
 	@mkdir -p $(CHECK_DIR)/flat_sta_placed
-	@PLACED=1 TOP_NETLIST=$(PLACED_NETLISTS)/nxu_top.v BANK_NETLIST=$(PLACED_NETLISTS)/nxu_bank.v \
+	@PLACED=1 TOP_NETLIST=$(PLACED_NETLISTS)/nxu_top.v BANK_NETLIST=$(PLACED_NETLISTS)/nxu_bank.v SEQ_LIB_DIR=$(MENDED_LIB_DIR) \
 	  CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
 	  $(STA) -no_init -exit scripts/flat_sta.tcl > $(CHECK_DIR)/flat_sta_placed/$*.log 2>&1; \
 	  status=$$?; grep -e '^flat_sta' -e 'worst' -e 'endpoints' -e '^Error' $(CHECK_DIR)/flat_sta_placed/$*.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Worst paths and freeze path
+# ----------------------------------------------------------------------------
+
+# Excerpts for the run record rather than checks, from the final databases in
+# CHECK_BUILD, with signoff's extraction where it is there and the flow's
+# otherwise. EXCERPT_RUN names the build in the excerpts' first line.
+EXCERPT_RUN      ?= $(CHECK_BUILD)
+WORST_PATH_DIR   := $(CHECK_DIR)/worst_paths
+WORST_PATH_RUNS  := $(foreach level,$(CHECK_LEVELS),$(level)-ss-func $(level)-ff-func $(level)-ff-shift)
+WORST_PATH_PARTS := $(addprefix worst-paths-,$(WORST_PATH_RUNS))
+FREEZE_PATH_DIR  := $(CHECK_DIR)/freeze_path
+
+signoff_spef = $(wildcard $(CHECK_BUILD)/signoff/$(1)/parasitics/SS.spef)
+spef_source  = $(if $(signoff_spef),build/signoff/$(1)/parasitics/SS.spef and FF.spef (signoff's extraction),build/$(1)/final.spef (the flow's extraction))
+flat_source  = $(if $(signoff_spef),build/signoff/$(1)/layout/final.v with build/signoff/$(1)/parasitics/SS.spef,build/$(1)/final.v with build/$(1)/final.spef)
+
+.PHONY: worst-paths freeze-path $(WORST_PATH_PARTS)
+
+worst-paths: $(WORST_PATH_PARTS)
+	@{ echo "# $(EXCERPT_RUN): build/nxu_bank/final.odb and build/nxu_top/final.odb, the banks at the top by build/nxu_bank/views/nxu_bank_ss.lib and _ff.lib, with $(call spef_source,nxu_bank) and $(call spef_source,nxu_top)"; \
+	  for run in $(WORST_PATH_RUNS); do echo; cat $(WORST_PATH_DIR)/$$run.txt; done; } > $(WORST_PATH_DIR)/worst_paths.txt
+	@echo "worst-paths: $(WORST_PATH_DIR)/worst_paths.txt"
+
+$(WORST_PATH_PARTS): worst-paths-%: $(MENDED_LIB_DIR)/.mended
+	@mkdir -p $(WORST_PATH_DIR)
+	@LEVEL=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) MODE=$(word 3,$(subst -, ,$*)) \
+	  BUILD=$(CHECK_BUILD) SEQ_LIB_DIR=$(MENDED_LIB_DIR) EXCERPT=$(WORST_PATH_DIR)/$*.txt \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/worst_paths.tcl > $(WORST_PATH_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(WORST_PATH_DIR)/$*.log; exit 1; }
+	@grep '^worst_paths' $(WORST_PATH_DIR)/$*.log
+
+# Flat, like check-flat-sta-ss-func, on signoff's netlists where they are there
+freeze-path:
+	@mkdir -p $(FREEZE_PATH_DIR)
+	@BUILD=$(CHECK_BUILD) EXCERPT=$(FREEZE_PATH_DIR)/segments.txt \
+	  $(STA) -no_init -exit scripts/freeze_path.tcl > $(FREEZE_PATH_DIR)/freeze_path.log 2>&1 \
+	  || { tail -5 $(FREEZE_PATH_DIR)/freeze_path.log; exit 1; }
+	@{ echo "# $(EXCERPT_RUN): flat nxu_top with four nxu_bank copies, $(call flat_source,nxu_top) and $(call flat_source,nxu_bank) (read_spef -path for each copy)"; \
+	  cat $(FREEZE_PATH_DIR)/segments.txt; } > $(FREEZE_PATH_DIR)/freeze_path.txt
+	@grep '^freeze_path' $(FREEZE_PATH_DIR)/freeze_path.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The top's Liberty of one revision against flat timing of its port paths,
+# one corner a session (make -j2 runs two side by side)
+VIEW_REVISION ?= base
+VIEW_CHECKS   := $(addprefix check-views-,ss tt ff)
+.PHONY: $(VIEW_CHECKS)
+
+check-views: $(VIEW_CHECKS)
+
+$(VIEW_CHECKS): check-views-%: handoff-$(VIEW_REVISION)
+	@mkdir -p $(CHECK_DIR)/views/$(VIEW_REVISION)
+	@CORNER=$* HANDOFF_DIR=build/handoff/$(VIEW_REVISION) WORK_DIR=$(CHECK_DIR)/views/$(VIEW_REVISION) \
+	  $(STA) -no_init -exit scripts/check_views.tcl > $(CHECK_DIR)/views/$(VIEW_REVISION)_$*.log 2>&1; \
+	  status=$$?; grep -e '^parasitics' -e '^worst' -e '^check_views' -e '^Error' $(CHECK_DIR)/views/$(VIEW_REVISION)_$*.log; \
+	  exit $$status
 
 # ----------------------------------------------------------------------------
 # Access time
@@ -152,3 +227,4 @@ check-faults: $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(level)/placed.odb
 	tests/faults/ir_split.sh
 	tests/faults/access_bound.sh
 	TOP_NETLIST=$(PLACED_NETLISTS)/nxu_top.v BANK_NETLIST=$(PLACED_NETLISTS)/nxu_bank.v tests/faults/flat_sta.sh
+	tests/faults/views.sh

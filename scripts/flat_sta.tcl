@@ -47,11 +47,20 @@ puts "flat_sta: $corner $mode, $stage"
 set library_dir [from_env PLATFORM_DIR /opt/orfs/flow/platforms/asap7]/lib/NLDM
 set kit_corner  [string toupper $corner]
 
-# The families and dates that the flow maps to
+# The families and dates that the flow maps to. Sequential cells come from
+# copies whose clock gates pass a rising edge when held open: with the kit's
+# own files, shift mode disabled the clock arc of every open gate and left
+# the gated registers untimed (hold 13.7 ps at FF in shift, +0.6 ps with the
+# copies).
+set sequential_dir [from_env SEQ_LIB_DIR ""]
+if {$sequential_dir eq ""} {
+  error "SEQ_LIB_DIR must name the mended copies of the sequential cells"
+}
 foreach family {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {
   lassign [split $family _] group date
+  set directory [expr {$group eq "SEQ" ? $sequential_dir : $library_dir}]
   foreach vt {RVT LVT SLVT} {
-    set stem $library_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib
+    set stem $directory/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib
     if {[file readable $stem]} {
       read_liberty $stem
     } elseif {[file readable $stem.gz]} {
@@ -97,11 +106,66 @@ foreach bank $banks {
   }
 }
 
+# The timer takes a net's parasitics from its top net, and the top's
+# extraction stops at each bank pin, so the bank's loads on such a net would
+# see no wire. Each of these nets is written again with the bank's port net
+# joined in.
 if {!$placed} {
   foreach bank $banks {
     read_spef -path $bank $bank_spef
   }
-  read_spef $top_spef
+
+  source scripts/boundary_nets.tcl
+  set work_dir [from_env WORK_DIR build/checks/flat_sta]
+  file mkdir $work_dir
+  set joined_spef $work_dir/nxu_top.$corner.$mode.joined.spef
+  set joined [stitch_spef $top_spef $bank_spef $banks $joined_spef]
+  read_spef $joined_spef
+  file delete $joined_spef
+
+  # Annotation guard
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation \
+          -> bare listing partial]} {
+    error "report_parasitic_annotation gave no driver counts"
+  }
+
+  # A driver without parasitics is allowed only where it drives no pin, as
+  # the unused input ports do
+  set loaded {}
+  foreach name [split [string trim $listing] "\n"] {
+    set name [string trim $name]
+    set pin [sta::find_pin $name]
+    set count 2
+    if {$pin ne "NULL"} {
+      set connected [$pin connected_pin_iterator]
+      set count 0
+      while {[$connected has_next]} {
+        $connected next
+        incr count
+      }
+      $connected finish
+    }
+    if {$count > 1} {
+      lappend loaded $name
+    }
+  }
+
+  set holes {}
+  if {$partial > 0} {
+    lappend holes "$partial drivers partly annotated"
+  }
+  if {[llength $loaded] > 0} {
+    lappend holes "[llength $loaded] drivers with loads and no parasitics, such as [join [lrange $loaded 0 4] {, }]"
+  }
+  if {[llength $holes] > 0} {
+    puts [join [lrange [split $annotation "\n"] 0 60] "\n"]
+    puts "flat_sta $corner $mode: FAIL, [join $holes {; }], after $joined top nets were joined to bank port nets"
+    exit 1
+  }
+  puts "flat_sta: $joined top nets joined to bank port nets, no driver partly annotated, $bare unloaded drivers without parasitics"
 }
 
 # With a built tree the SDC takes its port budgets from the mean clock

@@ -78,3 +78,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after placement"
+
+# Hand-off views kept in views/, compared with each new build
+[[rebuilt]]
+committed = "views/bank/nxu_bank.lef"
+built     = "build/handoff/base/nxu_bank/nxu_bank.lef"
+
+[[rebuilt]]
+committed = "views/bank/nxu_bank_*.lib"
+built     = "build/handoff/base/nxu_bank/nxu_bank_*.lib"

@@ -105,3 +105,12 @@ from   = ["hrst_n"]
 to     = ["u_hrst_sync.stage1_n_reg"]
 modes  = ["func"]
 reason = "asynchronous reset pin into its own synchroniser (spec 6.2)"
+
+# Hand-off views kept in views/, compared with each new build
+[[rebuilt]]
+committed = "views/base/nxu_top.lef"
+built     = "build/handoff/base/nxu_top/nxu_top.lef"
+
+[[rebuilt]]
+committed = "views/base/nxu_top_*.lib"
+built     = "build/handoff/base/nxu_top/nxu_top_*.lib"

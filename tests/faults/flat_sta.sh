@@ -8,20 +8,26 @@ cd "$(dirname "$0")/../.."
 
 top=${TOP_NETLIST:-build/checks/netlists/placed/nxu_top.v}
 bank=${BANK_NETLIST:-build/checks/netlists/placed/nxu_bank.v}
+signoff_top=build/signoff/nxu_top/layout/final.v
+signoff_bank=build/signoff/nxu_bank/layout/final.v
+signoff_bank_spef=build/signoff/nxu_bank/parasitics/SS.spef
 work=build/checks/faults/flat_sta
 sta=${STA:-sta}
 rm -rf "$work"
 mkdir -p "$work"
 
-for file in "$top" "$bank"; do
+for file in "$top" "$bank" "$signoff_top" "$signoff_bank" "$signoff_bank_spef"; do
   if [[ ! -r $file ]]; then
     echo "fault flat_sta: FAIL, cannot read $file"
     exit 1
   fi
 done
 
+# The mended copies of the sequential cells that the check reads
+make -s build/checks/liberty/.mended || { echo "fault flat_sta: FAIL, no sequential cell copies"; exit 1; }
+
 run() {
-  env CORNER=ss MODE=func "$@" "$sta" -no_init -exit scripts/flat_sta.tcl
+  env CORNER=ss MODE=func SEQ_LIB_DIR=build/checks/liberty "$@" "$sta" -no_init -exit scripts/flat_sta.tcl
 }
 
 shown=0
@@ -78,6 +84,32 @@ block = re.sub(r"\.frz\s*\(\s*[^)]*\)", ".frz()", text[start.start():end], count
 open(sys.argv[2], "w").write(text[:start.start()] + block + text[end:])
 PYTHON
 expect open_pin "pins of u_bank0 are open" PLACED=1 TOP_NETLIST="$work/open_pin.v" BANK_NETLIST="$bank"
+
+# The bank's frz port net taken out of a copy of the bank's SPEF, so that
+# the top nets to each bank's frz pin lose their bank side
+python3 - "$signoff_bank_spef" "$work/no_frz_net.spef" <<'PYTHON'
+import sys
+removed = 0
+block = None
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as out:
+    for line in source:
+        if line.startswith("*D_NET "):
+            block = [line]
+        elif block is not None:
+            block.append(line)
+            if line.startswith("*END"):
+                if any(entry.split()[:2] == ["*P", "frz"] for entry in block):
+                    removed += 1
+                else:
+                    out.writelines(block)
+                block = None
+        else:
+            out.write(line)
+if removed != 1:
+    sys.exit(f"expected one port net frz, found {removed}")
+PYTHON
+expect no_port_net "partly annotated" TOP_NETLIST="$signoff_top" BANK_NETLIST="$signoff_bank" \
+  BANK_SPEF="$work/no_frz_net.spef" WORK_DIR="$work"
 
 # Sign-off views asked for where none exist
 expect no_views "cannot read" TOP_NETLIST="$work/absent_final.v" BANK_NETLIST="$bank"

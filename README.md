@@ -16,10 +16,13 @@ has 32 SRAM macros (16 value, 8 list and 8 address-list macros).
 
 ![Routed top level](doc/img/top_placed.png)
 
-The picture shows the routed top (layout T10): the four banks in a row along
-the south edge, and the top's strip along the north edge with the eight
-address lists (orange), flip-flops (blue) and clock gates (red). It is made
-by `make picture` from the final database.
+The picture shows the routed top of run MS1 with the routed bank drawn into
+each of its four places along the south edge: value macros (orange), list
+macros (brown), gather crossbar (green), scatter crossbar (purple), cluster
+port (yellow), configuration port (pink) and clock gates (red). The top's
+strip along the north edge holds the eight address lists (orange), flip-flops
+(blue) and clock gates (red). It is made by `make picture` from the final
+databases of both levels.
 
 ## Status
 
@@ -97,6 +100,8 @@ below.
 | `make bank-views` | The bank's abstract and timing views, one corner a session |
 | `make signoff` | Both levels from a clean checkout, `signoff run` on each, and the own checks |
 | `make checks CHECK_STAGE=final` | The project's own target checks in `scripts/` |
+| `make worst-paths`, `make freeze-path` | Excerpts of each level's worst paths, and of the flat freeze path against its budget |
+| `make picture`, `make bank-picture` | The layout pictures in `doc/img`, from the final databases |
 | `make formal`, `make model` | SBY proofs, and the Murphi models (outside CI; needs `rumur`) |
 
 ## Layout of the repository
