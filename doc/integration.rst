@@ -43,11 +43,97 @@ cables have drained, as the specification (section 4.4) requires.
 The partition ``nxu_bank`` is placed four times, R0, in a row along the south
 edge of the top, with its supply pins on M6 and its signal pins on the north
 and south edges. The top routes on M1 to M7 and joins the banks' supply pins
-with M7 straps. The chip grid above feeds the top's M7 straps. The hand-off
-views of each level and revision (GDS, LEF, Liberty, netlist, SPEF and SDC)
-are built by ``make signoff``, which is not yet complete from committed files.
+with M7 straps. The chip grid above feeds the top's M7 straps.
 
-4. Power
+4. Hand-off
+===========
+
+4.1 Views
+---------
+
+``make handoff`` builds the views of each level and revision into
+``build/handoff/REV/LEVEL/`` (``REV`` is ``base`` or ``eco``). The partition
+does not change in the ECO, so both revisions share its one set. The views
+are listed in the next table, and ``views/handoff.txt`` lists their files.
+
+==============  ==========================  =====================================================
+View            Corners or modes            Notes
+==============  ==========================  =====================================================
+GDS             \-                          The level's final layout, banks merged into the top
+LEF abstract    \-                          ``write_abstract_lef``, kept in ``views/``
+Liberty         SS, TT, FF                  ``write_timing_model``, one corner a session, from
+                                            constraints without a driving cell on the clocks,
+                                            kept in ``views/``
+Netlist         \-                          Final netlist of the level
+SPEF            SS, TT, FF                  One extraction; ASAP7 has one rule set, so TT and FF
+                                            link to the SS file
+SDC             func, shift                 The sign-off constraints as written by the timer
+==============  ==========================  =====================================================
+
+The timing models leave out derates and clock uncertainty. The top's model
+times each bank by the bank's model of the same corner. Sign-off compares the
+kept LEF and Liberty with each new build, and ``make check-views`` compares
+the top's Liberty with flat timing of its port paths. The bank's models were
+written with the SDC's 5 fF on every output and a BUFx2 at every input, so
+their clock-to-output arcs carry about 18 ps at SS for that load, which a
+parent must not add again.
+
+4.2 Clocks and latency
+----------------------
+
+``xclk`` enters at the north edge centre and ``hclk`` on the west edge. The
+port budgets refer to the mean clock arrival at the port registers, which
+sign-off measured (run W12) as given in the next table, together with the
+mean arrival at the bank's registers from its ``xclk`` pin, to which the
+top's tree is balanced.
+
+======  ======================  ======================
+Corner  Top, mean ``xclk``      Bank, from its pin
+        arrival (ps)            (ps)
+======  ======================  ======================
+SS      640.6                   342.2
+TT      473.6                   255.8
+FF      378.2                   206.3
+======  ======================  ======================
+
+4.3 Port budgets
+----------------
+
+The ports are timed against external delays of 400 ps on the link ports,
+500 ps on the cluster ports and 1.25 ns on AHB-Lite, with 0 ps as the least
+delay, a BUFx2 driving each input and 5 fF on each output. In shift mode
+every port has 3.0 ns.
+
+4.4 Supplies
+------------
+
+``VDD`` and ``VSS`` are the only supplies, on M7 straps every 2.7 um at the
+top. The IR runs assume that the chip grid feeds those straps every 50 um
+along each strap (532 points on ``VDD`` and 536 on ``VSS``, listed in
+``signoff/nxu_top.power.toml``, made by ``make power-sources``). With those
+feeds the static drop was 1.13% at the top and 0.69% in the bank (runs W12
+and W11), against 1.5% for each level.
+
+4.5 Typical-only macros
+-----------------------
+
+The three macros have a typical view only and are timed with a 10% derate at
+every corner. Their power is the specification's figure added to their
+Liberty's clock-pin energy. Timing of macro pins, the power estimate and the
+IR drop rest on these views and are estimates.
+
+4.6 Software use of the ECO revision
+------------------------------------
+
+In the ECO revision ``CTRL.INV_EN`` enables a freeze on an invalid word of
+the active dimension, and ``INV_STATUS`` records the step of the first such
+freeze (specification, section 10). Software sets ``INV_EN`` with the rest of
+``CTRL`` while idle. After a freeze it reads ``STATUS`` (``CAUSE_INV``) and
+``INV_STATUS``, reads the frozen state back, writes ``ABORT``, and clears
+``INV_STATUS.VALID`` by writing 1. A base revision reads ``INV_EN`` back as 0
+after writing 1.
+
+5. Power
 ========
 
 The upper power estimate is about 230 mW, of which about 41 mW of macros and

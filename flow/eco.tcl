@@ -433,6 +433,7 @@ if {[llength $unplaced]} {
 # Base signals move to the nearest buffer of their trees
 set retapped 0
 foreach inst $new_insts {
+  if {[string match eco_input_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -443,13 +444,32 @@ foreach inst $new_insts {
     set best $net
     set best_cost ""
     set candidates [tree_nets $net]
+
+    # With no buffer of the tree at eco_tap_slack, the one with most slack
+    set fallback ""
+    set fallback_slack ""
+    foreach candidate [lrange $candidates 1 end] {
+      set driver [driver_of $candidate]
+      set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slack [get_property $pin slack_max]
+      if {$slack >= $eco_tap_slack} {
+        set fallback ""
+        break
+      }
+      if {$fallback_slack eq "" || $slack > $fallback_slack} {
+        set fallback $candidate
+        set fallback_slack $slack
+      }
+    }
+
     foreach candidate $candidates {
       set driver [driver_of $candidate]
       if {$driver eq ""} continue
       if {!$on_freeze_path && $candidate eq $net && [llength $candidates] > 1} continue
       set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
       if {$pin eq ""} continue
-      if {$candidate ne $net && [get_property $pin slack_max] < $eco_tap_slack} continue
+      if {$candidate ne $net && $candidate ne $fallback && [get_property $pin slack_max] < $eco_tap_slack} continue
       lassign [[$driver getInst] getLocation] cx cy
       set microns [expr {(abs($cx - $x) + abs($cy - $y)) / double([$block getDbUnitsPerMicron])}]
       set cost $microns
@@ -509,11 +529,15 @@ report_stage_timing eco_groute
 # Detailed routing and hold of the new paths
 # ============================================================================
 
+# Extraction runs in a session of its own, as in the repair stage, because
+# in this one it would drop the router's patches from the database (run E5:
+# 7,543 minimum-area markers on M2 at sign-off)
 proc route_and_extract {stage} {
-  global build_dir platform_dir
+  global build_dir
   detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$stage.spef
+  write_db $build_dir/route.odb
+  exec openroad -no_init -exit flow/extract.tcl > $build_dir/logs/${stage}_extract.log 2>@1
+  file rename -force $build_dir/route.spef $build_dir/$stage.spef
   foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/$stage.spef
   }
@@ -521,9 +545,31 @@ proc route_and_extract {stage} {
 }
 
 route_and_extract eco_route
-write_db $build_dir/eco_route.odb
 report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner ff -group_path_count 12 -endpoint_path_count 1 -format end
+
+# New gates on paths short of setup take the strongest LVT drive of their
+# function. Placed at the centre of their loads, x1 gates drove up to 18 fF
+# with 277 ps of slew (run E5).
+set sized {}
+foreach inst $new_insts {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^S?DFF|^SDF|^ICG|^HB} $master]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || [get_property $pin slack_max] >= $eco_size_slack} continue
+    set stronger [drive_variant $master]
+    if {$stronger ne $master && [$db findMaster $stronger] ne "NULL"} {
+      lappend sized [list $inst $stronger]
+    }
+  }
+}
+foreach entry $sized {
+  lassign $entry inst stronger
+  $inst swapMaster [$db findMaster $stronger]
+}
+puts "ECO: [llength $sized] new gates short of setup moved to a stronger drive"
 
 # Hold misses on paths that the ECO made or changed get a chain of delay
 # cells in front of their endpoint. The kit's hold buffers, which the base
@@ -595,7 +641,7 @@ dict for {end_name miss} $misses {
 }
 puts "ECO hold: $chains chains, $hold_index delay cells"
 
-if {$hold_index} {
+if {$hold_index || [llength $sized]} {
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
@@ -605,8 +651,9 @@ if {$hold_index} {
   }
   global_connect
   check_placement -verbose
+  set rerouted [lmap entry $sized {lindex $entry 0}]
   foreach inst $new_insts {
-    if {![string match eco_hold_* [$inst getName]]} continue
+    if {![string match eco_hold_* [$inst getName]] && [lsearch -exact $rerouted $inst] < 0} continue
     foreach iterm [$inst getITerms] {
       set hold_net [$iterm getNet]
       if {$hold_net ne "NULL" && [$hold_net getSigType] ni {POWER GROUND} && [$hold_net getWire] ne "NULL"} {

@@ -49,3 +49,7 @@ set freeze_path_margin 30
 set eco_base_spef     build/nxu_top/final.spef
 set eco_tap_ps_per_um 0.3
 set eco_tap_slack     60
+
+# After the first route, new gates whose output has less setup slack than
+# this take a stronger drive
+set eco_size_slack    40

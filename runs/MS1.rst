@@ -99,7 +99,10 @@ Setup at SS, func          +2.8 ps       -12.7 ps
 Hold at SS, func           +3.5 ps       +5.1 ps
 Setup at FF, func          +175.2 ps     +174.1 ps
 Hold at FF, func           +0.6 ps       +1.8 ps
-Hold at FF, shift          +13.7 ps      +0.6 ps
+Setup at SS, shift         +6503.8 ps    +523.4 ps
+Hold at SS, shift          +49.9 ps      +5.1 ps
+Setup at FF, shift         +6651.4 ps    +767.3 ps
+Hold at FF, shift          +13.7 ps      +1.8 ps
 Freeze path, worst bank    77.2 ps       70.3 ps
 =========================  ============  ============
 

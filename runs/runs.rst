@@ -42,6 +42,10 @@ T7     top       finish            +9.4       0         -4.5      0           0 
 T8     top       global route      \-         \-        \-        32          \-        \-     \-      \-          M6 over the lists (record T10)
 T9     top       finish            +3.9       0         -2.9      0           0         13079  1893    \-          M5 over the lists (record T10)
 T10    top       finish            +12.2      0         -3.9      0           0         13205  1897    \-          M7 every 2.7 um, clean clone (record T10)
+R5     bank      finish            +1.1       0         +8.4      0           0         21603  2468    49.2%       Run MS1 from a fresh clone; equal to R4
+T11    top       finish            +12.2      0         -3.9      0           0         13205  1897    \-          Run MS1 from a fresh clone; equal to T10
+E5     top ECO   finish            -31.3      -36.5     -4.6      0           0         13326  1918    \-          ECO on T10, 121 cells added (record E1)
+E7     top ECO   finish            see E1     \-        \-        0           \-        \-     \-      \-          Tap, sizing and extraction fixes (record E1)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 2. Verification runs
@@ -69,6 +73,17 @@ W8   Whole bank run on the clean-clone rebuild    SIGNOFF PASS, 28 checks; netli
 W9   Whole top run on T10, stopped after slack    Hold -2.6 ps at FF on one scan path; repair moved two flops
 W10  Whole top run on T10, ``--record``           SIGNOFF PASS (record T10)
 O2   Own checks on the clean-clone R4 and T10     Every check passes, flat timing and access time included
+MS1  ``make signoff`` from a fresh clone of       exit 0 in 2 h 55 min: W11 and W12 below, and O3 (record MS1)
+     14b9933, eight threads
+W11  Whole bank run on R5, in MS1                 SIGNOFF PASS, 29 checks, outline goal 13,625 um2
+W12  Whole top run on T11, in MS1                 SIGNOFF PASS, 30 checks, outline goal 67,105 um2
+O3   Own checks on R5 and T11, in MS1             Every check passes, with O2's figures
+O4   Flat timing on MS1, boundary nets joined     SS func setup -12.7 ps on u_bank3's value macros (record MS1)
+B3   ECO bench on the patched RTL                 9 of 9 runs pass, ``invalid`` and ``invalid_edges`` included
+M2   ECO mutants and coverage                     93.3% (28/30) and 95% (19/20); lines and branches 100%
+F2   ``make formal-eco``, ``formal-eco-broken``   ECO freeze proof passes; fails on three broken copies
+W13  ECO top run on E5, partial                   FAIL: port loops, equivalence, markers, setup -31.3 ps (record E1)
+CI7  ``.ci/run`` on a clean clone of ca2c5e6      7 of 7 checks pass in 1,103 s, two streams
 ==== ============================================ ============================================================
 
 The cell counts P1 and P3 were taken at the first synthesis of each level.

@@ -18,8 +18,8 @@ gds   = "build/nxu_top_eco/final.gds"
 [frozen]
 start  = "build/nxu_top/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO adds cells to the routed base layout and moves none of its cells (spec 10.6)"
+except = ["inv_en_reg", "inv_hit_reg", "u_csr.inv_*", "u_dsw.g_link*inv_q_reg"]
+reason = "the ECO's 31 flops join existing clock-gate leaves of the frozen tree as new sinks (spec 10.6)"
 
 [[goal]]
 figure = "eco_cells"

@@ -26,56 +26,72 @@ databases of both levels.
 
 ## Status
 
-Both levels are **signed off** on the base revision: `signoff run` gives
-SIGNOFF PASS for the partition (run W8, 28 checks) and for the top (run W10,
-layout T10). RTL is frozen at commit a8a1b85 (the specification, section 11).
-The own checks pass on both final layouts (run O2), flat timing across the
-levels included.
+**Base revision: signed off**, with one own check open. Run MS1 rebuilt both
+levels from a fresh clone of commit 14b9933 with the one command `make
+signoff` (eight threads, 2 h 55 min, no stage run by hand): SIGNOFF PASS for
+the partition (W11, 29 checks) and for the top (W12, 30 checks), both within
+their outline goals, and every own check passed (O3). Its layouts R5 and T11
+are byte-identical to R4 and T10. RTL is frozen at commit a8a1b85 (the
+specification, section 11).
 
-Both levels were rebuilt from a clean clone with `make signoff`. The bank's
-stages ran the scripts of f72adb5 and gave a netlist and DEF identical to
-layout R4. The top's stages through the finish ran the scripts of cc493eb,
-then the repair, finish and clock slew stages ran again with those of
-5c430e8, which moved two flops to a slower Vt for a 2.6 ps hold miss found by
-the first top run (W9). The later commits change only documents and the
-pending list. The sign-off runs and own checks were started by hand in that
-clone, so that they could run side by side, rather than by the one `make
-signoff` command, and no single `make signoff` has yet run from a checkout of
-the last commit.
+After MS1 the flat timing check was found to time 1154 nets that cross a
+bank boundary without their wire, and shift mode without the gated
+registers. Corrected (O4), it reads setup -12.7 ps at SS on ten value-macro
+inputs of `u_bank3`, which stands in `signoff/pending` (record MS1).
+
+**ECO revision: built, not signed off.** The patch (`eco/`), its
+specification and review, testbench, mutants and freeze proof are done. The
+ECO stage adds 121 cells to the routed base top and moves none (E5); its
+partial sign-off run found faults of the stage, which E7 takes in (record
+E1). No whole sign-off run of the ECO layout has passed yet, and the hand-off
+views of the ECO top and release 1.0 are open.
 
 The table gives the targets against the measured results. Each figure names
 the run that made it; the runs are listed in `runs/runs.rst`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W10, `+test=workload` |
-| Testbench runs on RTL and both netlists, top | all pass | 4 of 4 runs, gate level from random and all-ones starts | W10 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W10 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W8 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W10 |
-| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O2 |
-| Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 |
-| Cells placed, all levels | about 96,000 | 99,617 (13,205 top, 4 x 21,603 bank) | W8, W10 |
-| Partition utilization at start | 48% | 48.0% | O1 |
-| Die outline | about 2:1 | 362.8 x 185.0 um (1.96) | W10 |
-| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W8 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +12.2 ps and +2.1 ps | W10 |
-| Flat setup and hold across the levels, func | 0 ps | +2.8 ps at SS and +0.6 ps at FF | O2 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO | +77.2 ps | O2 |
-| Port skew at SS, top | 50 ps | 46.6 ps | W10 |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | R4, T10 |
-| Router markers | 0 | bank 0, top 0 | W8, W10 |
-| DRC and LVS | clean | both clean | W8, W10 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.12% (VDD) and 1.13% (VSS) | W8, W10 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W8, W10 |
-| SLVT share | 25% per level | bank 1.15%, top 2.84% | O2 |
-| Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O2 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O2 |
-| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W8, W10 |
+| Target | Limit | Base | Run | ECO | Run |
+|---|---|---|---|---|---|
+| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 |
+| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W12 | 9 of 9 runs on RTL | B3 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W12 | 93.3% and 95% | M2 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W11 | bank unchanged | W11 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W12 | 100% and 100% | M2 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O3 | not run | |
+| Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 |
+| Cells placed, all levels | about 96,000 | 99,617 (13,205 top, 4 x 21,603 bank) | W12 | 99,738 (13,326 top) | E5 |
+| ECO cells added or moved, top | 150 | | | 121 added, 0 moved | E5, W13 |
+| Partition utilization at start | 48% | 48.0% | O1 | unchanged | |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W11, W12 | unchanged | W13 |
+| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W11 | bank unchanged | W11 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +12.2 ps and +2.1 ps | W12 | -31.3 ps and +1.3 ps (E5) | W13 |
+| Flat setup and hold across the levels, func | 0 ps | -12.7 ps at SS, +1.8 ps at FF | O4 | not run | |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO | +70.3 ps | O4 | not run | |
+| Port skew at SS, top | 50 ps | 46.6 ps | W12 | | |
+| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | O3 | top 53.1 ps (E5) | E5 |
+| Router markers | 0 | bank 0, top 0 | W11, W12 | | |
+| DRC and LVS | clean | both clean | W11, W12 | not run | |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W11, W12 | not run | |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W11, W12 | not run | |
+| SLVT share | 25% per level | bank 1.15%, top 2.84% | O3 | | |
+| Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | | |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O3 | | |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O3 | | |
+| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W11, W12 | | |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
+
+### Margins to watch through the ECO
+
+A block owner watches these thin margins of the base, each from its run.
+
+| Margin | Figure | Run |
+|---|---|---|
+| Top port skew | 46.6 ps of 50 | W12 |
+| Flat hold at FF, func | +1.8 ps (+0.6 ps before the boundary nets were joined) | O4, O3 |
+| Bank clock slew at TT | 58.9 ps of 60 | O3 |
+| Freeze path kept for the ECO | 70.3 ps flat (77.2 ps before the join) | O4, O3 |
+| Flat setup at SS, func | -12.7 ps, open | O4 |
 
 ## Build and test
 
@@ -90,19 +106,23 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
-levels, the partition's flow through placement, `signoff run --early` at both
-levels and the floorplan and scan target checks. Other targets are listed
-below.
+levels and on the ECO revision, the partition's flow through placement,
+`signoff run --early` at both levels and the floorplan and scan target
+checks, in two streams side by side. On a clean clone it took 18 minutes
+(run CI7). Other targets are listed below.
 
 | Target | What it builds or checks |
 |---|---|
 | `make bank-final`, `make top-final` | A level from synthesis to GDS, with its clock slew check |
 | `make bank-views` | The bank's abstract and timing views, one corner a session |
-| `make signoff` | Both levels from a clean checkout, `signoff run` on each, and the own checks |
+| `make signoff` | Both levels and both revisions from a clean checkout, the hand-off views, `signoff run` on each configuration, and the own checks |
+| `make eco-final`, `make checks-eco` | The ECO revision: patched sources, synthesis, the ECO stage on the base top, and its own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels and revisions in `build/handoff` |
+| `make check-views` | The top's Liberty against flat timing of its port paths |
 | `make checks CHECK_STAGE=final` | The project's own target checks in `scripts/` |
 | `make worst-paths`, `make freeze-path` | Excerpts of each level's worst paths, and of the flat freeze path against its budget |
 | `make picture`, `make bank-picture` | The layout pictures in `doc/img`, from the final databases |
-| `make formal`, `make model` | SBY proofs, and the Murphi models (outside CI; needs `rumur`) |
+| `make formal`, `make formal-eco`, `make model` | SBY proofs of both revisions, and the Murphi models (outside CI; needs `rumur`) |
 
 ## Layout of the repository
 
@@ -113,6 +133,8 @@ below.
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings per level |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
+| `eco/` | The ECO revision's RTL and testbench patches and its make rules |
+| `views/` | Hand-off abstracts and timing views, compared at each sign-off run |
 | `designs/` | Design descriptions for sign-off |
 | `formal/`, `model/` | SBY proofs and Murphi protocol models |
 | `scripts/`, `tests/` | Own target checks and their fault demonstrations |
@@ -121,8 +143,19 @@ below.
 
 ## Open items
 
-* The ECO revision and the hand-off views of both revisions.
-* A `make signoff` run from a checkout of the last commit, in one command.
+* Flat setup at SS of -12.7 ps into `u_bank3`'s value macros (O4, pending).
+  The fix is a transition limit on the banks' input pins in the top's flow,
+  for the next base revision.
+* The ECO layout E7 has no whole sign-off run yet, nor the ECO's own checks
+  (flat timing, scan shift, four-state, Vt mix, IR split, floorplan), the
+  ECO top's hand-off views and its `[[rebuilt]]` entries.
+* `make check-views` reads the base top's Liberty within 2.0 ps of flat
+  timing on paths through a bank; the bank's views were written with the
+  SDC's 5 fF on every output and a BUFx2 at every input, which the check
+  allows for arc by arc. Rewriting them without those would move the top.
+* `make signoff` with the ECO, from a clean checkout, and release 1.0 have
+  not run.
 * The access-time check runs the bench through `signoff run --only bench`
   with a probe bound into the register block, because the bench itself may
-  not reach inside the design. It is not part of CI.
+  not reach inside the design. It is not part of CI, and was not run on the
+  ECO revision.
