@@ -583,7 +583,8 @@ Buffer entry flags, per link     16     ``u_gate_high`` of the entry        ICGx
 The status gate's enable gains the set and clear of ``INV_STATUS``, which are
 ORed into it. The freeze gate gains ``inv_en & inv_hit_q & run_q``, ORed
 into its output, and each response flop that an ECO field reaches gains an
-OR gate at its input. Each new flip-flop is a scan flip-flop and is stitched
+OR gate at its input, in place of the buffer that drove the input where
+there was one. Each new flip-flop is a scan flip-flop and is stitched
 into the chain of a flip-flop on the same clock gate, directly after it, so
 chain count, scan ports and clock domains are unchanged. The longest chain of
 the base revision holds 286 flip-flops, well under the limit of 400. The flag
@@ -596,8 +597,8 @@ the freeze gate, which the 40 ps kept in the base revision covers.
 The planned cells are given in the next table. The ECO may add or move at
 most 150 top cells in all. A cell counts as added when it is not in the base
 layout and as moved when it is in the base layout at another place. Base
-cells are not moved, and fill cells are not counted. The ECO stage reports
-both counts.
+cells are not moved, a base buffer that an OR gate replaces counts as
+removed, and fill cells are not counted. The ECO stage reports the counts.
 
 =============================================  =====
 Item                                           Cells

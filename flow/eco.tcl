@@ -296,6 +296,7 @@ foreach term $eco_terms {
 }
 
 set term_index 0
+set replaced_buffers {}
 foreach {term target} $eco_targets {
   lassign $target kind pin_name
   set term_net [resolve $term_refs($term)]
@@ -311,12 +312,35 @@ foreach {term target} $eco_targets {
   incr term_index
   switch $kind {
     pin {
-      # The pin takes the OR of its old signal and the term
+      # The pin takes the OR of its old signal and the term. Where a buffer
+      # of its own drives the pin, the OR takes the buffer's place, so that
+      # the path gains no stage: at the response flops an OR behind the
+      # buffer cost 13 ps of setup at SS (run E7).
       set old [[$inst findITerm $pin] getNet]
-      eco_connect $gate A $old
-      eco_connect $gate B $term_net
-      eco_connect $gate Y $joined
-      eco_connect $inst $pin $joined
+      set driver [driver_of $old]
+      set sinks [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] \
+            && [llength $sinks] == 1 && [llength [$old getBTerms]] == 0} {
+        set buffer [$driver getInst]
+        set source [[$buffer findITerm A] getNet]
+        $gate swapMaster [$db findMaster $eco_or_buffer_cell]
+        $gate setLocation {*}[$buffer getLocation]
+        touch_net $source
+        touch_net $old
+        lappend replaced_buffers [$buffer getName]
+        set index [lsearch -exact $base_insts $buffer]
+        set base_insts [lreplace $base_insts $index $index]
+        odb::dbInst_destroy $buffer
+        eco_connect $gate A $source
+        eco_connect $gate B $term_net
+        eco_connect $gate Y $old
+        odb::dbNet_destroy $joined
+      } else {
+        eco_connect $gate A $old
+        eco_connect $gate B $term_net
+        eco_connect $gate Y $joined
+        eco_connect $inst $pin $joined
+      }
     }
     root {
       # The whole tree behind the pin takes the OR: the gate goes in at the
@@ -554,7 +578,7 @@ report_checks -path_delay min -corner ff -group_path_count 12 -endpoint_path_cou
 set sized {}
 foreach inst $new_insts {
   set master [[$inst getMaster] getName]
-  if {[regexp {^S?DFF|^SDF|^ICG|^HB} $master]} continue
+  if {[regexp {^S?DFF|^SDF|^ICG|^HB} $master] || [string match eco_or_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
@@ -675,6 +699,7 @@ report_checks -path_delay max -corner ss -group_path_count 12 -endpoint_path_cou
 
 set channel [open $build_dir/reports/eco_cells.txt w]
 puts $channel [format "ECO cells added: %d, limit 150. Base cells moved: none, all are held." [llength $new_insts]]
+puts $channel "Base buffers replaced by the OR gates of the ECO terms: [lsort $replaced_buffers]"
 foreach inst $new_insts {
   puts $channel [format "%-60s %s" [$inst getName] [[$inst getMaster] getName]]
 }

@@ -53,3 +53,6 @@ set eco_tap_slack     60
 # After the first route, new gates whose output has less setup slack than
 # this take a stronger drive
 set eco_size_slack    40
+
+# An OR gate that takes the place of a base buffer drives that buffer's wire
+set eco_or_buffer_cell OR2x4_ASAP7_75t_SL

@@ -4,11 +4,11 @@
 .. ============================================================================
 
 ====================================
-E1 to E7: the ECO on the routed base
+E1 to E8: the ECO on the routed base
 ====================================
 
 The ECO stage (``flow/eco.tcl``) adds the patch's cells to the routed base
-top of layout T10, which run MS1 rebuilt unchanged as T11. Seven runs of the
+top of layout T10, which run MS1 rebuilt unchanged as T11. Eight runs of the
 stage were made before the ECO layout was judged, each on the same base
 database and with the same patched RTL. Each run took in the fixes that the
 one before called for.
@@ -61,12 +61,12 @@ E4     Registers' own outputs kept out                             Setup -69.1 p
 E5     Drivers' own nets kept out, nearest buffer with 60 ps of    Setup -31.3 ps at one new status flop; hold met
        slack; freeze-path cells at the strongest LVT drive; hold   with 6 delay cells; sign-off found port loops,
        chains of delay cells after extraction                      7,543 minimum-area markers and -31.3 ps
-E6     Stopped: the port buffers' inputs had been moved onto       \-
-       their own outputs by the tap search
-E7     Port buffers left out of the tap search; the buffer with    See below
-       most slack when none has 60 ps; new gates short of 40 ps
-       of setup at a stronger drive; extraction in a session of
-       its own
+E6     New gates short of 40 ps of setup at a stronger drive       Stopped once W13 showed E5's faults
+E7     Port buffers left out of the tap search; the buffer with    129 cells added, hold met with 14 delay cells;
+       most slack when none has 60 ps; extraction in a session     setup -13.0 ps at a response flop, whose OR
+       of its own                                                  gate had been sized up behind a buffer
+E8     At a pin driven by a buffer of its own, the OR gate takes   See below
+       the buffer's place; OR gates not sized up
 =====  ==========================================================  ===============================================
 
 Causes
@@ -95,4 +95,4 @@ loops and left the ports unread, so the four input flags differed in
 equivalence. Extraction in the stage's own session dropped the router's
 patches before the database was written (7,543 minimum-area markers on M2),
 as the finish stage's comment warns. And one new status flop missed setup
-by 31.3 ps behind x1 gates that drove up to 18 fF. E7 takes in all three.
+by 31.3 ps behind x1 gates that drove up to 18 fF. E7 took in all three.

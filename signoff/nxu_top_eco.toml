@@ -113,3 +113,13 @@ from   = ["hrst_n"]
 to     = ["u_hrst_sync.stage1_n_reg"]
 modes  = ["func"]
 reason = "asynchronous reset pin into its own synchroniser (spec 6.2)"
+
+# Hand-off views of the ECO top, kept in views/eco and compared with each
+# new build (the bank's are compared by its own run)
+[[rebuilt]]
+committed = "views/eco/nxu_top.lef"
+built     = "build/handoff/eco/nxu_top/nxu_top.lef"
+
+[[rebuilt]]
+committed = "views/eco/nxu_top_*.lib"
+built     = "build/handoff/eco/nxu_top/nxu_top_*.lib"

@@ -76,6 +76,7 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | | |
 | Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O3 | | |
 | Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O3 | | |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V1 | not run | |
 | Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W11, W12 | | |
 
 Figures that depend on the macros rest on their typical-only views and are
@@ -149,10 +150,11 @@ checks, in two streams side by side. On a clean clone it took 18 minutes
 * The ECO layout E7 has no whole sign-off run yet, nor the ECO's own checks
   (flat timing, scan shift, four-state, Vt mix, IR split, floorplan), the
   ECO top's hand-off views and its `[[rebuilt]]` entries.
-* `make check-views` reads the base top's Liberty within 2.0 ps of flat
-  timing on paths through a bank; the bank's views were written with the
-  SDC's 5 fF on every output and a BUFx2 at every input, which the check
-  allows for arc by arc. Rewriting them without those would move the top.
+* The bank's timing views were written with the SDC's 5 fF on every output
+  and a BUFx2 at every input. `make check-views` allows for both arc by arc
+  (V1), and for 2.0 ps more on arcs through a bank pin, where the views lump
+  the pin and leave out the bank's port-net wire. Writing the bank's views
+  without them would move the top, so it waits for the next base revision.
 * `make signoff` with the ECO, from a clean checkout, and release 1.0 have
   not run.
 * The access-time check runs the bench through `signoff run --only bench`
