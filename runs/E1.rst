@@ -33,8 +33,9 @@ Gates copied from the new netlist        68
 Port buffers of ``lnk{d}_rx_inv``        4
 OR gates at the freeze gate, the status  12
 gate's enable and ten response flops
-Delay cells for hold (E5)                6
-Total added (E5), base cells moved       121, 0
+Delay cells for hold                     14
+Total added, base cells moved (E8)       129, 0
+Base buffers replaced by OR gates (E8)   10
 =======================================  =====
 
 Without the functional matching the cones held 213 gates, 96 of them
@@ -65,8 +66,9 @@ E6     New gates short of 40 ps of setup at a stronger drive       Stopped once 
 E7     Port buffers left out of the tap search; the buffer with    129 cells added, hold met with 14 delay cells;
        most slack when none has 60 ps; extraction in a session     setup -13.0 ps at a response flop, whose OR
        of its own                                                  gate had been sized up behind a buffer
-E8     At a pin driven by a buffer of its own, the OR gate takes   See below
-       the buffer's place; OR gates not sized up
+E8     At a pin driven by a buffer of its own, the OR gate takes   129 cells added, 10 base buffers replaced, none
+       the buffer's place; OR gates not sized up                   moved; setup +7.1 ps and hold met on the
+                                                                   ECO's paths (sign-off run W14)
 =====  ==========================================================  ===============================================
 
 Causes
@@ -96,3 +98,56 @@ equivalence. Extraction in the stage's own session dropped the router's
 patches before the database was written (7,543 minimum-area markers on M2),
 as the finish stage's comment warns. And one new status flop missed setup
 by 31.3 ps behind x1 gates that drove up to 18 fF. E7 took in all three.
+
+Result
+======
+
+Layout E8 was judged by the whole sign-off run W14 of ``nxu_top_eco``. Every
+check passed but ``record``, which had no row yet for the new configuration:
+31 checks, and run W15 (lock, bench, size, placement, routing, power, slack,
+exceptions, constrained, goals and record, with ``--record``) wrote its
+row. The main figures are given in the next table, against those of the
+base top (W12).
+
+============================  ===============  ===============
+Figure                        Base (W12)       ECO (W14)
+============================  ===============  ===============
+Setup at SS, both modes       +12.2 ps         +7.5 ps
+Hold at FF, both modes        +2.1 ps          +3.3 ps
+Port skew at SS               46.6 ps          47.3 ps
+Static IR drop                1.13%            1.13%
+Power with the banks          197.5 mW         197.5 mW
+Mutants, all and control      90% and 95%      93.3% and 95%
+Cells added, moved, removed   \-               129, 0, 10
+Nets rerouted                 \-               651
+Placed cells, top             13,205           13,324
+============================  ===============  ===============
+
+``frozen`` held ports, pins, pin order, outline, clock tree and placement
+against the base database, with the 31 new flops (new sinks of the tree)
+and the ten replaced buffers listed under ``except``. Equivalence with the
+resynthesised patched RTL and the comparison with the RTL both passed, as did
+DRC, LVS, the testbench on RTL and both netlists, and the comparison of the
+ECO top's LEF and Liberty with ``views/eco``.
+
+The own checks on E8 (run O5) gave these results.
+
+=============================  ==========================================================
+Check                          Result
+=============================  ==========================================================
+Floorplan and scan targets     PASS, 14 items
+Vt mix                         PASS, SLVT 2.90% of 13,324 cells
+Four-state, RTL and netlists   PASS, none of 432 samples unknown
+Scan shift                     PASS, 24 chains, the longest 301 flops
+IR split                       PASS, 1.86% and 1.79% in all
+Clock slew at TT               53.3 ps worst over 3,597 clock pins, the 31 new flops'
+                               pins on their five gates' leaves included
+Flat timing, func at SS        FAIL, setup -16.2 ps (base -12.7 ps), hold +7.0 ps
+Flat timing, func at FF        PASS, setup +173.6 ps, hold +3.0 ps
+Flat timing, shift             PASS at SS and FF, hold +7.0 ps and +3.0 ps
+Freeze path, flat at SS        49.4 ps into ``u_bank3`` (base 70.3 ps), with the new term
+=============================  ==========================================================
+
+The flat setup miss at SS is the base revision's (record MS1), 3.5 ps worse,
+and stands in ``signoff/pending``. The ECO spent 20.9 ps of the 70.3 ps that
+the base kept on the freeze path.

@@ -45,7 +45,8 @@ T10    top       finish            +12.2      0         -3.9      0           0 
 R5     bank      finish            +1.1       0         +8.4      0           0         21603  2468    49.2%       Run MS1 from a fresh clone; equal to R4
 T11    top       finish            +12.2      0         -3.9      0           0         13205  1897    \-          Run MS1 from a fresh clone; equal to T10
 E5     top ECO   finish            -31.3      -36.5     -4.6      0           0         13326  1918    \-          ECO on T10, 121 cells added (record E1)
-E7     top ECO   finish            see E1     \-        \-        0           \-        \-     \-      \-          Tap, sizing and extraction fixes (record E1)
+E7     top ECO   finish            -13.0      -18.7     -4.4      0           0         13334  1920    \-          Tap, sizing and extraction fixes (record E1)
+E8     top ECO   finish            +7.1       0         -4.5      0           0         13324  1919    \-          OR gates in the place of buffers (record E1)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 2. Verification runs
@@ -85,6 +86,9 @@ F2   ``make formal-eco``, ``formal-eco-broken``   ECO freeze proof passes; fails
 W13  ECO top run on E5, partial                   FAIL: port loops, equivalence, markers, setup -31.3 ps (record E1)
 CI7  ``.ci/run`` on a clean clone of ca2c5e6      7 of 7 checks pass in 1,103 s, two streams
 V1   ``make check-views``, base views of T10      PASS at SS, TT and FF: 236 arcs each, every arc within its terms
+W14  Whole ECO top run on E8                      31 checks pass; record failed, with no row yet (record E1)
+W15  ECO top run on E8 with ``--record``          Renews the figures of W14's checks for the record
+O5   Own checks on E8                             All pass but flat setup at SS, -16.2 ps (record E1)
 ==== ============================================ ============================================================
 
 The cell counts P1 and P3 were taken at the first synthesis of each level.

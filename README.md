@@ -39,12 +39,16 @@ bank boundary without their wire, and shift mode without the gated
 registers. Corrected (O4), it reads setup -12.7 ps at SS on ten value-macro
 inputs of `u_bank3`, which stands in `signoff/pending` (record MS1).
 
-**ECO revision: built, not signed off.** The patch (`eco/`), its
-specification and review, testbench, mutants and freeze proof are done. The
-ECO stage adds 121 cells to the routed base top and moves none (E5); its
-partial sign-off run found faults of the stage, which E7 takes in (record
-E1). No whole sign-off run of the ECO layout has passed yet, and the hand-off
-views of the ECO top and release 1.0 are open.
+**ECO revision: passes its whole sign-off run but for the record row.**
+The patch (`eco/`), its specification and review, testbench, mutants and
+freeze proof are done. The ECO stage adds 129 cells to the routed base top,
+moves none and replaces ten buffers by the OR gates of the new read terms
+(layout E8, record E1). Its whole sign-off run W14 passed 31 checks, and
+failed `record` only because `runs/signoff.csv` had no row for the new
+configuration yet, which run W15 wrote with `--record`. The ECO's own checks
+pass but flat setup at SS (-16.2 ps, the base's miss). The ECO top's LEF and
+Liberty are kept in `views/eco`. One `make signoff` with the ECO from a clean
+checkout, and release 1.0, have not run.
 
 The table gives the targets against the measured results. Each figure names
 the run that made it; the runs are listed in `runs/runs.rst`.
@@ -52,32 +56,32 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Target | Limit | Base | Run | ECO | Run |
 |---|---|---|---|---|---|
 | Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 |
-| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W12 | 9 of 9 runs on RTL | B3 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W12 | 93.3% and 95% | M2 |
+| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W12 | 9 of 9 runs, RTL and both netlists | W14 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W12 | 93.3% and 95% | W14 |
 | Mutants, bank: all and control | 85% and 70% | 100% and 90% | W11 | bank unchanged | W11 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W12 | 100% and 100% | M2 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W12 | 100% and 100% | M2, W14 |
 | Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O3 | not run | |
 | Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 |
-| Cells placed, all levels | about 96,000 | 99,617 (13,205 top, 4 x 21,603 bank) | W12 | 99,738 (13,326 top) | E5 |
-| ECO cells added or moved, top | 150 | | | 121 added, 0 moved | E5, W13 |
+| Cells placed, all levels | about 96,000 | 99,617 (13,205 top, 4 x 21,603 bank) | W12 | 99,736 (13,324 top) | W14 |
+| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced) | W14 |
 | Partition utilization at start | 48% | 48.0% | O1 | unchanged | |
-| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W11, W12 | unchanged | W13 |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W11, W12 | unchanged, frozen | W14 |
 | Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W11 | bank unchanged | W11 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +12.2 ps and +2.1 ps | W12 | -31.3 ps and +1.3 ps (E5) | W13 |
-| Flat setup and hold across the levels, func | 0 ps | -12.7 ps at SS, +1.8 ps at FF | O4 | not run | |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO | +70.3 ps | O4 | not run | |
-| Port skew at SS, top | 50 ps | 46.6 ps | W12 | | |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | O3 | top 53.1 ps (E5) | E5 |
-| Router markers | 0 | bank 0, top 0 | W11, W12 | | |
-| DRC and LVS | clean | both clean | W11, W12 | not run | |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W11, W12 | not run | |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W11, W12 | not run | |
-| SLVT share | 25% per level | bank 1.15%, top 2.84% | O3 | | |
-| Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | | |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O3 | | |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O3 | | |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +12.2 ps and +2.1 ps | W12 | +7.5 ps and +3.3 ps | W14 |
+| Flat setup and hold across the levels, func | 0 ps | -12.7 ps at SS, +1.8 ps at FF | O4 | -16.2 ps at SS, +3.0 ps at FF | O5 |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.3 ps | O4 | +49.4 ps | O5 |
+| Port skew at SS, top | 50 ps | 46.6 ps | W12 | 47.3 ps | W14 |
+| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | O3 | top 53.3 ps, every new flop included | E8 |
+| Router markers | 0 | bank 0, top 0 | W11, W12 | top 0 | W14 |
+| DRC and LVS | clean | both clean | W11, W12 | clean | W14 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W11, W12 | top 1.13%, 1.86% in all | W14, O5 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W11, W12 | 197.5 mW with banks | W14 |
+| SLVT share | 25% per level | bank 1.15%, top 2.84% | O3 | top 2.90% | O5 |
+| Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O3 | 24 chains pass, longest 301 | O5 |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O3 | none unknown, RTL and routed netlist | O5 |
 | Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V1 | not run | |
-| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W11, W12 | | |
+| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W11, W12 | 31 of 32 checks, record row written after | W14, W15 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -144,19 +148,21 @@ checks, in two streams side by side. On a clean clone it took 18 minutes
 
 ## Open items
 
-* Flat setup at SS of -12.7 ps into `u_bank3`'s value macros (O4, pending).
-  The fix is a transition limit on the banks' input pins in the top's flow,
-  for the next base revision.
-* The ECO layout E7 has no whole sign-off run yet, nor the ECO's own checks
-  (flat timing, scan shift, four-state, Vt mix, IR split, floorplan), the
-  ECO top's hand-off views and its `[[rebuilt]]` entries.
+* Flat setup at SS: -12.7 ps into `u_bank3`'s value macros on the base
+  (O4) and -16.2 ps on the ECO layout (O5), both in `signoff/pending`. The
+  fix is a transition limit on the banks' input pins in the top's flow, for
+  the next base revision.
+* The ECO revision has not had a whole sign-off run that ends in SIGNOFF
+  PASS: W14 failed `record` only, for want of a row, and W15 wrote the row
+  from a partial run. `make check-views` has not run on the ECO top's views.
+* One `make signoff` from a clean checkout, the ECO included, and release
+  1.0 have not run. The ECO layout E8 was made by the ECO stage's scripts
+  run by hand on the base database of T10 (equal to MS1's T11), not by make.
 * The bank's timing views were written with the SDC's 5 fF on every output
   and a BUFx2 at every input. `make check-views` allows for both arc by arc
   (V1), and for 2.0 ps more on arcs through a bank pin, where the views lump
   the pin and leave out the bank's port-net wire. Writing the bank's views
   without them would move the top, so it waits for the next base revision.
-* `make signoff` with the ECO, from a clean checkout, and release 1.0 have
-  not run.
 * The access-time check runs the bench through `signoff run --only bench`
   with a probe bound into the register block, because the bench itself may
   not reach inside the design. It is not part of CI, and was not run on the
