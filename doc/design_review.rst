@@ -126,8 +126,7 @@ testbench (``+test=NAME``) and of the flow.
 ================
 
 A second review worked five more cases through the plan. Each held, and the
-specification was changed as the next table shows. The clock-slew check of
-case 5 runs on the clock tree of the ECO revision, which is not built yet.
+specification was changed as the next table shows.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +172,7 @@ case 5 runs on the clock tree of the ECO revision, which is not built yet.
      - medium
      - Every gate that an ECO flip-flop joins is sized for its load after the
        ECO (spec 10).
-     - Clock slew of the ECO revision
+     - Own clock slew check at TT on the ECO layout: 53.3 ps worst over every clock pin, the 31 new flops' included (E8)
 
 3. ECO review
 =============
@@ -216,14 +215,14 @@ faults in the next table. The cases that held are listed after it.
      - medium
      - A flag ``inv_hit_q`` is registered beside ``trig_hit_q``, and the term
        is ``inv_en & inv_hit_q`` (spec 10.2).
-     - Flat timing of the freeze path on the ECO layout, freeze flag proof
+     - Flat freeze path on the ECO layout, 49.4 ps (O5), and the ECO freeze flag proof (F2)
    * - E-4
      - The cell count of about 100 had no breakdown and no definition of an
        added or a moved cell, so the limit of 150 could not be checked.
      - low
      - The count is itemised and both terms are defined, and the ECO stage
        reports them (spec 10.6).
-     - ``[frozen]`` figures and the goal on added and moved cells
+     - ``[frozen]`` figures and the goal on added and moved cells: 129 added, 0 moved (W14)
    * - E-5
      - With ``VALID`` left set from an earlier freeze, a later freeze on a
        trigger word that was also invalid could not be told from one on the
