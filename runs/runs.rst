@@ -85,6 +85,7 @@ M2   ECO mutants and coverage                     93.3% (28/30) and 95% (19/20);
 F2   ``make formal-eco``, ``formal-eco-broken``   ECO freeze proof passes; fails on three broken copies
 W13  ECO top run on E5, partial                   FAIL: port loops, equivalence, markers, setup -31.3 ps (record E1)
 CI7  ``.ci/run`` on a clean clone of ca2c5e6      7 of 7 checks pass in 1,103 s, two streams
+CI8  ``.ci/run`` on a clean clone of ef7affb      7 of 7 checks pass in 907 s
 V1   ``make check-views``, base views of T10      PASS at SS, TT and FF: 236 arcs each, every arc within its terms
 W14  Whole ECO top run on E8                      31 checks pass; record failed, with no row yet (record E1)
 W15  ECO top run on E8 with ``--record``          Renews the figures of W14's checks for the record
