@@ -181,7 +181,7 @@ Offset  Name         Bits    Field          Access  Function
 0x04    CTRL         0       TRIG_EN        RW      Freeze on a trigger word
 \                    1       BP_EN          RW      Freeze at the breakpoint
 \                    2       INV_EN         RW      Freeze on an invalid word (ECO revision;
-                                                   reads 0 in the base revision)
+                                                    reads 0 in the base revision)
 \                    11:8    RX_WAIT        RW      Read delay ``RD = 6 + RX_WAIT``
 0x08    CMD          0       OPEN           WO      Idle to ready; opens the link inputs
 \                    1       ABORT          WO      Any state to idle
@@ -218,11 +218,11 @@ Offset  Name         Bits    Field          Access  Function
 \                    1       BP_HIT         RO      ``bp_hit_q``
 \                    2       INV_HIT        RO      ``inv_hit_q`` (ECO revision)
 0x40    INV_STATUS   5:0     STEP           RO      Step of the read that took the first
-                                                   invalid word that froze the unit (ECO
-                                                   revision, spec 10.3)
+                                                    invalid word that froze the unit (ECO
+                                                    revision, spec 10.3)
 \                    7:6     DIM            RO      Its dimension
 \                    8       VALID          W1C     A freeze on an invalid word happened.
-                                                   Writing 1 clears the whole register.
+                                                    Writing 1 clears the whole register.
 \                    8:0     \-             RO      Base revision: reserved, reads 0
 ======  ===========  ======  =============  ======  =============================================
 

@@ -25,18 +25,18 @@ base, over every value of its sources (at most 20 sources a cone), is taken
 from the base instead of copied. Random patterns alone matched the rare
 register-read terms to a constant, so each match is checked exactly.
 
-=======================================  =====
-Cells                                    Count
-=======================================  =====
-Flip-flops (scan, on their gates' leaves) 31
-Gates copied from the new netlist        68
-Port buffers of ``lnk{d}_rx_inv``        4
-OR gates at the freeze gate, the status  12
+==========================================  ======
+Cells                                       Count
+==========================================  ======
+Flip-flops, scan, on their gates' leaves    31
+Gates copied from the new netlist           68
+Port buffers of ``lnk{d}_rx_inv``           4
+OR gates at the freeze gate, the status     12
 gate's enable and ten response flops
-Delay cells for hold                     14
-Total added, base cells moved (E8)       129, 0
-Base buffers replaced by OR gates (E8)   10
-=======================================  =====
+Delay cells for hold                        14
+Total added, base cells moved (E8)          129, 0
+Base buffers replaced by OR gates (E8)      10
+==========================================  ======
 
 Without the functional matching the cones held 213 gates, 96 of them
 buffers that synthesis had put on register outputs.
