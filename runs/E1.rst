@@ -104,9 +104,11 @@ Result
 
 Layout E8 was judged by the whole sign-off run W14 of ``nxu_top_eco``. Every
 check passed but ``record``, which had no row yet for the new configuration:
-31 checks, and run W15 (lock, bench, size, placement, routing, power, slack,
-exceptions, constrained, goals and record, with ``--record``) wrote its
-row. The main figures are given in the next table, against those of the
+31 checks. Run W15 (lock, bench, size, placement, routing, power, slack,
+exceptions, constrained, goals and record, with ``--record``) wrote the row,
+the whole run W16 then passed the same 31 checks and found only the figure
+``eco_cells`` missing from it, and W17 (frozen and goals, with ``--record``)
+wrote that figure. No single run has yet ended in SIGNOFF PASS. The main figures are given in the next table, against those of the
 base top (W12).
 
 ============================  ===============  ===============

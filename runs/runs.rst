@@ -88,7 +88,10 @@ CI7  ``.ci/run`` on a clean clone of ca2c5e6      7 of 7 checks pass in 1,103 s,
 CI8  ``.ci/run`` on a clean clone of ef7affb      7 of 7 checks pass in 907 s
 V1   ``make check-views``, base views of T10      PASS at SS, TT and FF: 236 arcs each, every arc within its terms
 W14  Whole ECO top run on E8                      31 checks pass; record failed, with no row yet (record E1)
-W15  ECO top run on E8 with ``--record``          Renews the figures of W14's checks for the record
+W15  ECO top run on E8 with ``--record``          Writes the ECO configuration's row of the record
+W16  Whole ECO top run on E8, after W15           31 checks pass; record failed on eco_cells, not in the row
+W17  ECO top run on E8, frozen and goals,         Writes eco_cells (129) to the record
+     with ``--record``
 O5   Own checks on E8                             All pass but flat setup at SS, -16.2 ps (record E1)
 ==== ============================================ ============================================================
 

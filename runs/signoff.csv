@@ -42,6 +42,7 @@ nxu_top_eco,bench_workload_to_ns,218283
 nxu_top_eco,cell_area_um2,1918.95
 nxu_top_eco,core_area_um2,65926.1
 nxu_top_eco,die_area_um2,67104.7
+nxu_top_eco,eco_cells,129
 nxu_top_eco,excepted_endpoints,350
 nxu_top_eco,exceptions,11
 nxu_top_eco,hold_slack_ns,0.00331
