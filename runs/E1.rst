@@ -108,7 +108,8 @@ check passed but ``record``, which had no row yet for the new configuration:
 exceptions, constrained, goals and record, with ``--record``) wrote the row,
 the whole run W16 then passed the same 31 checks and found only the figure
 ``eco_cells`` missing from it, and W17 (frozen and goals, with ``--record``)
-wrote that figure. No single run has yet ended in SIGNOFF PASS. The main figures are given in the next table, against those of the
+wrote that figure. The whole run W18 then ended in SIGNOFF PASS for
+``nxu_top_eco``, 32 checks. The main figures are given in the next table, against those of the
 base top (W12).
 
 ============================  ===============  ===============

@@ -92,6 +92,7 @@ W15  ECO top run on E8 with ``--record``          Writes the ECO configuration's
 W16  Whole ECO top run on E8, after W15           31 checks pass; record failed on eco_cells, not in the row
 W17  ECO top run on E8, frozen and goals,         Writes eco_cells (129) to the record
      with ``--record``
+W18  Whole ECO top run on E8, after W17           SIGNOFF PASS, 32 checks
 O5   Own checks on E8                             All pass but flat setup at SS, -16.2 ps (record E1)
 ==== ============================================ ============================================================
 

@@ -39,15 +39,16 @@ bank boundary without their wire, and shift mode without the gated
 registers. Corrected (O4), it reads setup -12.7 ps at SS on ten value-macro
 inputs of `u_bank3`, which stands in `signoff/pending` (record MS1).
 
-**ECO revision: every check passes but the record, not yet signed off.**
+**ECO revision: SIGNOFF PASS at its level (run W18), one own check open.**
 The patch (`eco/`), its specification and review, testbench, mutants and
 freeze proof are done. The ECO stage adds 129 cells to the routed base top,
 moves none and replaces ten buffers by the OR gates of the new read terms
 (layout E8, record E1). Two whole sign-off runs of E8 passed 31 checks each
 and failed only `record`: W14 found no row for the new configuration, which
 W15 wrote with `--record` from a partial run, and W16 then found the one
-figure that W15 could not give (`eco_cells`, 129), which W17 wrote. No
-single run has yet given SIGNOFF PASS. The ECO's own checks pass but flat
+figure that W15 could not give (`eco_cells`, 129), which W17 wrote. The
+whole run W18 then gave SIGNOFF PASS for `nxu_top_eco`, 32 checks, with the
+bank's run W11 serving both revisions. The ECO's own checks pass but flat
 setup at SS (-16.2 ps, the base's miss). The ECO top's LEF and Liberty are
 kept in `views/eco`. One `make signoff` with the ECO from a clean checkout,
 and release 1.0, have not run.
@@ -83,7 +84,7 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O3 | 24 chains pass, longest 301 | O5 |
 | Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O3 | none unknown, RTL and routed netlist | O5 |
 | Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V1 | not run | |
-| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W11, W12 | 31 of 32 checks, record rows written after | W16, W17 |
+| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W11, W12 | SIGNOFF PASS, 32 checks | W18 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -154,9 +155,9 @@ minutes (run CI8). Other targets are listed below.
   (O4) and -16.2 ps on the ECO layout (O5), both in `signoff/pending`. The
   fix is a transition limit on the banks' input pins in the top's flow, for
   the next base revision.
-* The ECO revision has not had a whole sign-off run that ends in SIGNOFF
-  PASS: W14 and W16 failed `record` only, for want of rows that W15 and W17
-  then wrote. `make check-views` has not run on the ECO top's views.
+* The ECO layout E8 passed sign-off (W18) on a layout made by the ECO
+  stage's scripts run by hand, after record rows were written by two partial
+  runs (W15, W17). `make check-views` has not run on the ECO top's views.
 * One `make signoff` from a clean checkout, the ECO included, and release
   1.0 have not run. The ECO layout E8 was made by the ECO stage's scripts
   run by hand on the base database of T10 (equal to MS1's T11), not by make.
