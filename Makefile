@@ -150,6 +150,19 @@ build/%/route.odb: build/%/cts.odb flow/route.tcl $$(LAYOUT_SCRIPTS) FORCE
 build/%/repair.odb: build/%/route.odb flow/repair.tcl $$(LAYOUT_SCRIPTS) FORCE
 	$(call content_stage,$*,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
+# A level with settings for the fix stage (flow/LEVEL.fix.tcl) mends the
+# last violations of its routed layout on the repaired database
+# (flow/fix.tcl), and its finish stage reads fixed.odb. No level of the
+# base has them at present (runs T13 and T14, record MS2).
+ifneq ($(wildcard flow/nxu_top.fix.tcl),)
+build/nxu_top/fixed.odb: build/nxu_top/repair.odb flow/fix.tcl flow/fix_slew.tcl flow/extract.tcl flow/nxu_top.fix.tcl \
+    flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_top.tcl constraints/nxu_top.func.sdc constraints/nxu_top.sdc \
+    $(BANK_VIEWS) FORCE
+	$(call content_stage,nxu_top,fix,$(OPENROAD) -no_init -exit flow/fix.tcl)
+
+build/nxu_top/final.odb: build/nxu_top/fixed.odb
+endif
+
 build/%/final.odb: build/%/repair.odb flow/finish.tcl flow/stream.py $$(LAYOUT_SCRIPTS) FORCE
 	$(call content_stage,$*,finish,$(OPENROAD) -no_init -exit flow/finish.tcl)
 
@@ -162,13 +175,33 @@ build/%/reports/clock_slew.txt: build/%/final.odb flow/clock_slew.tcl $$(LAYOUT_
 FORCE:
 
 # ----------------------------------------------------------------------------
+# Proofs, protocol models, own checks, CI, ECO and hand-off
+# ----------------------------------------------------------------------------
+
+include formal/formal.mk
+include model/model.mk
+include scripts/checks.mk
+include ci/ci.mk
+include eco/eco.mk
+include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # Both levels and both revisions from the checkout to GDS, the hand-off
-# views, then the sign-off command on each configuration. The bank's run is
-# judged first, because the top's runs read its report.
-SIGNOFF_JOBS ?= 8
+# views, the sign-off command on each configuration and the project's own
+# checks. Each step after the layouts keeps its exit status in
+# build/logs/STEP.status and its output in build/logs/STEP.log, so that a
+# failed step stops only the steps that need its result, and the target
+# fails at the end if any step failed. With make -j3 the bank's sign-off run
+# goes alongside the top's layout, and the top's alongside the ECO's. The
+# bank's run is judged first, because the top's runs read its report. The
+# own checks run one after another, since they share their built inputs.
+# SIGNOFF_FLAGS=--release makes each sign-off run a release run.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := build/logs
 
 # Feed points of the top's IR run, where a chip grid with straps every 50 um
 # would join its M7 straps. The grid is complete at the floorplan stage.
@@ -179,20 +212,47 @@ signoff/nxu_top.power.toml: build/nxu_top/floorplan.odb scripts/power_sources.tc
 	ODB=$< FEED_PITCH=50 SOURCES=$@ $(OPENROAD) -no_init -exit scripts/power_sources.tcl > build/nxu_top/logs/power_sources.log 2>&1 \
 	  || { tail -5 build/nxu_top/logs/power_sources.log; exit 1; }
 
-# The project's own checks follow on the final databases of both
-# revisions; every one runs, and the target fails if any failed.
-signoff: bank-final top-final eco-final eco-synth signoff/nxu_top.power.toml
-	mkdir -p build/logs
-	status=0; \
-	$(TIME) -o build/logs/handoff.time $(MAKE) handoff || status=1; \
-	$(TIME) -o build/logs/signoff_nxu_bank.time signoff run signoff/nxu_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(TIME) -o build/logs/signoff_nxu_top.time signoff run signoff/nxu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(TIME) -o build/logs/signoff_nxu_top_eco.time signoff run signoff/nxu_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(TIME) -o build/logs/checks.time $(MAKE) -k checks CHECK_STAGE=final || status=1; \
-	$(TIME) -o build/logs/checks_eco.time $(MAKE) -k checks-eco CHECK_STAGE=final || status=1; \
-	$(TIME) -o build/logs/check_views.time $(MAKE) -k check-views VIEW_REVISION=base || status=1; \
-	$(TIME) -o build/logs/check_views_eco.time $(MAKE) -k check-views VIEW_REVISION=eco || status=1; \
-	exit $$status
+# One step: $(1) name, $(2) command
+define signoff_step
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "$(1): started $$(date +%T)"
+	@status=0; $(TIME) -o $(SIGNOFF_LOGS)/$(1).time $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || status=$$?; \
+	  echo $$status > $@; echo "$(1): ended $$(date +%T), exit $$status"; tail -1 $(SIGNOFF_LOGS)/$(1).log
+endef
+
+SIGNOFF_STEPS := signoff_nxu_bank signoff_nxu_top signoff_nxu_top_eco checks checks_eco check_views_base check_views_eco
+SIGNOFF_STATUS = $(SIGNOFF_LOGS)/$(1).status
+
+$(call SIGNOFF_STATUS,signoff_nxu_bank): bank-final $(HANDOFF_FILES_base_nxu_bank) FORCE
+	$(call signoff_step,signoff_nxu_bank,signoff run signoff/nxu_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+
+$(call SIGNOFF_STATUS,signoff_nxu_top): top-final $(HANDOFF_FILES_base_nxu_top) signoff/nxu_top.power.toml \
+    $(call SIGNOFF_STATUS,signoff_nxu_bank) FORCE
+	$(call signoff_step,signoff_nxu_top,signoff run signoff/nxu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+
+$(call SIGNOFF_STATUS,signoff_nxu_top_eco): eco-final eco-synth $(HANDOFF_FILES_eco_nxu_top) $(HANDOFF_DIR)/eco/nxu_bank \
+    signoff/nxu_top.power.toml $(call SIGNOFF_STATUS,signoff_nxu_bank) FORCE
+	$(call signoff_step,signoff_nxu_top_eco,signoff run signoff/nxu_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+
+# Own checks on the final databases and on signoff's netlists and parasitics
+$(call SIGNOFF_STATUS,checks): $(call SIGNOFF_STATUS,signoff_nxu_top) FORCE
+	$(call signoff_step,checks,$(MAKE) -k checks CHECK_STAGE=final)
+
+$(call SIGNOFF_STATUS,checks_eco): $(call SIGNOFF_STATUS,signoff_nxu_top_eco) $(call SIGNOFF_STATUS,checks) FORCE
+	$(call signoff_step,checks_eco,$(MAKE) -k checks-eco CHECK_STAGE=final)
+
+$(call SIGNOFF_STATUS,check_views_base): $(call SIGNOFF_STATUS,checks_eco) FORCE
+	$(call signoff_step,check_views_base,$(MAKE) -k check-views VIEW_REVISION=base)
+
+$(call SIGNOFF_STATUS,check_views_eco): $(call SIGNOFF_STATUS,check_views_base) FORCE
+	$(call signoff_step,check_views_eco,$(MAKE) -k check-views VIEW_REVISION=eco)
+
+signoff: $(foreach step,$(SIGNOFF_STEPS),$(call SIGNOFF_STATUS,$(step)))
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$step.status); \
+	  printf "%-22s exit %s  %s\n" $$step $$status "$$(cat $(SIGNOFF_LOGS)/$$step.time | tail -1)"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed
 
 # ----------------------------------------------------------------------------
 # Cleaning
@@ -203,17 +263,6 @@ clean-bank:
 
 clean-top:
 	rm -rf build/nxu_top/synth.v build/nxu_top/*.odb build/nxu_top/reports build/nxu_top/logs
-
-# ----------------------------------------------------------------------------
-# Proofs, protocol models, own checks and CI
-# ----------------------------------------------------------------------------
-
-include formal/formal.mk
-include model/model.mk
-include scripts/checks.mk
-include ci/ci.mk
-include eco/eco.mk
-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Layout pictures, from the final databases

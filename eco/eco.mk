@@ -34,10 +34,9 @@ build/nxu_top_eco/synth.v: $(ECO_SRC)/.patched flow/nxu_top.tcl
 # ECO layout on the routed base top
 # ----------------------------------------------------------------------------
 
-.PHONY: eco eco-route eco-repair eco-final
+.PHONY: eco eco-repair eco-final
 
 eco:        eco-final
-eco-route:  build/nxu_top_eco/route.odb
 eco-repair: build/nxu_top_eco/repair.odb
 eco-final:  build/nxu_top_eco/final.gds build/nxu_top_eco/reports/clock_slew.txt
 
@@ -45,13 +44,15 @@ ECO_SCRIPTS := flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_top.t
                constraints/nxu_top.func.sdc constraints/nxu_top.sdc
 
 # The patch is taken from both synthesised netlists and applied to the base
-# top's final database, which stays as it is
-build/nxu_top_eco/route.odb: build/nxu_top/final.odb build/nxu_top/synth.v build/nxu_top_eco/synth.v \
-                             flow/eco.tcl flow/eco_patch.py $(ECO_SCRIPTS) FORCE
+# top's final database, which stays as it is. The one ECO stage adds,
+# places, routes and repairs within the cell budget and writes repair.odb
+# (route.odb is its routed database before the last repair); the top's own
+# repair stage never runs on the ECO layout.
+build/nxu_top_eco/repair.odb: build/nxu_top/final.odb build/nxu_top/synth.v build/nxu_top_eco/synth.v \
+                              flow/eco.tcl flow/eco_patch.py flow/extract.tcl $(ECO_SCRIPTS) FORCE
 	$(call content_stage,nxu_top_eco,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 
-build/nxu_top_eco/repair.odb: build/nxu_top_eco/route.odb flow/repair.tcl $(ECO_SCRIPTS) FORCE
-	$(call content_stage,nxu_top_eco,repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
+build/nxu_top_eco/route.odb: build/nxu_top_eco/repair.odb ;
 
 build/nxu_top_eco/final.odb: build/nxu_top_eco/repair.odb build/nxu_bank/final.gds flow/finish.tcl flow/stream.py \
                              $(ECO_SCRIPTS) FORCE

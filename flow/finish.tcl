@@ -6,7 +6,8 @@
 source flow/common.tcl
 source flow/stage_report.tcl
 
-read_db $build_dir/repair.odb
+# A level with a fix stage (flow/LEVEL.fix.tcl) finishes its fixed database
+read_db $build_dir/[expr {[file exists flow/$::env(DESIGN).fix.tcl] ? "fixed" : "repair"}].odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints constraints/$top_module.func.sdc

@@ -98,6 +98,24 @@ if {$hold_vt_slack ne ""} {
   }
   puts "Hold: $swaps launching registers moved to a slower Vt"
 }
+# The routed wires stay, so only a change of Vt, which keeps the cell's
+# footprint and pins, may stand. The resizer also sized up four cells of
+# layout T12 with the Vt sequence alone, and the wider BUFx12f left the
+# routed net of input2412 open at its output pin; such changes are undone.
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
+  return $family
+}
+set undone 0
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set before [dict get $masters $name]
+  if {[vt_family $before] ne [vt_family [[$inst getMaster] getName]]} {
+    replace_cell $name $before
+    incr undone
+  }
+}
+puts "Repair: $undone changes other than of Vt undone"
 report_stage_timing repair
 
 # The swaps go to a fresh session on the routed database, since the nets of
@@ -107,6 +125,9 @@ foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
   if {[dict get $masters $name] ne $master} {
+    if {[vt_family [dict get $masters $name]] ne [vt_family $master]} {
+      error "repair: $name changed from [dict get $masters $name] to $master, not only in Vt"
+    }
     puts $channel [list $name $master]
   }
 }

@@ -1,0 +1,352 @@
+# ============================================================================
+# fix.tcl
+# Last violations of a routed level, mended on its repaired database
+# ============================================================================
+
+# The fix stage runs between repair and finish on a level whose settings
+# have a flow/LEVEL.fix.tcl. It mends what the routed layout still misses, and only
+# that, with the rest of the layout held:
+#   0. Nets that the router left open at a pin are routed again.
+#   1. Clock pins over fix_clock_slew at TT (flow/fix_slew.tcl finds them):
+#      the far sinks of their net get a clock buffer of their own at their
+#      centre, driven from the level above the net's driver, so that their
+#      latency stays near that of their level.
+#   2. Paths into the banks' pins that miss setup with
+#      fix_block_setup_uncertainty at the banks' clock pins: their cells are
+#      sized up or moved to a faster Vt.
+#   3. Hold misses under fix_hold_target at FF or SS: a chain of the kit's
+#      delay cells in front of the endpoint, only where setup keeps twice
+#      the chain's delay above the repair's setup margin.
+# New cells are placed with every other cell locked, only the nets whose
+# pins changed are routed again, and extraction runs in a session of its
+# own, as in the repair stage. The result is fixed.odb, which the finish
+# stage reads.
+
+source flow/common.tcl
+source flow/$::env(DESIGN).fix.tcl
+source flow/stage_report.tcl
+
+read_db $build_dir/repair.odb
+read_timing_views
+set ::clock_tree_built 1
+read_flow_constraints constraints/$top_module.func.sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set new_insts {}
+set round_start 0
+set touched [dict create]
+set fix_index 0
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc touch_net {net} {
+  global touched
+  dict set touched [$net getName] $net
+}
+
+proc new_inst {prefix master_name} {
+  global block db new_insts fix_index
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "fix: no master $master_name"
+  }
+  while {[$block findInst ${prefix}_$fix_index] ne "NULL"} {
+    incr fix_index
+  }
+  set inst [odb::dbInst_create $block $master ${prefix}_$fix_index]
+  set net  [odb::dbNet_create $block ${prefix}_net_$fix_index]
+  incr fix_index
+  lappend new_insts $inst
+  return [list $inst $net]
+}
+
+proc reconnect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch_net $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch_net $net
+}
+
+# Places the new cells with every other cell locked, routes the nets whose
+# pins changed, writes fixed.odb and reads its extraction
+proc place_and_route {stage} {
+  global block new_insts round_start touched build_dir
+  set fresh [lrange $new_insts $round_start end]
+  set round_start [llength $new_insts]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $fresh $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
+  detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+  write_db $build_dir/fixed.odb
+  exec env EXTRACT_STAGE=fixed openroad -no_init -exit flow/extract.tcl > $build_dir/logs/${stage}_extract.log 2>@1
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/fixed.spef
+  }
+  report_stage_timing $stage
+  set touched [dict create]
+}
+
+report_stage_timing fix_start
+global_route -start_incremental
+
+# ============================================================================
+# Open nets
+# ============================================================================
+
+# A net that the router left open at a pin has no parasitics at that pin
+# (in layout T12 the clu3_ld_vld input buffer's output, whose pin in the
+# crowded port band under u_bank3 was never reached). Its wire is routed
+# again with the other changed nets.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set open_nets 0
+set partial_list 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set partial_list 1
+    continue
+  }
+  if {!$partial_list || ![regexp {^ (\S+)$} $line -> driver]} continue
+  set net [$block findNet [db_name [get_full_name [get_nets -of_objects [get_pins [db_name $driver]]]]]]
+  if {$net eq "NULL" || [dict exists $touched [$net getName]]} continue
+  touch_net $net
+  incr open_nets
+  puts "fix open: [$net getName], driven by $driver"
+}
+puts "fix open: $open_nets nets"
+
+# ============================================================================
+# Clock pins over the slew bound
+# ============================================================================
+
+exec openroad -no_init -exit flow/fix_slew.tcl > $build_dir/logs/fix_slew.log 2>@1
+set channel [open $build_dir/reports/fix_clock_pins.txt]
+set slow_pins [dict create]
+foreach line [split [read -nonewline $channel] \n] {
+  if {$line eq ""} continue
+  lassign $line pin_name net_name slew
+  dict lappend slow_pins $net_name $pin_name
+}
+close $channel
+
+set clock_buffers 0
+dict for {net_name pin_names} $slow_pins {
+  set net [$block findNet [db_name $net_name]]
+  if {$net eq "NULL"} {
+    error "fix: no net $net_name"
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "fix: clock net $net_name has no driving cell"
+  }
+  # The level above a buffer's output is its input net; a gate's or a
+  # register's output is taken as it is
+  set upstream $net
+  set driver_inst [$driver getInst]
+  if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+    set upstream [[$driver_inst findITerm A] getNet]
+  }
+  set sinks {}
+  set x 0
+  set y 0
+  foreach pin_name $pin_names {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+      error "fix: cannot split $pin_name"
+    }
+    set inst  [$block findInst [db_name $inst_name]]
+    set iterm [$inst findITerm $term_name]
+    lappend sinks $iterm
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $sinks]
+  lassign [new_inst fix_clkbuf $fix_clock_buffer] buffer buffer_net
+  $buffer_net setSigType CLOCK
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  reconnect [$buffer findITerm A] $upstream
+  reconnect [$buffer findITerm Y] $buffer_net
+  foreach iterm $sinks {
+    reconnect $iterm $buffer_net
+  }
+  incr clock_buffers
+  puts "fix clock: $count pins of $net_name to [$buffer getName], driven from [$upstream getName]"
+}
+puts "fix clock: $clock_buffers clock buffers"
+if {$clock_buffers > 0 || $open_nets > 0} {
+  place_and_route fix_clock
+  global_route -start_incremental
+}
+
+# ============================================================================
+# Setup into the banks
+# ============================================================================
+
+# Paths into the banks' pins are timed with the fix stage's own uncertainty
+# at the banks' clock pins, and the resizer sizes their cells up or moves
+# them to a faster Vt. No buffer is added. A cell that changes its footprint
+# is placed again and its nets are routed again.
+set sized_cells {}
+if {[info exists fix_block_setup_uncertainty]} {
+  set bank_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $block_views [[$inst getMaster] getName]]} {
+      lappend bank_clock_pins [get_pins [$inst getName]/$::clock_port]
+    }
+  }
+  set_clock_uncertainty -setup $fix_block_setup_uncertainty $bank_clock_pins
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  report_stage_timing fix_setup_target
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "fix setup: the resizer added $name"
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend sized_cells $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          touch_net $net
+        }
+      }
+    }
+  }
+  set_clock_uncertainty -setup [expr {[dict get $block_pin_uncertainty setup]}] $bank_clock_pins
+  puts "fix setup: [llength $sized_cells] cells sized or moved to a faster Vt"
+  if {[llength $sized_cells] > 0} {
+    set new_insts [concat $new_insts $sized_cells]
+    place_and_route fix_setup
+    global_route -start_incremental
+  }
+}
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# The misses are listed first, because the paths found go stale once the
+# netlist changes
+set misses [dict create]
+foreach corner {ff ss} {
+  foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $fix_hold_target \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin   [get_property $end endpoint]
+    set name  [get_full_name $pin]
+    set slack [expr {[get_property $end slack] * 1.0}]
+    if {![dict exists $misses $name]} {
+      dict set misses $name [list $corner $slack $pin]
+    }
+  }
+}
+
+# The kit's delay cells give about 35 ps (HB4) and 12 ps (HB1) each at FF.
+# At SS they are slower still, and slowest on a long wire, so a chain is
+# placed at the endpoint's pin and is only built where setup keeps four
+# times its FF delay above the repair's setup margin. (In the first fix of
+# layout T12 the chains sat at the instance's origin, which for a bank pin
+# is the bank's corner: one HB1 then drove 100 um and took 166 ps at SS.)
+set chains 0
+set delay_cells 0
+dict for {end_name miss} $misses {
+  lassign $miss corner slack pin
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    puts "fix hold: $end_name at $corner, [format %.1f $slack] ps, not a cell pin of this level"
+    continue
+  }
+  set inst  [$iterm getInst]
+  set setup [get_property $pin slack_max]
+  set need  [expr {$fix_hold_target - $slack}]
+  set chain {}
+  while {$need > 0} {
+    lassign [expr {$need <= 12 ? {HB1xp67_ASAP7_75t_R 12} : {HB4xp67_ASAP7_75t_R 35}}] cell step
+    if {$setup - 4 * $step <= $repair_setup_margin} break
+    lappend chain $cell
+    set need  [expr {$need - $step}]
+    set setup [expr {$setup - 4 * $step}]
+  }
+  if {[llength $chain] == 0} {
+    puts "fix hold: $end_name at $corner, [format %.1f $slack] ps, left: too little setup for a delay cell"
+    continue
+  }
+  set source [$iterm getNet]
+  touch_net $source
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach cell $chain {
+    lassign [new_inst fix_hold $cell] delay output
+    $delay setLocation $pin_x $pin_y
+    $delay setPlacementStatus PLACED
+    reconnect [$delay findITerm A] $source
+    reconnect [$delay findITerm Y] $output
+    set source $output
+    incr delay_cells
+  }
+  reconnect $iterm $source
+  incr chains
+  puts "fix hold: $end_name at $corner, [format %.1f $slack] ps, [join $chain { }]"
+}
+puts "fix hold: $chains chains, $delay_cells delay cells"
+if {$chains > 0} {
+  place_and_route fix_hold
+} elseif {$clock_buffers == 0 && $open_nets == 0} {
+  # Nothing to mend: the repaired database and its extraction go on as they are
+  write_db $build_dir/fixed.odb
+  file copy -force $build_dir/route.spef $build_dir/fixed.spef
+}
+
+report_stage_timing fix
+foreach corner {ss ff} {
+  report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 -format end
+}
+report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -format end
+
+set channel [open $build_dir/reports/fix_cells.txt w]
+set added [lsearch -all -inline -glob [lmap inst $new_insts {$inst getName}] fix_*]
+puts $channel "Fix stage: [llength $added] cells added, $open_nets open nets routed again, $clock_buffers clock buffers, [llength $sized_cells] cells sized, $chains hold chains"
+foreach inst $new_insts {
+  puts $channel [format "%-40s %-24s %s" [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
+}
+close $channel
