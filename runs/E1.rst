@@ -154,3 +154,6 @@ Freeze path, flat at SS        49.4 ps into ``u_bank3`` (base 70.3 ps), with the
 The flat setup miss at SS is the base revision's (record MS1), 3.5 ps worse,
 and stands in ``signoff/pending``. The ECO spent 20.9 ps of the 70.3 ps that
 the base kept on the freeze path.
+
+Layout E10, made by ``make eco-final`` from the base database alone, is
+byte-identical to E8 in its final DEF and netlist (record MS2).

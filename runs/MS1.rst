@@ -115,3 +115,7 @@ The fix is in the top's flow, not in the check: a transition limit on the
 banks' input pins, so that the top buffers these long nets near the banks.
 The base layout is frozen for the ECO, so this is left for the next base
 revision, and the ECO revision carries the same miss.
+
+Record MS2 measures the gap between flat timing and the banks' views on
+every bank input, and gives the two trial tops that tried to close it from
+the top's side.

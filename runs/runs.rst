@@ -14,7 +14,8 @@ The flow runs below are listed in the order they were made. WNS and TNS are
 setup figures at SS in the func mode, hold is at FF, and area is the
 standard-cell area. A dash marks a stage that the run did not reach. From T7
 on, the flow's figures carry 20 ps more setup and 8 ps more hold uncertainty
-at the banks' clock pins than sign-off does.
+at the banks' clock pins than sign-off does (50 ps more setup in T12 and
+T13 only).
 
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 Run    Level     Stage reached     WNS (ps)   TNS (ps)  Hold      Overflow    DRC       Cells  Area    Util.       Note
@@ -47,6 +48,11 @@ T11    top       finish            +12.2      0         -3.9      0           0 
 E5     top ECO   finish            -31.3      -36.5     -4.6      0           0         13326  1918    \-          ECO on T10, 121 cells added (record E1)
 E7     top ECO   finish            -13.0      -18.7     -4.4      0           0         13334  1920    \-          Tap, sizing and extraction fixes (record E1)
 E8     top ECO   finish            +7.1       0         -4.5      0           0         13324  1919    \-          OR gates in the place of buffers (record E1)
+T12    top       finish            -7.9       -7.9      -3.2      0           0         13506  1919    \-          50 ps more setup at the bank pins (record MS2)
+T13    top       finish            -7.9       -7.9      +5.0      0           0         13606  1925    \-          Fix stage on T12: clock buffer, 99 delay cells (MS2)
+E9     top ECO   detailed route    \-         \-        \-        \-          \-        \-     \-      \-          ECO on T13; stopped at DRT-1231 (record MS2)
+T14    top       finish            +4.8       0         +5.0      0           0         13223  1901    \-          Fix stage on T11: 53 sized, 18 delay cells (MS2)
+E10    top ECO   finish            +7.1       0         -4.5      0           0         13324  1919    \-          ``make eco-final`` on T11; DEF equal to E8 (MS2)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 2. Verification runs
@@ -94,6 +100,18 @@ W17  ECO top run on E8, frozen and goals,         Writes eco_cells (129) to the 
      with ``--record``
 W18  Whole ECO top run on E8, after W17           SIGNOFF PASS, 32 checks
 O5   Own checks on E8                             All pass but flat setup at SS, -16.2 ps (record E1)
+O6   Flat timing on T13, flow's extraction        Setup +11.8 ps at SS, hold +5.2 ps at FF, freeze path 136.0 ps (record MS2)
+W19  Whole top run on T13, ``--record``           FAIL: 28 pass; clocks (port skew 74.0 ps at SS) (record MS2)
+O7   Flat timing on T14, flow's extraction        FAIL: setup -16.7 ps at SS into u_bank3; hold +5.1 ps at FF (record MS2)
+S1   ``make -j3 signoff`` on the tree of 988616f, W20 to W22, O8, O9, V2 and V3 below (record MS2)
+     in a clone holding MS1's layouts
+W20  Whole bank run on R5, in S1                  SIGNOFF PASS, 30 checks, lock and record included
+W21  Whole top run on T11, in S1                  SIGNOFF PASS, 31 checks, figures of W12
+W22  Whole ECO top run on E10, in S1              SIGNOFF PASS, 32 checks, figures of W18
+O8   Own checks on R5 and T11, in S1              All pass but flat setup at SS, -12.7 ps (pending)
+O9   Own checks on E10, in S1                     All pass but flat setup at SS, -16.2 ps (pending); scan 24 chains
+V2   ``make check-views``, base views, in S1      PASS at SS, TT and FF: 236 arcs each
+V3   ``make check-views``, ECO views, in S1       PASS at SS, TT and FF: 252 arcs each, the first run on the ECO's views
 ==== ============================================ ============================================================
 
 The cell counts P1 and P3 were taken at the first synthesis of each level.

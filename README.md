@@ -37,21 +37,38 @@ specification, section 11).
 After MS1 the flat timing check was found to time 1154 nets that cross a
 bank boundary without their wire, and shift mode without the gated
 registers. Corrected (O4), it reads setup -12.7 ps at SS on ten value-macro
-inputs of `u_bank3`, which stands in `signoff/pending` (record MS1).
+inputs of `u_bank3`, which stands in `signoff/pending` (record MS1). The gap
+between flat timing and the top's timing through the banks' views was then
+measured on every bank input: 6 to 43 ps on the inputs with less than 60 ps
+of flat slack, because the views leave out the SDC's derates of the bank's
+inside and the slew that the top's wire brings to the bank's input buffer.
+Two trial tops tried to close it from the top's side (record MS2): T13,
+with 50 ps more setup uncertainty at the banks' clock pins through the whole
+flow, met flat timing but failed sign-off on port skew (74.0 ps against
+50 ps, run W19); T14, sizing T11's paths into the banks in a fix stage,
+read -16.7 ps flat. The base therefore stays at T11, and the fix is left to
+the banks' views (see Open items).
 
 **ECO revision: SIGNOFF PASS at its level (run W18), one own check open.**
 The patch (`eco/`), its specification and review, testbench, mutants and
 freeze proof are done. The ECO stage adds 129 cells to the routed base top,
-moves none and replaces ten buffers by the OR gates of the new read terms
-(layout E8, record E1). Two whole sign-off runs of E8 passed 31 checks each
-and failed only `record`: W14 found no row for the new configuration, which
-W15 wrote with `--record` from a partial run, and W16 then found the one
-figure that W15 could not give (`eco_cells`, 129), which W17 wrote. The
-whole run W18 then gave SIGNOFF PASS for `nxu_top_eco`, 32 checks, with the
-bank's run W11 serving both revisions. The ECO's own checks pass but flat
-setup at SS (-16.2 ps, the base's miss). The ECO top's LEF and Liberty are
-kept in `views/eco`. One `make signoff` with the ECO from a clean checkout,
-and release 1.0, have not run.
+moves none and replaces ten buffers by the OR gates of the new read terms.
+`make eco-final` now builds the ECO layout from the base database alone
+(layout E10, eight threads), and its DEF and netlist are byte-identical to
+those of E8, which the ECO scripts made by hand and which passed the whole
+sign-off run W18 (32 checks). The ECO's own checks pass but flat setup at
+SS (-16.2 ps, the base's miss). The ECO top's LEF and Liberty are kept in
+`views/eco`.
+
+Run S1 ran the new `make -j3 signoff` on the tree of commit 988616f, in a
+clone whose build folder already held MS1's layouts, so that every layout
+stage found its inputs unchanged (64 minutes): SIGNOFF PASS for the bank
+(W20, 30 checks), the base top (W21, 31 checks) and the ECO top built by
+make (W22, 32 checks), with the figures of W11, W12 and W18; `make
+check-views` passed on the views of both revisions (V2, V3: 236 and 252
+arcs at SS, TT and FF); every own check passed but flat setup at SS, so
+`make` exited 2. One `make signoff` from a clean checkout with the ECO, and
+release 1.0, have not run.
 
 The table gives the targets against the measured results. Each figure names
 the run that made it; the runs are listed in `runs/runs.rst`.
@@ -83,8 +100,8 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | |
 | Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O3 | 24 chains pass, longest 301 | O5 |
 | Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O3 | none unknown, RTL and routed netlist | O5 |
-| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V1 | not run | |
-| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W11, W12 | SIGNOFF PASS, 32 checks | W18 |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V1, V2 | 252 arcs at SS, TT and FF | V3 |
+| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W11, W12, W20, W21 | SIGNOFF PASS, 32 checks, layout built by make | W18, W22 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -123,8 +140,8 @@ minutes (run CI8). Other targets are listed below.
 |---|---|
 | `make bank-final`, `make top-final` | A level from synthesis to GDS, with its clock slew check |
 | `make bank-views` | The bank's abstract and timing views, one corner a session |
-| `make signoff` | Both levels and both revisions from a clean checkout, the hand-off views, `signoff run` on each configuration, and the own checks |
-| `make eco-final`, `make checks-eco` | The ECO revision: patched sources, synthesis, the ECO stage on the base top, and its own checks |
+| `make -j3 signoff` | Both levels and both revisions from a clean checkout, the hand-off views, `signoff run` on each configuration and the own checks, independent steps side by side; each step's log and exit status in `build/logs`, and `SIGNOFF_FLAGS=--release` for a release run |
+| `make eco-final`, `make checks-eco` | The ECO revision: patched sources, synthesis, the one ECO stage on the base top's final database (`flow/eco.tcl`), finish, and its own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels and revisions in `build/handoff` |
 | `make check-views` | The top's Liberty against flat timing of its port paths |
 | `make checks CHECK_STAGE=final` | The project's own target checks in `scripts/` |
@@ -153,14 +170,21 @@ minutes (run CI8). Other targets are listed below.
 
 * Flat setup at SS: -12.7 ps into `u_bank3`'s value macros on the base
   (O4) and -16.2 ps on the ECO layout (O5), both in `signoff/pending`. The
-  fix is a transition limit on the banks' input pins in the top's flow, for
-  the next base revision.
-* The ECO layout E8 passed sign-off (W18) on a layout made by the ECO
-  stage's scripts run by hand, after record rows were written by two partial
-  runs (W15, W17). `make check-views` has not run on the ECO top's views.
-* One `make signoff` from a clean checkout, the ECO included, and release
-  1.0 have not run. The ECO layout E8 was made by the ECO stage's scripts
-  run by hand on the base database of T10 (equal to MS1's T11), not by make.
+  banks' views leave out the SDC's derates of the bank's inside and the slew
+  that the top brings to each input, worth 6 to 43 ps on the inputs near
+  the miss (record MS2). Closing it from the top's side failed twice: more
+  uncertainty at the banks' clock pins through the whole flow moved the
+  port registers' clocks apart (port skew 74.0 ps, W19), and sizing T11's
+  paths against the views made the miss worse (-16.7 ps, T14). The next
+  step is in the views: setup and hold values per pin that carry the bank's
+  derated inside and the top's slew, measured in the view session, then a
+  new top and the ECO on it.
+* One `make signoff` from a clean checkout with the ECO, and release 1.0,
+  have not run. Release needs the flat miss closed first, since nothing may
+  be open.
+* The fix stage (`flow/fix.tcl`) is in the flow for a level that names its
+  settings in `flow/LEVEL.fix.tcl`; no level does, since on T11 it made
+  flat setup worse. It was used for layouts T13 and T14 only.
 * The bank's timing views were written with the SDC's 5 fF on every output
   and a BUFx2 at every input. `make check-views` allows for both arc by arc
   (V1), and for 2.0 ps more on arcs through a bank pin, where the views lump
