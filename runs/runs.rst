@@ -112,6 +112,7 @@ O8   Own checks on R5 and T11, in S1              All pass but flat setup at SS,
 O9   Own checks on E10, in S1                     All pass but flat setup at SS, -16.2 ps (pending); scan 24 chains
 V2   ``make check-views``, base views, in S1      PASS at SS, TT and FF: 236 arcs each
 V3   ``make check-views``, ECO views, in S1       PASS at SS, TT and FF: 252 arcs each, the first run on the ECO's views
+CI9  ``.ci/run`` on a clean clone of 988616f      7 of 7 checks pass in 1,212 s, partly alongside S1
 ==== ============================================ ============================================================
 
 The cell counts P1 and P3 were taken at the first synthesis of each level.

@@ -133,8 +133,9 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels and on the ECO revision, the partition's flow through placement,
 `signoff run --early` at both levels and the floorplan and scan target
-checks, in two streams side by side. On a clean clone of ef7affb it took 15
-minutes (run CI8). Other targets are listed below.
+checks, in two streams side by side. On a clean clone of 988616f it took 20
+minutes (run CI9, partly alongside run S1; 15 minutes alone in CI8). Other
+targets are listed below.
 
 | Target | What it builds or checks |
 |---|---|
