@@ -187,7 +187,7 @@ targets are listed below.
   settings in `flow/LEVEL.fix.tcl`; no level does, since on T11 it made
   flat setup worse. It was used for layouts T13 and T14 only. It repeats
   helper procedures and the delay-chain logic of `flow/eco.tcl`, which
-  should move to one shared file; `flow/eco.tcl` was left as it is so that
+  should move to one shared file; `flow/eco.tcl` was not refactored, so that
   the ECO layout stays byte-identical to E8.
 * The bank's timing views were written with the SDC's 5 fF on every output
   and a BUFx2 at every input. `make check-views` allows for both arc by arc
