@@ -149,6 +149,17 @@ leaves out. Sizing against the views cannot see either.
   pin by pin in the view session, or a slew limit at the banks' pins that
   the top's flow can meet. Either changes the top's layout, so the ECO and
   its sign-off follow.
+* A first probe of that measurement (a script run by hand in the bank's
+  view session at SS, not in the flow) took, for each input, the worst
+  slack from the input without the SDC's derates less the slack with them.
+  It read 52.8 ps on ``cfg_wdata[13]``, 53.3 ps on ``cfg_wdata[12]`` and
+  47.6 ps on ``cfg_index[4]``, against flat gaps of 43.3, 40.4 and 40.8 ps,
+  but 43.7 ps on ``clu_ld_vld`` and 40.9 ps on ``clu_ld_data[57]``, whose
+  flat gaps are 11.1 and 13.7 ps. A plain difference over-counts: alone,
+  the bank's session derates its whole clock path and the input budgets'
+  reference, where flat timing credits the clock path that launch and
+  capture share. The per-pin values need that credit before they can go
+  into the views.
 * The settings of the fix stage used for T14 were::
 
       set fix_block_setup_uncertainty 80
