@@ -159,7 +159,12 @@ leaves out. Sizing against the views cannot see either.
   the bank's session derates its whole clock path and the input budgets'
   reference, where flat timing credits the clock path that launch and
   capture share. The per-pin values need that credit before they can go
-  into the views.
+  into the views. Taken from the path itself, 5% of the bank's data delay
+  behind the pin plus 5% of the bank's clock latency to the capturing
+  register gives about 35 ps on ``cfg_wdata[13]`` (some 450 ps and 256 ps)
+  and about 15 ps on ``clu_ld_vld``, close to the flat gaps once the slew
+  at the pin (14 ps on the worst path) is added to the first; this was
+  worked by hand from the two reports above, not by a script.
 * The settings of the fix stage used for T14 were::
 
       set fix_block_setup_uncertainty 80
