@@ -44,10 +44,9 @@ of flat slack, because the views leave out the SDC's derates of the bank's
 inside and the slew that the top's wire brings to the bank's input buffer.
 Two trial tops tried to close it from the top's side (record MS2): T13,
 with 50 ps more setup uncertainty at the banks' clock pins through the whole
-flow, met flat timing on the flow's own extraction (O6) but failed sign-off on
-port skew (74.0 ps against
-50 ps, run W19); T14, sizing T11's paths into the banks in a fix stage,
-read -16.7 ps flat. The base therefore stays at T11, and the fix is left to
+flow, met flat timing on the flow's own extraction (O6) but failed
+sign-off on port skew (74.0 ps against 50 ps, run W19); T14, sizing T11's
+paths into the banks in a fix stage, read -16.7 ps flat. The base therefore stays at T11, and the fix is left to
 the banks' views (see Open items).
 
 **ECO revision: SIGNOFF PASS at its level (run W18), one own check open.**
