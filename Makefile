@@ -152,8 +152,9 @@ build/%/repair.odb: build/%/route.odb flow/repair.tcl $$(LAYOUT_SCRIPTS) FORCE
 
 # A level with settings for the fix stage (flow/LEVEL.fix.tcl) mends the
 # last violations of its routed layout on the repaired database
-# (flow/fix.tcl), and its finish stage reads fixed.odb. No level of the
-# base has them at present (runs T13 and T14, record MS2).
+# (flow/fix.tcl), and its finish stage reads fixed.odb. The top has them:
+# two clock gates moved up their tree, and the hold that this costs
+# (record MS3).
 ifneq ($(wildcard flow/nxu_top.fix.tcl),)
 build/nxu_top/fixed.odb: build/nxu_top/repair.odb flow/fix.tcl flow/fix_slew.tcl flow/extract.tcl flow/nxu_top.fix.tcl \
     flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_top.tcl constraints/nxu_top.func.sdc constraints/nxu_top.sdc \

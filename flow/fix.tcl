@@ -7,7 +7,10 @@
 # have a flow/LEVEL.fix.tcl. It mends what the routed layout still misses, and only
 # that, with the rest of the layout held:
 #   0. Nets that the router left open at a pin are routed again.
-#   1. Clock pins over fix_clock_slew at TT (flow/fix_slew.tcl finds them):
+#   1. Clock pins named in fix_clock_advance are moved up their clock tree
+#      by the given number of buffers, so that their registers launch
+#      earlier; a buffer left without a load is removed.
+#      Clock pins over fix_clock_slew at TT (flow/fix_slew.tcl finds them):
 #      the far sinks of their net get a clock buffer of their own at their
 #      centre, driven from the level above the net's driver, so that their
 #      latency stays near that of their level.
@@ -146,6 +149,74 @@ foreach line [split $annotation \n] {
 puts "fix open: $open_nets nets"
 
 # ============================================================================
+# Clock advance
+# ============================================================================
+
+# fix_clock_advance lists clock pins, each with a number of buffer stages:
+# the pin is joined to the net that many buffers higher in its clock tree.
+# Every buffer passed must be a one-input buffer; one that is left without
+# a load is removed with its net.
+set advanced_pins 0
+set removed_cells {}
+if {[info exists fix_clock_advance]} {
+  foreach {pin_name stages} $fix_clock_advance {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+      error "fix advance: cannot split $pin_name"
+    }
+    set inst [$block findInst [db_name $inst_name]]
+    if {$inst eq "NULL"} {
+      error "fix advance: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "fix advance: no connected pin $pin_name"
+    }
+    set net [$iterm getNet]
+    set passed {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate getIoType] eq "OUTPUT"} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq "NULL"} {
+        error "fix advance: [$net getName] ahead of $pin_name has no driving cell"
+      }
+      set buffer [$driver getInst]
+      set master [[$buffer getMaster] getName]
+      if {![string match BUF* $master] || [$buffer findITerm A] eq "NULL"} {
+        error "fix advance: [$buffer getName] ($master) ahead of $pin_name is not a buffer"
+      }
+      lappend passed $buffer
+      set net [[$buffer findITerm A] getNet]
+    }
+    reconnect $iterm $net
+    incr advanced_pins
+    puts "fix advance: $pin_name joined to [$net getName], [llength $passed] buffers up ([join [lmap b $passed {$b getName}] {, }])"
+    foreach buffer $passed {
+      set output [[$buffer findITerm Y] getNet]
+      set loads 0
+      foreach candidate [$output getITerms] {
+        if {[$candidate getIoType] ne "OUTPUT"} {
+          incr loads
+        }
+      }
+      incr loads [llength [$output getBTerms]]
+      if {$loads > 0} continue
+      set input [[$buffer findITerm A] getNet]
+      touch_net $input
+      dict unset touched [$output getName]
+      lappend removed_cells "[$buffer getName] [[$buffer getMaster] getName]"
+      puts "fix advance: [$buffer getName] removed, it drives nothing now"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+}
+puts "fix advance: $advanced_pins clock pins advanced, [llength $removed_cells] buffers removed"
+
+# ============================================================================
 # Clock pins over the slew bound
 # ============================================================================
 
@@ -209,7 +280,7 @@ dict for {net_name pin_names} $slow_pins {
   puts "fix clock: $count pins of $net_name to [$buffer getName], driven from [$upstream getName]"
 }
 puts "fix clock: $clock_buffers clock buffers"
-if {$clock_buffers > 0 || $open_nets > 0} {
+if {$clock_buffers > 0 || $open_nets > 0 || $advanced_pins > 0} {
   place_and_route fix_clock
   global_route -start_incremental
 }
@@ -331,7 +402,7 @@ dict for {end_name miss} $misses {
 puts "fix hold: $chains chains, $delay_cells delay cells"
 if {$chains > 0} {
   place_and_route fix_hold
-} elseif {$clock_buffers == 0 && $open_nets == 0} {
+} elseif {$clock_buffers == 0 && $open_nets == 0 && $advanced_pins == 0} {
   # Nothing to mend: the repaired database and its extraction go on as they are
   write_db $build_dir/fixed.odb
   file copy -force $build_dir/route.spef $build_dir/fixed.spef
@@ -345,7 +416,10 @@ report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_coun
 
 set channel [open $build_dir/reports/fix_cells.txt w]
 set added [lsearch -all -inline -glob [lmap inst $new_insts {$inst getName}] fix_*]
-puts $channel "Fix stage: [llength $added] cells added, $open_nets open nets routed again, $clock_buffers clock buffers, [llength $sized_cells] cells sized, $chains hold chains"
+puts $channel "Fix stage: [llength $added] cells added, [llength $removed_cells] removed, $open_nets open nets routed again, $advanced_pins clock pins advanced, $clock_buffers clock buffers, [llength $sized_cells] cells sized, $chains hold chains"
+foreach removed $removed_cells {
+  puts $channel "removed: $removed"
+}
 foreach inst $new_insts {
   puts $channel [format "%-40s %-24s %s" [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
 }

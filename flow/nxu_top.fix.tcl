@@ -1,0 +1,31 @@
+# ============================================================================
+# nxu_top.fix.tcl
+# Settings of the top's fix stage (flow/fix.tcl)
+# ============================================================================
+
+# Kept apart from flow/nxu_top.tcl, so that the stages before the fix do
+# not run again when these change. A level with this file has a fix stage,
+# and its finish stage reads fixed.odb.
+
+# Clock advance. The top's tree is balanced to the banks' flip-flops, and
+# the banks clock their value macros earlier than their flip-flops, so that
+# a top register launching into a value macro has some 100 ps less than a
+# period at SS. Flat timing of layout T11 (run O4) read -12.7 ps at SS on
+# the 32 configuration write-data registers behind the capture_data gate
+# into u_bank3's value macros (wdata_in), and, once those were advanced,
+# -8.1 ps on the registers behind the capture_address gate (list_dim and
+# list_step) into the same macros' read addresses (raddr_in). Each gate's
+# clock pin is joined one buffer higher in its tree: about 25 ps at SS for
+# the first (delaybuf_30_xclk) and 33 ps for the second
+# (clkbuf_branch_19). The hold paths from these registers that this leaves
+# short get delay cells in the hold step below.
+set fix_clock_advance {
+  u_csr.u_gate_capture_data.g_x4.u_icg/CLK    1
+  u_csr.u_gate_capture_address.g_x2.u_icg/CLK 1
+}
+
+# Clock pins over 55 ps at TT get a buffer of their own (the limit is 60 ps
+# at TT), and hold misses under 5 ps at FF or SS get delay cells.
+set fix_clock_slew    55
+set fix_clock_buffer  BUFx4_ASAP7_75t_L
+set fix_hold_target   5
