@@ -514,36 +514,6 @@ foreach inst $new_insts {
 }
 puts "ECO: $retapped inputs moved to a nearer buffer of their signal's tree"
 
-# A gate on the freeze path may tap a base signal at its driver's own net,
-# and its input is then a new load on the base paths behind that driver. On
-# layout T15 the freeze gate's input on the reset's enable (an INVx1 in
-# RVT) made that inverter 7 ps slower and the buffer after it 4.5 ps, and
-# flat setup at SS from the reset synchroniser into u_bank3's gather list
-# fell from +6.6 to -4.7 ps (run O11). Such a base driver moves to the SLVT
-# cell of its footprint: its place, pins and wires stay, and no cell is
-# added or moved.
-set faster_drivers {}
-dict for {name inst} $critical {
-  # The flag registers start the freeze path: their inputs are not on it
-  if {[regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [string match eco_* [$net getName]] || [$net getSigType] ni {SIGNAL}} continue
-    set driver [driver_of $net]
-    if {$driver eq ""} continue
-    set driver_inst [$driver getInst]
-    if {[info exists new_set([$driver_inst getName])]} continue
-    set master [[$driver_inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fastest]} continue
-    if {[$db findMaster $fastest] eq "NULL"} continue
-    $driver_inst swapMaster [$db findMaster $fastest]
-    lappend faster_drivers "[$driver_inst getName] $master $fastest"
-    puts "ECO: base driver [$driver_inst getName] of [$net getName], tapped by [$inst getName], $master to $fastest"
-  }
-}
-puts "ECO: [llength $faster_drivers] base drivers tapped by the freeze path moved to SLVT"
-
 set locked {}
 foreach inst $base_insts {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -761,6 +731,43 @@ foreach corner {ss ff} {
   report_checks -path_delay min -corner $corner -group_path_count 12 -endpoint_path_count 1 -format end
 }
 report_checks -path_delay max -corner ss -group_path_count 12 -endpoint_path_count 1 -format end
+
+# ============================================================================
+# Base drivers of the freeze gate
+# ============================================================================
+
+# A gate on the freeze path may tap a base signal at its driver's own net,
+# and its input is then a new load on the base paths behind that driver. On
+# layout T15 the freeze gate's input on the reset's enable (an INVx1 in
+# RVT) made that inverter 7 ps slower and the buffer after it 4.5 ps, and
+# flat setup at SS from the reset synchroniser into u_bank3's gather list
+# fell from +6.6 to -4.7 ps (run O11). Such a base driver moves to the SLVT
+# cell of its footprint once every route is done: its place, pins and wires
+# stay, and no cell is added or moved. (Swapped before routing, in layout
+# E12, the changed nets were routed otherwise than in E11: the output net of
+# rx_ptr[6]_reg took 23.3 fF of wire, and setup at SS with the flow's
+# uncertainties fell from +4.8 to -26.5 ps.)
+set faster_drivers {}
+dict for {name inst} $critical {
+  # The flag registers start the freeze path: their inputs are not on it
+  if {[regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match eco_* [$net getName]] || [$net getSigType] ni {SIGNAL}} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set driver_inst [$driver getInst]
+    if {[info exists new_set([$driver_inst getName])]} continue
+    set master [[$driver_inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fastest]} continue
+    if {[$db findMaster $fastest] eq "NULL"} continue
+    $driver_inst swapMaster [$db findMaster $fastest]
+    lappend faster_drivers "[$driver_inst getName] $master $fastest"
+    puts "ECO: base driver [$driver_inst getName] of [$net getName], tapped by [$inst getName], $master to $fastest"
+  }
+}
+puts "ECO: [llength $faster_drivers] base drivers tapped by the freeze path moved to SLVT"
 
 # ============================================================================
 # Count
