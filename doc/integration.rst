@@ -96,6 +96,14 @@ TT      473.6                   255.8
 FF      378.2                   206.3
 ======  ======================  ======================
 
+Each bank clocks its value macros from an earlier branch than its
+flip-flops, so a top register that launches into a value macro has less
+than a period. Two clock gates of the top are therefore clocked one buffer
+earlier than the balanced tree, by the top's fix stage: ``capture_data``
+(the configuration write data, about 25 ps at SS) and ``capture_address``
+(the captured list addresses, about 33 ps at SS). Neither drives a port
+register, so the port budgets above are unchanged (record MS3).
+
 4.3 Port budgets
 ----------------
 

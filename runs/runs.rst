@@ -53,6 +53,10 @@ T13    top       finish            -7.9       -7.9      +5.0      0           0 
 E9     top ECO   detailed route    \-         \-        \-        \-          \-        \-     \-      \-          ECO on T13; stopped at DRT-1231 (record MS2)
 T14    top       finish            +4.8       0         +5.0      0           0         13223  1901    \-          Fix stage on T11: 53 sized, 18 delay cells (MS2)
 E10    top ECO   finish            +7.1       0         -4.5      0           0         13324  1919    \-          ``make eco-final`` on T11; DEF equal to E8 (MS2)
+T15    top       finish            +12.3      0         +4.5      0           0         13233  1899    \-          Fix stage on T11: two gates up the tree, 30 delay cells (MS3)
+E11    top ECO   finish            +4.8       0         +4.1      0           0         13352  1920    \-          ``make eco-final`` on T15 (record MS3)
+E12    top ECO   finish            -26.5      -26.5     +4.1      0           0         13352  1920    \-          E11, tapped base drivers in SLVT before routing (MS3)
+E13    top ECO   finish            +4.8       0         +4.1      0           0         13352  1920    \-          E11, tapped base drivers in SLVT after routing (MS3)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 2. Verification runs
@@ -113,6 +117,26 @@ O9   Own checks on E10, in S1                     All pass but flat setup at SS,
 V2   ``make check-views``, base views, in S1      PASS at SS, TT and FF: 236 arcs each
 V3   ``make check-views``, ECO views, in S1       PASS at SS, TT and FF: 252 arcs each, the first run on the ECO's views
 CI9  ``.ci/run`` on a clean clone of 988616f      7 of 7 checks pass in 1,212 s, partly alongside S1
+O10  Flat timing on T15, flow's extraction        PASS: setup +6.5 ps at SS, hold +4.5 ps at FF, freeze path 70.2 ps (record MS3)
+O11  Flat timing on E11, flow's extraction        FAIL: setup -4.7 ps at SS, reset synchroniser into u_bank3 (record MS3)
+O12  Flat timing on E12, flow's extraction        FAIL: setup -43.2 ps at SS (record MS3)
+O13  Flat timing on E13, flow's extraction        PASS: setup +6.3 ps at SS, hold +4.1 ps at FF, freeze path 48.2 ps (record MS3)
+W23  Whole top run on T15, in a working folder    27 checks pass; power, ir, levels and record could not run, since the
+     without the bank's sign-off report           folder held no ``build/signoff/nxu_bank/report.json``; setup +12.3 ps, hold +4.5 ps
+CI10 ``.ci/run`` on a clean clone of ffa7ffc      7 of 7 checks pass in 1,042 s, alongside MS3
+MS3  ``make -j3 signoff`` with ``--release``,       W24 to W26, O14, O15, V4 and V5 below (record MS3)
+     clean clone of ffa7ffc
+W24  Whole bank release run on R5, in MS3         SIGNOFF PASS, 30 checks, record passed
+W25  Whole top release run on T15, in MS3         SIGNOFF FAIL: 30 pass; rebuilt (committed views of T11)
+W26  Whole ECO top release run on E13, in MS3     SIGNOFF FAIL: 30 pass; rebuilt (stale views), electrical (slew 398.5 ps)
+O14  Own checks on R5 and T15, in MS3             All pass: flat setup +6.5 ps at SS, hold +4.5 ps at FF, freeze path 70.2 ps
+O15  Own checks on E13, in MS3                    All pass: flat setup +6.3 ps at SS, hold +4.1 ps at FF, SLVT 2.91%, scan 24 chains
+V4   ``make check-views``, base views, in MS3     started, stopped unfinished at the session's end
+V5   ``make check-views``, ECO views, in MS3      not run: it follows V4, stopped unfinished at the session's end
+W27  Top release run on MS3's T15, commit         SIGNOFF PASS, 31 checks, record passed
+     1b9356e (views of MS3)
+W28  ECO top release run on MS3's E13, commit     rebuilt passed on the new views; electrical failed (section 8); stopped unfinished at the session's end
+     1b9356e (views of MS3)
 ==== ============================================ ============================================================
 
 The cell counts P1 and P3 were taken at the first synthesis of each level.

@@ -16,7 +16,7 @@ has 32 SRAM macros (16 value, 8 list and 8 address-list macros).
 
 ![Routed top level](doc/img/top_placed.png)
 
-The picture shows the routed top of run MS1 with the routed bank drawn into
+The picture shows the routed top of run MS3 with the routed bank drawn into
 each of its four places along the south edge: value macros (orange), list
 macros (brown), gather crossbar (green), scatter crossbar (purple), cluster
 port (yellow), configuration port (pink) and clock gates (red). The top's
@@ -26,49 +26,48 @@ databases of both levels.
 
 ## Status
 
-**Base revision: signed off**, with one own check open. Run MS1 rebuilt both
-levels from a fresh clone of commit 14b9933 with the one command `make
-signoff` (eight threads, 2 h 55 min, no stage run by hand): SIGNOFF PASS for
-the partition (W11, 29 checks) and for the top (W12, 30 checks), both within
-their outline goals, and every own check passed (O3). Its layouts R5 and T11
-are byte-identical to R4 and T10. RTL is frozen at commit a8a1b85 (the
-specification, section 11).
+**Base revision: signed off in release runs (W24, W27); release 1.0 not made.** Run
+MS3 rebuilt every level of both revisions from a fresh clone of commit
+ffa7ffc, with an empty build folder and an empty `HOME`, in one command at
+eight threads, with no stage run by hand (started 22:07; its last two steps, the view checks, were unfinished at the session's end):
 
-After MS1 the flat timing check was found to time 1154 nets that cross a
-bank boundary without their wire, and shift mode without the gated
-registers. Corrected (O4), it reads setup -12.7 ps at SS on ten value-macro
-inputs of `u_bank3`, which stands in `signoff/pending` (record MS1). The gap
-between flat timing and the top's timing through the banks' views was then
-measured on every bank input: 6 to 43 ps on the inputs with less than 60 ps
-of flat slack, because the views leave out the SDC's derates of the bank's
-inside and the slew that the top's wire brings to the bank's input buffer.
-Two trial tops tried to close it from the top's side (record MS2): T13,
-with 50 ps more setup uncertainty at the banks' clock pins through the whole
-flow, met flat timing on the flow's own extraction (O6) but failed
-sign-off on port skew (74.0 ps against 50 ps, run W19); T14, sizing T11's
-paths into the banks in a fix stage, read -16.7 ps flat. The base therefore stays at T11, and the fix is left to
-the banks' views (see Open items).
+    make -j3 signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
 
-**ECO revision: SIGNOFF PASS at its level (run W18), one own check open.**
-The patch (`eco/`), its specification and review, testbench, mutants and
-freeze proof are done. The ECO stage adds 129 cells to the routed base top,
-moves none and replaces ten buffers by the OR gates of the new read terms.
-`make eco-final` now builds the ECO layout from the base database alone
-(layout E10, eight threads), and its DEF and netlist are byte-identical to
-those of E8, which the ECO scripts made by hand and which passed the whole
-sign-off run W18 (32 checks). The ECO's own checks pass but flat setup at
-SS (-16.2 ps, the base's miss). The ECO top's LEF and Liberty are kept in
-`views/eco`.
+Its release runs gave SIGNOFF PASS for the partition (W24, 30 checks) and
+SIGNOFF FAIL for the base top on one check (W25: 30 pass, `rebuilt`
+failed), because the top's committed views were still those of T11; every
+own check of the base passed (O14). Commit 1b9356e brought the views of
+both tops to the layouts that MS3 built, and the release run W27 on MS3's
+layouts then gave SIGNOFF PASS with 31 checks, record included. A `make signoff` from a clean checkout of a
+commit with those views has not run yet. RTL is frozen at commit a8a1b85
+(the specification, section 11).
 
-Run S1 ran the new `make -j3 signoff` on the tree of commit 988616f, in a
-clone whose build folder already held MS1's layouts, so that every layout
-stage found its inputs unchanged (64 minutes): SIGNOFF PASS for the bank
-(W20, 30 checks), the base top (W21, 31 checks) and the ECO top built by
-make (W22, 32 checks), with the figures of W11, W12 and W18; `make
-check-views` passed on the views of both revisions (V2, V3: 236 and 252
-arcs at SS, TT and FF); every own check passed but flat setup at SS, so
-`make` exited 2. One `make signoff` from a clean checkout with the ECO, and
-release 1.0, have not run.
+**Base revision.** The flat timing check had read setup -12.7 ps at SS into
+`u_bank3`'s value macros on layout T11 of run MS1 (O4, record MS2). The
+banks clock their value macros some 100 ps before their flip-flops, to
+which the top's tree is balanced, and the banks' views, which leave out the
+derates of the bank's inside and the slew at each pin, read these paths up
+to 43 ps better than flat timing, so the top's repair left them. The top's
+fix stage (`flow/fix.tcl`, settings in
+`flow/nxu_top.fix.tcl`) now joins the clock pins of two clock gates of the
+top one buffer higher in their tree (the configuration write data and the
+captured list addresses, 25 and 33 ps earlier at SS) and puts 30 delay
+cells where hold then fell short; no port register's clock moved. Flat
+setup at SS is +6.5 ps and hold at FF +4.5 ps on sign-off's extraction (O14); record MS3
+gives the analysis.
+
+**ECO revision: one check open.** The patch (`eco/`), its specification
+and review, testbench, mutants and freeze proof are done. The ECO stage
+adds 129 cells to the routed base top, moves none and replaces ten buffers
+by the OR gates of the new read terms; on the fixed base it also moves the
+two base inverters whose own nets the freeze gate taps to SLVT, after the
+last route, which took flat setup at SS from -4.7 ps (E11, O11) to +6.3 ps
+on the flow's extraction (E13, O13). Its sign-off runs in MS3 (W26) and on
+the new views (W28) fail `electrical`: seven pins of `rx_ptr[6]_reg`'s
+output net, which a new gate taps, see 398.5 ps of slew at SS against
+320 ps; the register in SLVT reads 287.0 ps in a probe. The miss stands in
+`signoff/pending`, so release 1.0, which needs nothing open, is not made.
+Record MS3 gives the runs and the next step.
 
 The table gives the targets against the measured results. Each figure names
 the run that made it; the runs are listed in `runs/runs.rst`.
@@ -76,32 +75,32 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Target | Limit | Base | Run | ECO | Run |
 |---|---|---|---|---|---|
 | Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 |
-| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W12 | 9 of 9 runs, RTL and both netlists | W14 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W12 | 93.3% and 95% | W14 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W11 | bank unchanged | W11 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W12 | 100% and 100% | M2, W14 |
-| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O3 | not run | |
+| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W25 | 9 of 9 runs, RTL and both netlists | W14 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W25 | 93.3% and 95% | W26 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W24 | bank unchanged | W11 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W25 | 100% and 100% | W26 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O14 | not run | |
 | Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 |
-| Cells placed, all levels | about 96,000 | 99,617 (13,205 top, 4 x 21,603 bank) | W12 | 99,736 (13,324 top) | W14 |
-| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced) | W14 |
+| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E13 |
+| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced, 2 base inverters in SLVT) | E13 |
 | Partition utilization at start | 48% | 48.0% | O1 | unchanged | |
-| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W11, W12 | unchanged, frozen | W14 |
-| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W11 | bank unchanged | W11 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +12.2 ps and +2.1 ps | W12 | +7.5 ps and +3.3 ps | W14 |
-| Flat setup and hold across the levels, func | 0 ps | -12.7 ps at SS, +1.8 ps at FF | O4 | -16.2 ps at SS, +3.0 ps at FF | O5 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.3 ps | O4 | +49.4 ps | O5 |
-| Port skew at SS, top | 50 ps | 46.6 ps | W12 | 47.3 ps | W14 |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | O3 | top 53.3 ps, every new flop included | E8 |
-| Router markers | 0 | bank 0, top 0 | W11, W12 | top 0 | W14 |
-| DRC and LVS | clean | both clean | W11, W12 | clean | W14 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W11, W12 | top 1.13%, 1.86% in all | W14, O5 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W11, W12 | 197.5 mW with banks | W14 |
-| SLVT share | 25% per level | bank 1.15%, top 2.84% | O3 | top 2.90% | O5 |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W24, W25 | unchanged, frozen | W26 |
+| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W24 | bank unchanged | W24 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W25 | +4.8 ps and +4.1 ps | W26 |
+| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O14 | +6.3 ps at SS, +4.1 ps at FF | O15 |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O14 | +48.2 ps | O15 |
+| Port skew at SS, top | 50 ps | 46.8 ps | W25 | 47.5 ps | W26 |
+| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS3 | top 53.3 ps, every new flop included | MS3 |
+| Router markers | 0 | bank 0, top 0 | W24, W25 | top 0 | W26 |
+| DRC and LVS | clean | both clean | W24, W25 | clean | W26 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W24, W25 | top 1.13% | W26 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W24, W25 | 197.5 mW with banks | W26 |
+| SLVT share | 25% per level | bank 1.15%, top 2.83% | O14 | top 2.91% | O15 |
 | Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O3 | 24 chains pass, longest 301 | O5 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O3 | none unknown, RTL and routed netlist | O5 |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O14 | 24 chains pass, longest 301 | O15 |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O14 | none unknown, RTL and routed netlist | O15 |
 | Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V1, V2 | 252 arcs at SS, TT and FF | V3 |
-| Whole sign-off run | SIGNOFF PASS | both SIGNOFF PASS | W11, W12, W20, W21 | SIGNOFF PASS, 32 checks, layout built by make | W18, W22 |
+| Whole sign-off run | SIGNOFF PASS | bank PASS; top 30 of 31 pass, `rebuilt` failed on stale views, then SIGNOFF PASS on new views | W24, W25, W27 | FAIL: `electrical` (slew 398.5 ps at SS, open) and `rebuilt` (stale views) | W26, W28 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -112,11 +111,11 @@ A block owner watches these thin margins of the base, each from its run.
 
 | Margin | Figure | Run |
 |---|---|---|
-| Top port skew | 46.6 ps of 50 | W12 |
-| Flat hold at FF, func | +1.8 ps (+0.6 ps before the boundary nets were joined) | O4, O3 |
-| Bank clock slew at TT | 58.9 ps of 60 | O3 |
-| Freeze path kept for the ECO | 70.3 ps flat (77.2 ps before the join) | O4, O3 |
-| Flat setup at SS, func | -12.7 ps, open | O4 |
+| Top port skew | 46.8 ps of 50 | W25 |
+| Flat hold at FF, func | +4.5 ps | O14 |
+| Flat setup at SS, func | +6.5 ps, `list_dim[1]_reg` into `u_bank3`'s read address | O14 |
+| Bank clock slew at TT | 58.9 ps of 60 | MS3 |
+| Freeze path kept for the ECO | 70.2 ps flat, 48.2 ps left in the ECO | O14, O13 |
 
 ## Build and test
 
@@ -133,8 +132,8 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels and on the ECO revision, the partition's flow through placement,
 `signoff run --early` at both levels and the floorplan and scan target
-checks, in two streams side by side. On a clean clone of 988616f it took 20
-minutes (run CI9, partly alongside run S1; 15 minutes alone in CI8). Other
+checks, in two streams side by side. On a clean clone of ffa7ffc it took 17
+minutes (run CI10, alongside run MS3; 15 minutes alone in CI8). Other
 targets are listed below.
 
 | Target | What it builds or checks |
@@ -169,26 +168,17 @@ targets are listed below.
 
 ## Open items
 
-* Flat setup at SS: -12.7 ps into `u_bank3`'s value macros on the base
-  (O4) and -16.2 ps on the ECO layout (O5), both in `signoff/pending`. The
-  banks' views leave out the SDC's derates of the bank's inside and the slew
-  that the top brings to each input, worth 6 to 43 ps on the inputs near
-  the miss (record MS2). Closing it from the top's side failed twice: more
-  uncertainty at the banks' clock pins through the whole flow moved the
-  port registers' clocks apart (port skew 74.0 ps, W19), and sizing T11's
-  paths against the views made the miss worse (-16.7 ps, T14). The next
-  step is in the views: setup and hold values per pin that carry the bank's
-  derated inside and the top's slew, measured in the view session, then a
-  new top and the ECO on it.
-* One `make signoff` from a clean checkout with the ECO, and release 1.0,
-  have not run. Release needs the flat miss closed first, since nothing may
-  be open.
-* The fix stage (`flow/fix.tcl`) is in the flow for a level that names its
-  settings in `flow/LEVEL.fix.tcl`; no level does, since on T11 it made
-  flat setup worse. It was used for layouts T13 and T14 only. It repeats
-  helper procedures and the delay-chain logic of `flow/eco.tcl`, which
-  should move to one shared file; `flow/eco.tcl` was not refactored, so that
-  the ECO layout stays byte-identical to E8.
+* The banks' views leave out the SDC's derates of the bank's inside and
+  the slew that the top's wire brings to each input, so the top's own flow and its sign-off run see paths
+  into the banks up to 43 ps better than flat timing does (record MS2).
+  The release closes the flat timing by the fix stage's two clock gates and
+  by the ECO's two SLVT inverters, both found by reading flat paths (record
+  MS3); a next base revision should carry those terms into the views, so
+  that the flow repairs against them.
+* The fix stage (`flow/fix.tcl`) repeats helper procedures and the
+  delay-chain logic of `flow/eco.tcl`, which should move to one shared
+  file; they were not merged, so that the ECO stage's routes stay those of
+  the layouts on record.
 * The bank's timing views were written with the SDC's 5 fF on every output
   and a BUFx2 at every input. `make check-views` allows for both arc by arc
   (V1), and for 2.0 ps more on arcs through a bank pin, where the views lump
