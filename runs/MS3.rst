@@ -3,9 +3,9 @@
 .. The flat setup miss closed by the top's fix stage, and the clean run MS3
 .. ============================================================================
 
-=====================================================================
+========================================================================
 MS3: two clock gates moved up their tree, and one clean ``make signoff``
-=====================================================================
+========================================================================
 
 1. Where the flat miss came from
 ================================
