@@ -131,11 +131,11 @@ W25  Whole top release run on T15, in MS3         SIGNOFF FAIL: 30 pass; rebuilt
 W26  Whole ECO top release run on E13, in MS3     SIGNOFF FAIL: 30 pass; rebuilt (stale views), electrical (slew 398.5 ps)
 O14  Own checks on R5 and T15, in MS3             All pass: flat setup +6.5 ps at SS, hold +4.5 ps at FF, freeze path 70.2 ps
 O15  Own checks on E13, in MS3                    All pass: flat setup +6.3 ps at SS, hold +4.1 ps at FF, SLVT 2.91%, scan 24 chains
-V4   ``make check-views``, base views, in MS3     started, stopped unfinished at the session's end
-V5   ``make check-views``, ECO views, in MS3      not run: it follows V4, stopped unfinished at the session's end
+V4   ``make check-views``, base views, in MS3     PASS at SS, TT and FF: 236 arcs each
+V5   ``make check-views``, ECO views, in MS3      PASS at SS, TT and FF: 252 arcs each
 W27  Top release run on MS3's T15, commit         SIGNOFF PASS, 31 checks, record passed
      1b9356e (views of MS3)
-W28  ECO top release run on MS3's E13, commit     rebuilt passed on the new views; electrical failed (section 8); stopped unfinished at the session's end
+W28  ECO top release run on MS3's E13, commit     SIGNOFF FAIL: 31 pass, rebuilt among them; electrical failed (section 8)
      1b9356e (views of MS3)
 ==== ============================================ ============================================================
 

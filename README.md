@@ -29,7 +29,7 @@ databases of both levels.
 **Base revision: signed off in release runs (W24, W27); release 1.0 not made.** Run
 MS3 rebuilt every level of both revisions from a fresh clone of commit
 ffa7ffc, with an empty build folder and an empty `HOME`, in one command at
-eight threads, with no stage run by hand (started 22:07; its last two steps, the view checks, were unfinished at the session's end):
+eight threads, with no stage run by hand (22:07 to 01:27, 3 h 20 min; exit 2 for the two failed sign-off steps):
 
     make -j3 signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
 
@@ -99,7 +99,7 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | |
 | Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O14 | 24 chains pass, longest 301 | O15 |
 | Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O14 | none unknown, RTL and routed netlist | O15 |
-| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V1, V2 | 252 arcs at SS, TT and FF | V3 |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V4 | 252 arcs at SS, TT and FF | V5 |
 | Whole sign-off run | SIGNOFF PASS | bank PASS; top 30 of 31 pass, `rebuilt` failed on stale views, then SIGNOFF PASS on new views | W24, W25, W27 | FAIL: `electrical` (slew 398.5 ps at SS, open) and `rebuilt` (stale views) | W26, W28 |
 
 Figures that depend on the macros rest on their typical-only views and are
