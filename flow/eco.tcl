@@ -770,6 +770,66 @@ dict for {name inst} $critical {
 puts "ECO: [llength $faster_drivers] base drivers tapped by the freeze path moved to SLVT"
 
 # ============================================================================
+# Slew on the changed nets
+# ============================================================================
+
+# A net that the ECO changed or made may reach the slew limit of the slow
+# corner with its new loads and wire. On layout E13 the output net of
+# rx_ptr[6]_reg, which a new gate of the ECO taps, took 19.5 fF of wire and
+# 398.5 ps of slew at SS against 320 ps, in this extraction as at sign-off
+# (record MS3); the register in SLVT gave 287.0 ps. The driver of each such
+# net whose slew at SS exceeds eco_slew_limit moves to the SLVT cell of its
+# footprint once every route is done, so that no wire or place changes. A
+# net still over the limit after that is listed and fails the stage.
+set slew_nets [dict keys $touched]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend slew_nets [$net getName]
+    }
+  }
+}
+proc worst_slew {net_name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [db_name $net_name]]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set slew_drivers {}
+set slew_left {}
+foreach net_name [lsort -unique $slew_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set slew [worst_slew $net_name]
+  if {$slew <= $eco_slew_limit} continue
+  set driver [driver_of $net]
+  set moved 0
+  if {$driver ne ""} {
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fastest] && [$db findMaster $fastest] ne "NULL"} {
+      $driver_inst swapMaster [$db findMaster $fastest]
+      set after [worst_slew $net_name]
+      lappend slew_drivers [format "%s %s to %s (%.1f to %.1f ps)" [$driver_inst getName] $master $fastest $slew $after]
+      puts [format "ECO slew: %s of %s, %.1f ps at SS, %s to %s, now %.1f ps" [$driver_inst getName] $net_name $slew $master $fastest $after]
+      set slew $after
+      set moved 1
+    }
+  }
+  if {$slew > $eco_slew_limit} {
+    lappend slew_left [format "%s %.1f ps" $net_name $slew]
+    puts [format "ECO slew: %s stays at %.1f ps at SS%s" $net_name $slew [expr {$moved ? "" : ", its driver has no SLVT cell"}]]
+  }
+}
+puts "ECO slew: [llength $slew_drivers] drivers of changed nets moved to SLVT, [llength $slew_left] nets over $eco_slew_limit ps left"
+report_check_types -max_slew -max_capacitance -violators
+
+# ============================================================================
 # Count
 # ============================================================================
 
@@ -777,6 +837,7 @@ set channel [open $build_dir/reports/eco_cells.txt w]
 puts $channel [format "ECO cells added: %d, limit 150. Base cells moved: none, all are held." [llength $new_insts]]
 puts $channel "Base buffers replaced by the OR gates of the ECO terms: [lsort $replaced_buffers]"
 puts $channel "Base drivers moved to SLVT, tapped by the freeze path: [join $faster_drivers {; }]"
+puts $channel "Drivers moved to SLVT for slew at SS over $eco_slew_limit ps: [join $slew_drivers {; }]"
 foreach inst $new_insts {
   puts $channel [format "%-60s %s" [$inst getName] [[$inst getMaster] getName]]
 }
@@ -784,3 +845,6 @@ close $channel
 puts "ECO cells added: [llength $new_insts]"
 
 write_db $build_dir/repair.odb
+if {[llength $slew_left]} {
+  error "ECO slew: [llength $slew_left] changed nets over $eco_slew_limit ps at SS: [join $slew_left {; }]"
+}

@@ -54,5 +54,9 @@ set eco_tap_slack     60
 # this take a stronger drive
 set eco_size_slack    40
 
+# A net that the ECO changed or made keeps 20 ps under the slow corner's
+# slew limit of 320 ps
+set eco_slew_limit    300
+
 # An OR gate that takes the place of a base buffer drives that buffer's wire
 set eco_or_buffer_cell OR2x4_ASAP7_75t_SL
