@@ -73,12 +73,12 @@ BANK_NETLIST_FINAL := build/checks/netlists/final/nxu_bank.v
 ECO_FLAT_CHECKS := $(addprefix check-eco-flat-sta-,$(FLAT_RUNS))
 
 .PHONY: checks-eco check-eco-floorplan check-eco-vt check-eco-four-state check-eco-four-state-netlist
-.PHONY: check-eco-scan-shift check-eco-ir-split check-eco-flat-sta $(ECO_FLAT_CHECKS)
+.PHONY: check-eco-scan-shift check-eco-ir-split check-eco-flat-sta check-eco-access-bound $(ECO_FLAT_CHECKS)
 
 # Every check of the base revision that the ECO can change, on the ECO's
 # final database, its netlist and its sign-off run
 checks-eco: check-eco-floorplan check-eco-vt check-eco-four-state check-eco-four-state-netlist \
-            check-eco-scan-shift check-eco-ir-split check-eco-flat-sta
+            check-eco-scan-shift check-eco-ir-split check-eco-flat-sta check-eco-access-bound
 
 check-eco-floorplan: build/nxu_top_eco/final.odb build/nxu_top/floorplan.odb
 	@mkdir -p $(ECO_CHECK_DIR)
@@ -99,6 +99,12 @@ check-eco-four-state-netlist: $(ECO_NETLIST) $(BANK_NETLIST_FINAL) eco-sources
 
 check-eco-scan-shift: $(ECO_NETLIST) $(BANK_NETLIST_FINAL)
 	SCAN_SHIFT_DIR=$(ECO_CHECK_DIR)/scan_shift scripts/scan_shift.sh nxu_top $(ECO_NETLIST) $(BANK_NETLIST_FINAL)
+
+# Every xclk access of every bench run of the ECO revision against the
+# 7-cycle bound, with the probe of the base's check; the run at a bound of 2
+# must fail
+check-eco-access-bound: eco-sources
+	ACCESS_BOUND_DIR=$(ECO_CHECK_DIR)/access_bound tests/faults/access_bound.sh all eco
 
 check-eco-ir-split:
 	scripts/ir_split.py --bank build/signoff/nxu_bank/report.json --top build/signoff/nxu_top_eco/report.json

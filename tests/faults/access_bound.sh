@@ -6,13 +6,22 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
+# The second argument names the revision: the base, or the ECO, whose
+# patched sources make eco-sources writes
 mode=${1:-short}
-if [[ $mode != short && $mode != all ]]; then
-  echo "usage: $0 [short|all]"
+revision=${2:-base}
+if [[ $mode != short && $mode != all ]] || [[ $revision != base && $revision != eco ]]; then
+  echo "usage: $0 [short|all] [base|eco]"
   exit 2
 fi
+config=nxu_top
+[[ $revision == eco ]] && config=nxu_top_eco
+if [[ ! -r designs/$config.json || ! -r signoff/$config.toml ]]; then
+  echo "fault access_bound: FAIL, designs/$config.json or signoff/$config.toml missing"
+  exit 1
+fi
 
-work=${ACCESS_BOUND_DIR:-build/checks/faults/access_bound}
+work=${ACCESS_BOUND_DIR:-build/checks/faults/access_bound_$revision}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -157,18 +166,18 @@ runs=("$short +access_bound=2" "$short")
 if [[ $mode == all ]]; then
   while read -r run; do
     [[ $run == "$short" ]] || runs+=("$run")
-  done < <(jq -r '.bench.plusargs[]' designs/nxu_top.json)
+  done < <(jq -r '.bench.plusargs[]' designs/$config.json)
 fi
 
 jq --arg probe "$work/access_probe.sv" --argjson runs "$(jq -n '$ARGS.positional' --args "${runs[@]}")" \
-  '.bench.files += [$probe] | .bench.plusargs = $runs' designs/nxu_top.json > "$work/nxu_top.json"
-sed "s#^design *=.*#design  = \"$work/nxu_top.json\"#" signoff/nxu_top.toml > "$work/nxu_top.toml"
-if ! grep -q "^design  = \"$work/nxu_top.json\"" "$work/nxu_top.toml"; then
-  echo "fault access_bound: FAIL, signoff/nxu_top.toml has no design line to replace"
+  '.bench.files += [$probe] | .bench.plusargs = $runs' designs/$config.json > "$work/$config.json"
+sed "s#^design *=.*#design  = \"$work/$config.json\"#" signoff/$config.toml > "$work/$config.toml"
+if ! grep -q "^design  = \"$work/$config.json\"" "$work/$config.toml"; then
+  echo "fault access_bound: FAIL, signoff/$config.toml has no design line to replace"
   exit 1
 fi
 
-signoff run "$work/nxu_top.toml" --only bench --out "$work/signoff" -j 4 > "$work/signoff.log" 2>&1 || true
+signoff run "$work/$config.toml" --only bench --out "$work/signoff" -j 4 > "$work/signoff.log" 2>&1 || true
 report=$work/signoff/report.json
 if [[ ! -r $report ]]; then
   tail -5 "$work/signoff.log"
