@@ -815,8 +815,8 @@ foreach net_name [lsort -unique $slew_nets] {
     if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fastest] && [$db findMaster $fastest] ne "NULL"} {
       $driver_inst swapMaster [$db findMaster $fastest]
       set after [worst_slew $net_name]
-      lappend slew_drivers [format "%s %s to %s (%.1f to %.1f ps)" [$driver_inst getName] $master $fastest $slew $after]
-      puts [format "ECO slew: %s of %s, %.1f ps at SS, %s to %s, now %.1f ps" [$driver_inst getName] $net_name $slew $master $fastest $after]
+      lappend slew_drivers [format "%s %s to %s (%.1f to %.1f ps)" [string map {\\ {}} [$driver_inst getName]] $master $fastest $slew $after]
+      puts [format "ECO slew: %s of %s, %.1f ps at SS, %s to %s, now %.1f ps" [string map {\\ {}} [$driver_inst getName]] [string map {\\ {}} $net_name] $slew $master $fastest $after]
       set slew $after
       set moved 1
     }
