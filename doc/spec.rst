@@ -600,6 +600,13 @@ layout and as moved when it is in the base layout at another place. Base
 cells are not moved, a base buffer that an OR gate replaces counts as
 removed, and fill cells are not counted. The ECO stage reports the counts.
 
+A base cell may change its threshold voltage in place, keeping its
+footprint, place and wires, and then counts as neither added nor moved.
+After the last route the ECO stage moves to SLVT each base driver whose own
+net a gate of the freeze path taps, and the driver of each net that the ECO
+changed or made whose slew at SS exceeds 300 ps, 20 ps under the limit of
+320 ps. The ECO stage lists these cells with the counts.
+
 =============================================  =====
 Item                                           Cells
 =============================================  =====
