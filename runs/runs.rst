@@ -57,6 +57,7 @@ T15    top       finish            +12.3      0         +4.5      0           0 
 E11    top ECO   finish            +4.8       0         +4.1      0           0         13352  1920    \-          ``make eco-final`` on T15 (record MS3)
 E12    top ECO   finish            -26.5      -26.5     +4.1      0           0         13352  1920    \-          E11, tapped base drivers in SLVT before routing (MS3)
 E13    top ECO   finish            +4.8       0         +4.1      0           0         13352  1920    \-          E11, tapped base drivers in SLVT after routing (MS3)
+E14    top ECO   finish            +4.8       0         +4.1      0           0         13352  1920    \-          E13, two drivers over 300 ps slew in SLVT (MS4)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 2. Verification runs
@@ -124,7 +125,7 @@ O13  Flat timing on E13, flow's extraction        PASS: setup +6.3 ps at SS, hol
 W23  Whole top run on T15, in a working folder    27 checks pass; power, ir, levels and record could not run, since the
      without the bank's sign-off report           folder held no ``build/signoff/nxu_bank/report.json``; setup +12.3 ps, hold +4.5 ps
 CI10 ``.ci/run`` on a clean clone of ffa7ffc      7 of 7 checks pass in 1,042 s, alongside MS3
-MS3  ``make -j3 signoff`` with ``--release``,       W24 to W26, O14, O15, V4 and V5 below (record MS3)
+MS3  ``make -j3 signoff`` with ``--release``,     W24 to W26, O14, O15, V4 and V5 below (record MS3)
      clean clone of ffa7ffc
 W24  Whole bank release run on R5, in MS3         SIGNOFF PASS, 30 checks, record passed
 W25  Whole top release run on T15, in MS3         SIGNOFF FAIL: 30 pass; rebuilt (committed views of T11)
@@ -137,6 +138,23 @@ W27  Top release run on MS3's T15, commit         SIGNOFF PASS, 31 checks, recor
      1b9356e (views of MS3)
 W28  ECO top release run on MS3's E13, commit     SIGNOFF FAIL: 31 pass, rebuilt among them; electrical failed (section 8)
      1b9356e (views of MS3)
+O16  Access-time check on the ECO revision        PASS: every access of all 5 ECO bench runs within 6 cycles; the run at a
+                                                  bound of 2 fails as it must (record MS4)
+O17  Flat timing on E14, flow's extraction        PASS: setup +6.3 ps at SS, hold +4.1 ps at FF (record MS4)
+W29  ``--only electrical``, ECO top on E14        13 of 14 items pass; only the stale pending row of the slew miss failed
+W30  Whole ECO top release run on E14, in a       SIGNOFF FAIL: 31 pass; electrical only on the stale pending row
+     working folder                               (worst slew 287 ps at SS, ``eco_8892/A1``); record passed
+CI11 ``.ci/run`` on a clean clone of 121f49b      7 of 7 checks pass in 1,228 s, alongside MS4
+MS4  ``make -j3 signoff`` with ``--release``,     Release 1.0: W31 to W33, O18, O19, V6 and V7 below, all pass (record MS4)
+     clean clone of f8fc6bb
+W31  Whole bank release run on R5, in MS4         SIGNOFF PASS, 30 checks, record passed
+W32  Whole top release run on T15, in MS4         SIGNOFF PASS, 31 checks, record passed; setup +12.3 ps, hold +4.5 ps
+W33  Whole ECO top release run on E14, in MS4     SIGNOFF PASS, 32 checks, record passed; setup +4.8 ps, hold +4.1 ps
+O18  Own checks on R5 and T15, in MS4             All pass: flat setup +6.5 ps at SS, hold +4.5 ps at FF, freeze path 70.2 ps
+O19  Own checks on E14, in MS4                    All pass: flat setup +6.3 ps at SS, hold +4.1 ps at FF, freeze path 48.2 ps,
+                                                  SLVT 2.92%, scan 24 chains, access within 6 cycles
+V6   ``make check-views``, base views, in MS4     PASS at SS, TT and FF: 236 arcs each
+V7   ``make check-views``, ECO views, in MS4      PASS at SS, TT and FF: 252 arcs each
 ==== ============================================ ============================================================
 
 The cell counts P1 and P3 were taken at the first synthesis of each level.

@@ -26,21 +26,22 @@ databases of both levels.
 
 ## Status
 
-**Base revision: signed off in release runs (W24, W27); release 1.0 not made.** Run
-MS3 rebuilt every level of both revisions from a fresh clone of commit
-ffa7ffc, with an empty build folder and an empty `HOME`, in one command at
-eight threads, with no stage run by hand (22:07 to 01:27, 3 h 20 min; exit 2 for the two failed sign-off steps):
+**Release 1.0: commit f8fc6bb, run MS4.** Run MS4 rebuilt every level of
+both revisions from a fresh clone of commit f8fc6bb, with an empty build
+folder and an empty `HOME`, in one command at eight threads, with no stage
+run by hand, and ran `signoff run --release` on each configuration and
+every own check (02:49 to 05:55, 3 h 6 min, exit 0):
 
     make -j3 signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
 
-Its release runs gave SIGNOFF PASS for the partition (W24, 30 checks) and
-SIGNOFF FAIL for the base top on one check (W25: 30 pass, `rebuilt`
-failed), because the top's committed views were still those of T11; every
-own check of the base passed (O14). Commit 1b9356e brought the views of
-both tops to the layouts that MS3 built, and the release run W27 on MS3's
-layouts then gave SIGNOFF PASS with 31 checks, record included. A `make signoff` from a clean checkout of a
-commit with those views has not run yet. RTL is frozen at commit a8a1b85
-(the specification, section 11).
+SIGNOFF PASS for the partition (W31, 30 checks), the base top (W32, 31
+checks) and the ECO top (W33, 32 checks), each with its outline goal and
+record; every own check of both revisions passed (O18, O19), and the top's
+Liberty views of both revisions passed against flat timing (V6, V7). The
+views that MS4 built equal the committed ones, and `signoff/pending` is
+empty. RTL is frozen at commit a8a1b85
+(the specification, section 11); the ECO revision is that RTL with the
+patches of `eco/`. Record MS4 gives the run.
 
 **Base revision.** The flat timing check had read setup -12.7 ps at SS into
 `u_bank3`'s value macros on layout T11 of run MS1 (O4, record MS2). The
@@ -49,25 +50,24 @@ which the top's tree is balanced, and the banks' views, which leave out the
 derates of the bank's inside and the slew at each pin, read these paths up
 to 43 ps better than flat timing, so the top's repair left them. The top's
 fix stage (`flow/fix.tcl`, settings in
-`flow/nxu_top.fix.tcl`) now joins the clock pins of two clock gates of the
+`flow/nxu_top.fix.tcl`) joins the clock pins of two clock gates of the
 top one buffer higher in their tree (the configuration write data and the
 captured list addresses, 25 and 33 ps earlier at SS) and puts 30 delay
 cells where hold then fell short; no port register's clock moved. Flat
-setup at SS is +6.5 ps and hold at FF +4.5 ps on sign-off's extraction (O14); record MS3
-gives the analysis.
+setup at SS is +6.5 ps and hold at FF +4.5 ps on sign-off's extraction
+(O18); record MS3 gives the analysis. MS4's layouts of both levels are
+byte-identical to those of MS3 (R5 and T15).
 
-**ECO revision: one check open.** The patch (`eco/`), its specification
+**ECO revision.** The patch (`eco/`), its specification
 and review, testbench, mutants and freeze proof are done. The ECO stage
 adds 129 cells to the routed base top, moves none and replaces ten buffers
-by the OR gates of the new read terms; on the fixed base it also moves the
-two base inverters whose own nets the freeze gate taps to SLVT, after the
-last route, which took flat setup at SS from -4.7 ps (E11, O11) to +6.3 ps
-on the flow's extraction (E13, O13). Its sign-off runs in MS3 (W26) and on
-the new views (W28) fail `electrical`: seven pins of `rx_ptr[6]_reg`'s
-output net, which a new gate taps, see 398.5 ps of slew at SS against
-320 ps; the register in SLVT reads 287.0 ps in a probe. The miss stands in
-`signoff/pending`, so release 1.0, which needs nothing open, is not made.
-Record MS3 gives the runs and the next step.
+by the OR gates of the new read terms. After the last route it moves to
+SLVT, in place, the two base inverters whose own nets the freeze gate taps
+(flat setup at SS from -4.7 ps in E11 to +6.3 ps, record MS3) and the two
+registers `rx_ptr[2]_reg` and `rx_ptr[6]_reg`, whose output nets the ECO
+taps and which reached 312.5 and 398.5 ps of slew at SS against 320 ps
+(224.3 and 287.0 ps after; record MS4). Layout E14; MS4's ECO layout is
+byte-identical to it.
 
 The table gives the targets against the measured results. Each figure names
 the run that made it; the runs are listed in `runs/runs.rst`.
@@ -75,32 +75,32 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Target | Limit | Base | Run | ECO | Run |
 |---|---|---|---|---|---|
 | Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 |
-| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W25 | 9 of 9 runs, RTL and both netlists | W14 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W25 | 93.3% and 95% | W26 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W24 | bank unchanged | W11 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W25 | 100% and 100% | W26 |
-| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O14 | not run | |
+| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W32 | 5 of 5 runs, RTL and both netlists | W33 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W32 | 93.3% and 95% | W33 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W31 | bank unchanged | W31 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 |
 | Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 |
-| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E13 |
-| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced, 2 base inverters in SLVT) | E13 |
+| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 |
+| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 2 base inverters and 2 base registers in SLVT, in place) | W33 |
 | Partition utilization at start | 48% | 48.0% | O1 | unchanged | |
-| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W24, W25 | unchanged, frozen | W26 |
-| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W24 | bank unchanged | W24 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W25 | +4.8 ps and +4.1 ps | W26 |
-| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O14 | +6.3 ps at SS, +4.1 ps at FF | O15 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O14 | +48.2 ps | O15 |
-| Port skew at SS, top | 50 ps | 46.8 ps | W25 | 47.5 ps | W26 |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS3 | top 53.3 ps, every new flop included | MS3 |
-| Router markers | 0 | bank 0, top 0 | W24, W25 | top 0 | W26 |
-| DRC and LVS | clean | both clean | W24, W25 | clean | W26 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W24, W25 | top 1.13% | W26 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W24, W25 | 197.5 mW with banks | W26 |
-| SLVT share | 25% per level | bank 1.15%, top 2.83% | O14 | top 2.91% | O15 |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 |
+| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 |
+| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 |
+| Port skew at SS, top | 50 ps | 46.8 ps | W32 | 47.5 ps | W33 |
+| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 |
+| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 |
+| DRC and LVS | clean | both clean | W31, W32 | clean | W33 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 |
+| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 |
 | Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O14 | 24 chains pass, longest 301 | O15 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O14 | none unknown, RTL and routed netlist | O15 |
-| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V4 | 252 arcs at SS, TT and FF | V5 |
-| Whole sign-off run | SIGNOFF PASS | bank PASS; top 30 of 31 pass, `rebuilt` failed on stale views, then SIGNOFF PASS on new views | W24, W25, W27 | FAIL: `electrical` (slew 398.5 ps at SS, open) and `rebuilt` (stale views) | W26, W28 |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V6 | 252 arcs at SS, TT and FF | V7 |
+| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -111,11 +111,11 @@ A block owner watches these thin margins of the base, each from its run.
 
 | Margin | Figure | Run |
 |---|---|---|
-| Top port skew | 46.8 ps of 50 | W25 |
-| Flat hold at FF, func | +4.5 ps | O14 |
-| Flat setup at SS, func | +6.5 ps, `list_dim[1]_reg` into `u_bank3`'s read address | O14 |
+| Top port skew | 46.8 ps of 50 (47.5 in the ECO) | W32, W33 |
+| Flat hold at FF, func | +4.5 ps (+4.1 in the ECO) | O18, O19 |
+| Flat setup at SS, func | +6.5 ps, `list_dim[1]_reg` into `u_bank3`'s read address (+6.3 in the ECO) | O18, O19 |
 | Bank clock slew at TT | 58.9 ps of 60 | MS3 |
-| Freeze path kept for the ECO | 70.2 ps flat, 48.2 ps left in the ECO | O14, O13 |
+| Freeze path kept for the ECO | 70.2 ps flat, 48.2 ps left in the ECO | O18, O19 |
 
 ## Build and test
 
@@ -132,8 +132,8 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels and on the ECO revision, the partition's flow through placement,
 `signoff run --early` at both levels and the floorplan and scan target
-checks, in two streams side by side. On a clean clone of ffa7ffc it took 17
-minutes (run CI10, alongside run MS3; 15 minutes alone in CI8). Other
+checks, in two streams side by side. On a clean clone of 121f49b it took 20
+minutes (run CI11, alongside run MS4; 15 minutes alone in CI8). Other
 targets are listed below.
 
 | Target | What it builds or checks |
@@ -186,5 +186,10 @@ targets are listed below.
   without them would move the top, so it waits for the next base revision.
 * The access-time check runs the bench through `signoff run --only bench`
   with a probe bound into the register block, because the bench itself may
-  not reach inside the design. It is not part of CI, and was not run on the
-  ECO revision.
+  not reach inside the design. It runs in `make checks` and
+  `make checks-eco` on both revisions (O18, O19), not in CI.
+* The ECO stage mends slew on the nets it changed only by moving their
+  drivers to SLVT in place; a net still over 300 ps at SS after that stops
+  the stage, since a stronger drive would need a new route. The margins of
+  the ECO are thin: setup +4.8 ps at SS at sign-off (W33) and +6.3 ps flat
+  (O19), hold +4.1 ps at FF.
