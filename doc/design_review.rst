@@ -95,7 +95,7 @@ testbench (``+test=NAME``) and of the flow.
      - high
      - The flags are computed one cycle early and registered beside
        ``aw_data`` and ``tx_ptr`` (spec 4.1).
-     - Formal proof of the freeze flags (F1), flat freeze path 70.2 ps against the 40 ps kept (O14, record MS3)
+     - Formal proof of the freeze flags (F1), flat freeze path 70.2 ps against the 40 ps kept (O14, record MS3; the same in the release run, O18, record MS4)
    * - DR-12
      - ICGx1 cannot drive 32 flip-flops within the 60 ps clock slew limit.
      - medium
