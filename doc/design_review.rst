@@ -100,14 +100,14 @@ testbench (``+test=NAME``) and of the flow.
      - ICGx1 cannot drive 32 flip-flops within the 60 ps clock slew limit.
      - medium
      - The gate size follows its group's load (spec 6.3, 10).
-     - Own clock slew check at TT: bank 58.9 ps and top 53.3 ps against 60 ps (MS1)
+     - Own clock slew check at TT: bank 58.9 ps and top 53.3 ps against 60 ps (MS1; the same in the release run MS4)
    * - DR-13
      - A grid sized for 116 mW would drop twice its budget at the 230 mW upper
        estimate.
      - high
      - The grid is sized for 230 mW, and the drop is split 1.5% per level
        (spec 9.2).
-     - Sign-off IR runs of MS1: bank 0.69% at 42.3 mW, top 1.13% at 197.5 mW with the banks, 1.86% in all
+     - Sign-off IR runs of MS1, and W31 and W32 of the release run MS4: bank 0.69% at 42.3 mW, top 1.13% at 197.5 mW with the banks, 1.86% in all (O18)
    * - DR-14
      - About 460 nets crossed the strip's busiest cut against about 570 usable
        tracks.
@@ -120,7 +120,7 @@ testbench (``+test=NAME``) and of the flow.
        synthesis.
      - medium
      - ``VALUE_MACROS`` stays 4, and the placed count is compared with 96,000.
-     - 99,617 placed cells in all, 13,205 top and 4 x 21,603 bank (MS1)
+     - 99,645 placed cells in all, 13,233 top and 4 x 21,603 bank, in the release run MS4 (99,617 in MS1, before the fix stage)
 
 2. Second review
 ================
