@@ -132,8 +132,9 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels and on the ECO revision, the partition's flow through placement,
 `signoff run --early` at both levels and the floorplan and scan target
-checks, in two streams side by side. On a clean clone of 121f49b it took 20
-minutes (run CI11, alongside run MS4; 15 minutes alone in CI8). Other
+checks, in two streams side by side. On a clean clone of b52fa59 it took 18
+minutes alone on the machine (run CI12; 20 minutes in CI11, alongside run
+MS4). Other
 targets are listed below.
 
 | Target | What it builds or checks |
