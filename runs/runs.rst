@@ -155,7 +155,7 @@ O19  Own checks on E14, in MS4                    All pass: flat setup +6.3 ps a
                                                   SLVT 2.92%, scan 24 chains, access within 6 cycles
 V6   ``make check-views``, base views, in MS4     PASS at SS, TT and FF: 236 arcs each
 V7   ``make check-views``, ECO views, in MS4      PASS at SS, TT and FF: 252 arcs each
-CI12 ``.ci/run`` on a clean clone of b52fa59     7 of 7 checks pass in 1,095 s, alone on the machine
+CI12 ``.ci/run`` on a clean clone of b52fa59      7 of 7 checks pass in 1,095 s, alone on the machine
 ==== ============================================ ============================================================
 
 The cell counts P1 and P3 were taken at the first synthesis of each level.
