@@ -3,9 +3,9 @@
 .. Top level after the T6 misses
 .. ============================================================================
 
-===================================
+======================================
 T10: the top level after T6's misses
-===================================
+======================================
 
 Layout T6 and its sign-off run W3 left eight misses at the top. Four top
 layouts followed, each from the placement of the frozen RTL on the bank's
