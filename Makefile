@@ -184,6 +184,7 @@ include model/model.mk
 include scripts/checks.mk
 include ci/ci.mk
 include eco/eco.mk
+include g11/g11.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------

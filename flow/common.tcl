@@ -6,6 +6,11 @@
 source flow/kit.tcl
 source flow/$::env(DESIGN).tcl
 set build_dir build/$::env(DESIGN)
+
+# A speed grade names its own constraints; a revision shares its level's
+if {![info exists sdc_name]} {
+  set sdc_name $top_module
+}
 file mkdir $build_dir/reports
 
 # Pinned so that runs repeat

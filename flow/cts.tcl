@@ -8,7 +8,7 @@ source flow/stage_report.tcl
 
 read_db $build_dir/placed.odb
 read_timing_views
-read_flow_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$sdc_name.func.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -31,7 +31,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $held_test_ports]
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
-read_flow_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$sdc_name.func.sdc
 
 # ============================================================================
 # Tree
@@ -258,7 +258,7 @@ report_stage_timing cts_tree
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again
 set ::clock_tree_built 1
-read_flow_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$sdc_name.func.sdc
 estimate_parasitics -placement
 
 # A hardened block's registers sit at its clock pin's arrival plus the mean

@@ -26,7 +26,7 @@ source $patch_file
 read_db $eco_base_db
 read_timing_views
 set ::clock_tree_built 1
-read_flow_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$sdc_name.func.sdc
 foreach corner {ss ff} {
   read_spef -corner $corner $eco_base_spef
 }

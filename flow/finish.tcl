@@ -10,7 +10,7 @@ source flow/stage_report.tcl
 read_db $build_dir/[expr {[file exists flow/$::env(DESIGN).fix.tcl] ? "fixed" : "repair"}].odb
 read_timing_views
 set ::clock_tree_built 1
-read_constraints constraints/$top_module.func.sdc
+read_constraints constraints/$sdc_name.func.sdc
 
 # ============================================================================
 # Fill

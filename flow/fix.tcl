@@ -32,7 +32,7 @@ source flow/stage_report.tcl
 read_db $build_dir/repair.odb
 read_timing_views
 set ::clock_tree_built 1
-read_flow_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$sdc_name.func.sdc
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/route.spef
 }

@@ -26,7 +26,7 @@ foreach {master view_dir} $block_views {
 source $platform_dir/setRC.tcl
 
 set ::clock_tree_built 1
-read_constraints constraints/$top_module.func.sdc
+read_constraints constraints/$sdc_name.func.sdc
 read_spef $build_dir/route.spef
 
 # Each register or clock-gate clock pin over the bound, with its net, its

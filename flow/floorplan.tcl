@@ -126,9 +126,14 @@ set site_width  0.054
 set row_height  0.270
 
 if {$top_module eq "nxu_bank"} {
-  # Width from the area at the start utilization, taps included
+  # Width from the area at the start utilization, taps included, unless the
+  # settings keep the outline of an earlier release
   set core_height [expr {$core_rows * $row_height}]
-  set core_width  [expr {ceil(($cell_area + $macro_area) / ($utilization - $tap_fraction) / $core_height / $site_width) * $site_width}]
+  if {[info exists fixed_core_width]} {
+    set core_width $fixed_core_width
+  } else {
+    set core_width [expr {ceil(($cell_area + $macro_area) / ($utilization - $tap_fraction) / $core_height / $site_width) * $site_width}]
+  }
 } else {
   # Banks in a row with channels between them, over the port band and under
   # the strip

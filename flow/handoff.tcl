@@ -24,7 +24,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   read_timing_views $corner
   set ::clock_tree_built 1
   set timing_model_session 1
-  read_constraints constraints/$top_module.func.sdc
+  read_constraints constraints/$sdc_name.func.sdc
 
   # The level above brings its own load to each output. OpenSTA reduces the
   # parasitics with the loads present when the SPEF is read, so the SDC's
@@ -59,7 +59,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     read_spef -corner $corner $source_dir/final.spef
   }
   set ::clock_tree_built 1
-  read_constraints constraints/$top_module.$mode.sdc
+  read_constraints constraints/$sdc_name.$mode.sdc
 
   set sdc_file $out_dir/$top_module.$mode.sdc
   write_sdc -no_timestamp $sdc_file

@@ -7,7 +7,7 @@ source flow/common.tcl
 
 read_db $build_dir/floorplan.odb
 read_timing_views
-read_flow_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$sdc_name.func.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -9,7 +9,7 @@ source flow/stage_report.tcl
 read_db $build_dir/cts.odb
 read_timing_views
 set ::clock_tree_built 1
-read_flow_constraints constraints/$top_module.func.sdc
+read_flow_constraints constraints/$sdc_name.func.sdc
 set_dont_use $dont_use_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

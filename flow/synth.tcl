@@ -12,12 +12,18 @@ set build_dir build/$::env(DESIGN)
 # Libraries
 # ----------------------------------------------------------------------------
 
-# RVT first: flops, ties and buffers come from it
-set rvt_libs [kit_libs R SS]
-set lvt_libs [kit_libs L SS]
-set seq_lib  [lindex $rvt_libs end]
+# The first Vt gives the flops, ties and buffers: RVT unless the level's
+# settings name another order
+if {![info exists synth_vts]} {
+  set synth_vts {R L}
+}
+set synth_libs {}
+foreach vt $synth_vts {
+  lappend synth_libs {*}[kit_libs $vt SS]
+}
+set seq_lib [lindex [kit_libs [lindex $synth_vts 0] SS] end]
 
-foreach lib [concat $rvt_libs $lvt_libs] {
+foreach lib $synth_libs {
   read_liberty -lib $lib
 }
 foreach master $project_macros {
@@ -74,7 +80,7 @@ puts $constraint_channel "set_load 3.9"
 close $constraint_channel
 
 set liberty_args {}
-foreach lib [concat $rvt_libs $lvt_libs] {
+foreach lib $synth_libs {
   lappend liberty_args -liberty $lib
 }
 abc -D $clock_period -constr $constraint_file {*}$liberty_args {*}$dont_use_args

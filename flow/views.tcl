@@ -16,15 +16,15 @@ read_db $build_dir/$view_source.odb
 read_timing_views $corner
 set timing_model_session 1
 if {$view_source eq "placed"} {
-  read_constraints constraints/$top_module.func.sdc
+  read_constraints constraints/$sdc_name.func.sdc
   estimate_parasitics -placement
 } elseif {$view_source eq "final"} {
   set ::clock_tree_built 1
-  read_constraints constraints/$top_module.func.sdc
+  read_constraints constraints/$sdc_name.func.sdc
   read_spef $build_dir/final.spef
 } else {
   set ::clock_tree_built 1
-  read_constraints constraints/$top_module.func.sdc
+  read_constraints constraints/$sdc_name.func.sdc
   estimate_parasitics -placement
 }
 

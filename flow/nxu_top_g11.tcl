@@ -1,0 +1,46 @@
+# ============================================================================
+# nxu_top_g11.tcl
+# Unit settings of the 1.1 GHz grade
+# ============================================================================
+
+source flow/nxu_top.tcl
+
+set sdc_name          nxu_top_g11
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The ECO revision's RTL with the grade's own patch (make g11-sources)
+set g11_source_dir    build/g11/src
+set rtl_files         [concat $g11_source_dir/rtl/nxu_pkg.sv [lsort [glob $g11_source_dir/rtl/lib/*.sv]] \
+                         [lsort [glob $g11_source_dir/rtl/bank/*.sv]] [lsort [glob $g11_source_dir/rtl/top/*.sv]]]
+set clock_period      909
+
+# LVT first, so that flops and buffers are LVT
+set synth_vts         {L R}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set block_views       {nxu_bank build/nxu_bank_g11/views}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The invalid-word flag of the ECO function is the freeze term's third flag
+set freeze_start      {get_cells {trig_hit_reg bp_hit_reg inv_hit_reg}}
+set freeze_path_margin 20
+
+# The grade is laid out afresh, so no room is kept for a later ECO
+set eco_room_cells    {}
+set eco_room_cones    {}
+set eco_room_fraction 0
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set stream_macros     {build/nxu_bank_g11/final.gds}

@@ -1,0 +1,76 @@
+# ============================================================================
+# g11.mk
+# 1.1 GHz grade: sources, levels and views
+# ============================================================================
+
+G11_SRC     := build/g11/src
+G11_PATCHES := $(sort $(wildcard g11/*.patch))
+
+# The grade bank's abstract and timing views, which the grade top reads
+G11_BANK_VIEWS := build/nxu_bank_g11/views/nxu_bank.lef \
+                  build/nxu_bank_g11/views/nxu_bank_ss.lib \
+                  build/nxu_bank_g11/views/nxu_bank_tt.lib \
+                  build/nxu_bank_g11/views/nxu_bank_ff.lib
+
+
+.PHONY: g11-sources bank-g11-synth bank-g11-place bank-g11-final bank-g11-views
+.PHONY: top-g11-synth top-g11-place top-g11-final g11-final
+
+g11-sources: $(G11_SRC)/.patched
+
+# The ECO revision's sources, copied, with the grade's timing patches on top
+$(G11_SRC)/.patched: $(ECO_SRC)/.patched $(G11_PATCHES)
+	rm -rf $(G11_SRC)
+	mkdir -p $(G11_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(G11_SRC)/
+	for patch_file in $(G11_PATCHES); do \
+	  patch -d $(G11_SRC) -p1 --no-backup-if-mismatch --batch < $$patch_file || exit 1; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+bank-g11-synth: build/nxu_bank_g11/synth.v
+bank-g11-place: build/nxu_bank_g11/placed.odb
+bank-g11-final: build/nxu_bank_g11/final.gds build/nxu_bank_g11/reports/clock_slew.txt
+bank-g11-views: build/nxu_bank_g11/views/nxu_bank.lef
+top-g11-synth:  build/nxu_top_g11/synth.v
+top-g11-place:  build/nxu_top_g11/placed.odb
+top-g11-final:  build/nxu_top_g11/final.gds build/nxu_top_g11/reports/clock_slew.txt
+g11-final:      bank-g11-final top-g11-final
+
+# Each grade level's settings start from its 1.0 level's
+G11_BANK_BASE := flow/nxu_bank.tcl constraints/nxu_bank.sdc constraints/nxu_bank.shift.sdc
+G11_TOP_BASE  := flow/nxu_top.tcl constraints/nxu_top.sdc constraints/nxu_top.shift.sdc
+
+build/nxu_bank_g11/synth.v: $(G11_SRC)/.patched $(G11_BANK_BASE)
+build/nxu_top_g11/synth.v:  $(G11_SRC)/.patched $(G11_TOP_BASE)
+
+build/nxu_bank_g11/floorplan.odb: $(G11_BANK_BASE)
+build/nxu_top_g11/floorplan.odb:  $(G11_TOP_BASE) $(G11_BANK_VIEWS)
+
+build/nxu_bank_g11/cts.odb build/nxu_bank_g11/route.odb build/nxu_bank_g11/repair.odb build/nxu_bank_g11/final.odb: $(G11_BANK_BASE)
+build/nxu_top_g11/cts.odb build/nxu_top_g11/route.odb build/nxu_top_g11/repair.odb build/nxu_top_g11/final.odb: $(G11_TOP_BASE)
+build/nxu_bank_g11/reports/clock_slew.txt: $(G11_BANK_BASE)
+build/nxu_top_g11/reports/clock_slew.txt: $(G11_TOP_BASE)
+
+# ----------------------------------------------------------------------------
+# The grade bank's views, one corner a session
+# ----------------------------------------------------------------------------
+
+build/nxu_bank_g11/views/nxu_bank.lef: build/nxu_bank_g11/final.odb flow/views.tcl flow/common.tcl \
+    flow/nxu_bank_g11.tcl constraints/nxu_bank_g11.func.sdc $(G11_BANK_BASE)
+	mkdir -p $(@D)
+	$(call run_stage,nxu_bank_g11,views_ss,$(OPENROAD) -no_init -exit flow/views.tcl,VIEW_CORNER=ss VIEW_SOURCE=final)
+	$(call run_stage,nxu_bank_g11,views_tt,$(OPENROAD) -no_init -exit flow/views.tcl,VIEW_CORNER=tt VIEW_SOURCE=final)
+	$(call run_stage,nxu_bank_g11,views_ff,$(OPENROAD) -no_init -exit flow/views.tcl,VIEW_CORNER=ff VIEW_SOURCE=final)
+
+build/nxu_bank_g11/views/nxu_bank_ss.lib build/nxu_bank_g11/views/nxu_bank_tt.lib build/nxu_bank_g11/views/nxu_bank_ff.lib: \
+    build/nxu_bank_g11/views/nxu_bank.lef
+
+# The top's tree is balanced to the grade banks' latency, and its GDS takes
+# in the grade bank's
+build/nxu_top_g11/cts.odb: $(G11_BANK_VIEWS)
+build/nxu_top_g11/final.odb: build/nxu_bank_g11/final.gds
