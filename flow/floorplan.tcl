@@ -106,6 +106,21 @@ foreach inst [insts_of DFFHQNx*] {
 }
 puts "Scan flops: $scan_flops"
 
+# Clock gates move to the Vt that the settings name, in place, since the
+# gated registers' enables reach them a clock branch early
+if {[info exists clock_gate_vt]} {
+  set gates 0
+  foreach inst [insts_of ICGx*] {
+    set master [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_$clock_gate_vt target
+    if {$target ne $master} {
+      $inst swapMaster [$db findMaster $target]
+      incr gates
+    }
+  }
+  puts "Clock gates moved to $clock_gate_vt: $gates"
+}
+
 # ============================================================================
 # Outline
 # ============================================================================

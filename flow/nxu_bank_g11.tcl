@@ -28,3 +28,21 @@ set synth_vts         {L R}
 # The partition outline of release 1.0, so that the top takes the grade in
 # the same places
 set fixed_core_width  85.00
+
+# The clock gates' enables are timed against a clock one branch ahead of
+# their registers, and the RVT gate's own setup took 71 ps of the cluster
+# load gate's path at SS (the gating check into u_load_low_gate at -70.7 ps
+# after the tree), where the LVT gate needs about 45
+set clock_gate_vt     L
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The cluster port's registers and gates lie in the centre column at the
+# south edge, between the list macros and over the cluster pins. Placed
+# freely, the load pointer went beside the value macros 140 um from
+# clu_ld_vld, which arrives 550 ps into the period (-64.1 ps at the first
+# global route). The box leaves the macros' 2 um halos.
+set port_band_cells   {u_cluster.* clu_write_data* clu_ul_data*}
+set port_band_box     {19.80 1.08 67.35 16.20}

@@ -26,6 +26,10 @@ set synth_vts         {L R}
 
 set block_views       {nxu_bank build/nxu_bank_g11/views}
 
+# Clock gates in LVT, as in the grade's bank, for their setup on the
+# freeze path and the configuration captures
+set clock_gate_vt     L
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

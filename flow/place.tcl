@@ -46,6 +46,25 @@ if {$eco_room_cells ne ""} {
   }
 }
 
+# Registers and clock gates that a port band of the settings names are held
+# to it, so that the logic between the pins and them stays short
+if {[info exists port_band_cells]} {
+  set region [odb::dbRegion_create $block port_band]
+  odb::dbBox_create $region {*}[lmap value $port_band_box {expr {round($value * [$block getDbUnitsPerMicron])}}]
+  set group [odb::dbGroup_create $region port_band]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $port_band_cells {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "Port band: $members cells in $port_band_box um"
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Registers that drive ports on the south edge across the whole die go to

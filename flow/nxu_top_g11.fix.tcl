@@ -1,0 +1,15 @@
+# ============================================================================
+# nxu_top_g11.fix.tcl
+# Settings of the grade top's closing ECO (flow/fix.tcl)
+# ============================================================================
+
+# The stage mends only what the routed grade top still misses, found by
+# its own timing and slew reports. No clock pin is named.
+set fix_clock_advance {}
+
+# Clock pins over 55 ps at TT get a buffer of their own (the limit is 60 ps
+# at TT), and hold misses under 5 ps at FF or SS get delay cells, which is
+# the margin that the grade keeps on paths into the banks
+set fix_clock_slew    55
+set fix_clock_buffer  BUFx4_ASAP7_75t_L
+set fix_hold_target   5
