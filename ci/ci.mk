@@ -8,8 +8,8 @@ CI_JOBS  ?= 7
 
 # Two streams run side by side, each a list of checks run one after the
 # other, so that CI stays near 20 minutes on 15 cores
-CI_STREAM_1 := bank-function top-eco-function
-CI_STREAM_2 := top-function bank-flow bank-early top-early bank-targets
+CI_STREAM_1 := bank-function top-eco-function top-g11-function
+CI_STREAM_2 := top-function bank-flow bank-early top-early bank-targets bank-g11-function
 CI_CHECKS   := $(CI_STREAM_1) $(CI_STREAM_2)
 
 .PHONY: ci ci-stream $(addprefix ci-,$(CI_CHECKS))
@@ -53,6 +53,15 @@ ci-top-eco-function:
 
 ci-top-function:
 	signoff run signoff/nxu_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/nxu_top.function
+
+# The 1.1 GHz grade, on the ECO revision's sources and the grade's patches
+ci-bank-g11-function:
+	$(MAKE) --no-print-directory g11-sources
+	signoff run signoff/nxu_bank_g11.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/nxu_bank_g11.function
+
+ci-top-g11-function:
+	$(MAKE) --no-print-directory g11-sources
+	signoff run signoff/nxu_top_g11.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/nxu_top_g11.function
 
 # Partition flow through placement; the stages fail on unconstrained
 # endpoints, unmatched constraints, illegal macros and open supplies.

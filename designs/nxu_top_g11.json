@@ -1,0 +1,73 @@
+{
+  "top": "nxu_top",
+  "files": [
+    "build/g11/src/rtl/nxu_pkg.sv",
+    "build/g11/src/rtl/lib/*.sv",
+    "build/g11/src/rtl/bank/*.sv",
+    "build/g11/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "xclk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "xrst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "nxu_tb",
+    "files": [
+      "build/g11/src/tb/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=freeze,skew,abort_words +seed=2",
+      "+test=start_stale,access,cluster,resets +seed=6",
+      "+test=reset_phases +seed=9",
+      "+test=invalid,invalid_edges +seed=3"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/g11/src/tb/nxu_model.sv",
+  "macros": [
+    "nxu_bank",
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/nxu_top_g11.tcl",
+    "sdc": [
+      "constraints/nxu_top_g11.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_bits_per_cycle",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,111 @@
+# ============================================================================
+# nxu_top_g11.toml
+# Sign-off configuration of the 1.1 GHz grade top
+# ============================================================================
+
+include = ["signoff/nxu_top_g11.limits.toml", "signoff/nxu_top.power.toml"]
+design  = "designs/nxu_top_g11.json"
+patience = 4
+
+[files]
+synth = "build/nxu_top_g11/synth.v"
+odb   = "build/nxu_top_g11/final.odb"
+gds   = "build/nxu_top_g11/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/nxu_top_g11.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nxu_top_g11.shift.sdc"]
+
+# Hardened partition and macros
+[[macro]]
+name = "nxu_bank"
+lef  = "build/nxu_bank_g11/views/nxu_bank.lef"
+gds  = "build/nxu_bank_g11/final.gds"
+lib  = { slow = "build/nxu_bank_g11/views/nxu_bank_ss.lib", typical = "build/nxu_bank_g11/views/nxu_bank_tt.lib", fast = "build/nxu_bank_g11/views/nxu_bank_ff.lib" }
+report = "build/signoff/nxu_bank_g11/report.json"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["build/g11/src/rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["build/g11/src/rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["build/g11/src/rtl/models/fakeram7_64x28.sv"]
+
+# Scan ports in the functional mode, where only their hold matters
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.05]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after placement"
+
+# AHB-Lite
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]",
+          "ahb_hprot[2]", "ahb_hprot[3]", "ahb_hmastlock"]
+reason = "the slave answers every transfer alike, so burst type, protection and lock need no decode (interface 2.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells a transfer from IDLE and BUSY, since NONSEQ and SEQ are served alike (interface 2.3)"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["req_reg", "ack_reg", "busy_reg", "irq_reg", "u_xrst_sync.g_retime.stage3_n_reg"]
+reason = "request and acknowledge of the four-phase handshake, the busy and interrupt flags and the xclk reset status, each through a two-flip-flop synchroniser (spec 6.1)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["req_write_reg", "req_addr[*]_reg", "req_wdata[*]_reg"]
+reason = "the request's direction, address and data are held from before the request rises until the acknowledge is seen, and xclk samples them only when the synchronised request allows it (spec 6.1)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["resp_error_reg", "resp_rdata[*]_reg"]
+reason = "the response is held by the xclk side from before the acknowledge rises until the request falls, and hclk samples it only when the synchronised acknowledge allows it (spec 6.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["xrst_n"]
+to     = ["u_xrst_sync.stage1_n_reg"]
+modes  = ["func"]
+reason = "asynchronous reset pin into its own synchroniser (spec 6.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hrst_n"]
+to     = ["u_hrst_sync.stage1_n_reg"]
+modes  = ["func"]
+reason = "asynchronous reset pin into its own synchroniser (spec 6.2)"
+
+# Hand-off views of the grade top, kept in views/g11 and compared with each
+# new build (the grade bank's are compared by its own run)
+[[rebuilt]]
+committed = "views/g11/nxu_top.lef"
+built     = "build/handoff/g11/nxu_top/nxu_top.lef"
+
+[[rebuilt]]
+committed = "views/g11/nxu_top_*.lib"
+built     = "build/handoff/g11/nxu_top/nxu_top_*.lib"
