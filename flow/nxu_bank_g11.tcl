@@ -46,3 +46,14 @@ set clock_gate_vt     L
 # global route). The box leaves the macros' 2 um halos.
 set port_band_cells   {u_cluster.* clu_write_data* clu_ul_data*}
 set port_band_box     {19.80 1.08 67.35 16.20}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The timing views carry the bank's derates and the slew at each input, so
+# that the top's repair sees paths into the banks as flat timing does. On
+# the 1.0 layouts the views without them read these paths up to 59 ps
+# better than flat timing, and with them within 1.1 ps at SS setup and FF
+# hold.
+set view_derates      1

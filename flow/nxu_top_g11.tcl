@@ -34,6 +34,11 @@ set clock_gate_vt     L
 # Placement
 # ----------------------------------------------------------------------------
 
+# The grade bank's views match flat timing at its pins, so the banks' clock
+# pins carry sign-off's uncertainty and a 5 ps margin each way, which is
+# what the grade keeps on paths into the banks
+set block_pin_uncertainty {setup 35 hold 15}
+
 # The invalid-word flag of the ECO function is the freeze term's third flag
 set freeze_start      {get_cells {trig_hit_reg bp_hit_reg inv_hit_reg}}
 set freeze_path_margin 20
