@@ -185,6 +185,7 @@ include scripts/checks.mk
 include ci/ci.mk
 include eco/eco.mk
 include g11/g11.mk
+include g11/checks.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -251,6 +252,37 @@ $(call SIGNOFF_STATUS,check_views_eco): $(call SIGNOFF_STATUS,check_views_base) 
 
 signoff: $(foreach step,$(SIGNOFF_STEPS),$(call SIGNOFF_STATUS,$(step)))
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$step.status); \
+	  printf "%-22s exit %s  %s\n" $$step $$status "$$(cat $(SIGNOFF_LOGS)/$$step.time | tail -1)"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Sign-off of the 1.1 GHz grade
+# ----------------------------------------------------------------------------
+
+# Both grade levels from the checkout to GDS, their hand-off views, the
+# sign-off command on both grade configurations and the grade's own checks,
+# as make signoff does for release 1.0. The grade's top shares the feed
+# points of the 1.0 top, whose die and grid it keeps.
+G11_SIGNOFF_STEPS := signoff_nxu_bank_g11 signoff_nxu_top_g11 checks_g11 check_views_g11
+
+$(call SIGNOFF_STATUS,signoff_nxu_bank_g11): bank-g11-final $(HANDOFF_FILES_g11_nxu_bank) FORCE
+	$(call signoff_step,signoff_nxu_bank_g11,signoff run signoff/nxu_bank_g11.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+
+$(call SIGNOFF_STATUS,signoff_nxu_top_g11): top-g11-final $(HANDOFF_FILES_g11_nxu_top) \
+    $(call SIGNOFF_STATUS,signoff_nxu_bank_g11) FORCE
+	$(call signoff_step,signoff_nxu_top_g11,signoff run signoff/nxu_top_g11.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+
+$(call SIGNOFF_STATUS,checks_g11): $(call SIGNOFF_STATUS,signoff_nxu_top_g11) FORCE
+	$(call signoff_step,checks_g11,$(MAKE) -k checks-g11)
+
+$(call SIGNOFF_STATUS,check_views_g11): $(call SIGNOFF_STATUS,checks_g11) FORCE
+	$(call signoff_step,check_views_g11,$(MAKE) -k check-views-g11)
+
+.PHONY: signoff-g11
+signoff-g11: $(foreach step,$(G11_SIGNOFF_STEPS),$(call SIGNOFF_STATUS,$(step)))
+	@failed=0; for step in $(G11_SIGNOFF_STEPS); do \
 	  status=$$(cat $(SIGNOFF_LOGS)/$$step.status); \
 	  printf "%-22s exit %s  %s\n" $$step $$status "$$(cat $(SIGNOFF_LOGS)/$$step.time | tail -1)"; \
 	  [ "$$status" = 0 ] || failed=1; \

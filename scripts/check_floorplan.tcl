@@ -3,20 +3,23 @@
 # Outline, pins, macros, layers and scan chains
 # ============================================================================
 
-set design        $::env(DESIGN)
+set level_name    $::env(DESIGN)
 set database_file $::env(ODB)
 if {[info exists ::env(FLOORPLAN_ODB)]} {
   set floorplan_file $::env(FLOORPLAN_ODB)
 } else {
   set floorplan_file [file join [file dirname $database_file] floorplan.odb]
 }
-if {$design ni {nxu_bank nxu_top}} {
-  error "DESIGN is $design, not nxu_bank or nxu_top"
+
+# A level of the 1.1 GHz grade has settings of its own and the module of its
+# release 1.0 level
+if {![regexp {^(nxu_bank|nxu_top)(_g11)?$} $level_name -> design]} {
+  error "DESIGN is $level_name, not nxu_bank, nxu_top, nxu_bank_g11 or nxu_top_g11"
 }
 if {[info exists ::env(SETTINGS)]} {
   set settings_file $::env(SETTINGS)
 } else {
-  set settings_file flow/$design.tcl
+  set settings_file flow/$level_name.tcl
 }
 foreach file [list $settings_file $database_file $floorplan_file] {
   if {![file readable $file]} {
@@ -655,7 +658,7 @@ judge scan_domains [expr {[llength $domain_faults] == 0}] \
 # ============================================================================
 
 if {$failures > 0} {
-  puts "check_floorplan $design: FAIL, $failures of $items items"
+  puts "check_floorplan $level_name: FAIL, $failures of $items items"
   exit 1
 }
-puts "check_floorplan $design: PASS, $items items"
+puts "check_floorplan $level_name: PASS, $items items"

@@ -205,6 +205,7 @@ foreach {side name} {max setup min hold} {
 # The shift mode times no path through frz, so the freeze path is judged in
 # the func mode only
 puts "\nFreeze path through each bank's frz pin"
+set freeze_kept [from_env FREEZE_KEPT 40]
 foreach bank [expr {$mode eq "func" ? $banks : {}}] {
   set pin [get_pins $bank/frz]
   report_checks -through $pin -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
@@ -243,11 +244,52 @@ foreach bank [expr {$mode eq "func" ? $banks : {}}] {
     lappend failures "no clock-gate enable is reached through $bank/frz"
   }
 
-  # The ECO spends part of the base revision's freeze slack
+  # The ECO spends part of the base revision's freeze slack. The grade keeps
+  # none (FREEZE_KEPT=0).
   if {$worst < 0} {
     lappend failures [format "%s freeze path slack %.1f ps" $bank $worst]
-  } elseif {$corner eq "ss" && $mode eq "func" && $worst < 40.0} {
-    lappend failures [format "%s freeze path slack %.1f ps, under the 40 ps kept for the ECO" $bank $worst]
+  } elseif {$corner eq "ss" && $mode eq "func" && $worst < $freeze_kept} {
+    lappend failures [format "%s freeze path slack %.1f ps, under the %s ps kept for the ECO" $bank $worst $freeze_kept]
+  }
+}
+
+# Paths that end in a bank through one of its input pins, held to a margin
+# over flat timing when BANK_MARGIN gives one in ps
+set bank_margin [from_env BANK_MARGIN ""]
+if {$bank_margin ne ""} {
+  set bank_inputs {}
+  foreach bank $banks {
+    foreach pin [get_pins $bank/*] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend bank_inputs $pin
+      }
+    }
+  }
+  puts "\nPaths into the banks through their input pins"
+  foreach {side name} {max setup min hold} {
+    set ends [find_timing_paths -through $bank_inputs -path_delay $side -group_path_count 1000000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+
+    # Sorted by slack, so the first end inside a bank is the worst
+    set count 0
+    set worst_end ""
+    foreach path_end $ends {
+      if {[lindex [split [get_full_name [$path_end pin]] /] 0] ni $banks} continue
+      incr count
+      if {$worst_end eq ""} {
+        set worst_end $path_end
+      }
+    }
+    if {$worst_end eq ""} {
+      lappend failures "no $name path ends in a bank"
+      continue
+    }
+    set worst [slack_ps [$worst_end slack]]
+    puts [format "worst %-5s slack into the banks %8.1f ps, %d endpoints, %s to %s" $name $worst $count \
+            [get_full_name [[lindex [get_property $worst_end points] 0] pin]] [get_full_name [$worst_end pin]]]
+    if {$worst < $bank_margin} {
+      lappend failures [format "%s slack into the banks %.1f ps, under %s ps" $name $worst $bank_margin]
+    }
   }
 }
 

@@ -6,21 +6,44 @@
 set build   $::env(BUILD)
 set excerpt $::env(EXCERPT)
 
-# Signoff's netlists and extraction where they exist, else the flow's
-set inputs {}
-foreach level {nxu_top nxu_bank} {
+proc from_env {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Signoff's netlists and extraction where they exist, else the flow's.
+# Files named in the environment, such as the grade's, come first.
+set sdc_file [from_env SDC constraints/nxu_top.func.sdc]
+set inputs   [list $sdc_file]
+foreach {level prefix} {nxu_top TOP nxu_bank BANK} {
   set netlist($level) $build/signoff/$level/layout/final.v
   set spef($level)    $build/signoff/$level/parasitics/SS.spef
   if {![file readable $spef($level)]} {
     set netlist($level) $build/$level/final.v
     set spef($level)    $build/$level/final.spef
   }
+  set netlist($level) [from_env ${prefix}_NETLIST $netlist($level)]
+  set spef($level)    [from_env ${prefix}_SPEF $spef($level)]
   lappend inputs $netlist($level) $spef($level)
 }
 foreach file $inputs {
   if {![file readable $file]} {
     error "cannot read $file"
   }
+}
+
+# Another budget table, such as the grade's, as pairs of key and figure in ps
+set budget [from_env FREEZE_BUDGET ""]
+set keys   {flag top inside setup clock slack}
+if {$budget ne "" && ([llength $budget] != 2 * [llength $keys] || [lsort [dict keys $budget]] ne [lsort $keys]
+    || [lsearch -not [lmap value [dict values $budget] {string is double -strict $value}] 1] >= 0)} {
+  error "FREEZE_BUDGET must give a figure for each of $keys once, not '$budget'"
+}
+set min_slack [from_env MIN_SLACK ""]
+if {$min_slack ne "" && ![string is double -strict $min_slack]} {
+  error "MIN_SLACK must be a figure in ps, not '$min_slack'"
 }
 
 # ============================================================================
@@ -64,7 +87,7 @@ read_spef $joined_spef
 file delete $joined_spef
 
 set ::clock_tree_built 1
-read_sdc constraints/nxu_top.func.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -247,6 +270,10 @@ set columns {
   slack  "Slack"     270
 }
 
+if {$budget ne ""} {
+  set columns [concat {*}[lmap {key label value} $columns {list $key $label [dict get $budget $key]}]]
+}
+
 puts $out "Segments in ps as timed, with the 5% derate inside them: flag launch and OR"
 puts $out "(clock pin to the OR output), top distribution (to the first cell pin behind"
 puts $out "frz), bank distribution (with the merge gate), library setup, clock (launch less"
@@ -298,3 +325,14 @@ close $out
 
 set worst [tcl::mathfunc::min {*}[lmap item $rows {dict get [lindex $item 2] slack}]]
 puts "freeze_path: worst slack into the banks [ps $worst] ps"
+
+# Verdict at sign-off, where the budget's slack target of placement is shown
+# and not held
+if {$min_slack ne ""} {
+  set target [lindex $columns end]
+  if {[sta::time_sta_ui $worst] < $min_slack} {
+    puts "freeze_path: FAIL, slack [ps $worst] ps, under $min_slack ps (target at placement $target ps)"
+    exit 1
+  }
+  puts "freeze_path: PASS, slack [ps $worst] ps, at least $min_slack ps (target at placement $target ps)"
+}

@@ -6,16 +6,18 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-# The second argument names the revision: the base, or the ECO, whose
-# patched sources make eco-sources writes
+# The second argument names the revision: the base, the ECO, whose patched
+# sources make eco-sources writes, or the 1.1 GHz grade, whose sources make
+# g11-sources writes
 mode=${1:-short}
 revision=${2:-base}
-if [[ $mode != short && $mode != all ]] || [[ $revision != base && $revision != eco ]]; then
-  echo "usage: $0 [short|all] [base|eco]"
+if [[ $mode != short && $mode != all ]] || [[ $revision != base && $revision != eco && $revision != g11 ]]; then
+  echo "usage: $0 [short|all] [base|eco|g11]"
   exit 2
 fi
 config=nxu_top
 [[ $revision == eco ]] && config=nxu_top_eco
+[[ $revision == g11 ]] && config=nxu_top_g11
 if [[ ! -r designs/$config.json || ! -r signoff/$config.toml ]]; then
   echo "fault access_bound: FAIL, designs/$config.json or signoff/$config.toml missing"
   exit 1
@@ -177,7 +179,7 @@ if ! grep -q "^design  = \"$work/$config.json\"" "$work/$config.toml"; then
   exit 1
 fi
 
-signoff run "$work/$config.toml" --only bench --out "$work/signoff" -j 4 > "$work/signoff.log" 2>&1 || true
+signoff run "$work/$config.toml" --only bench --out "$work/signoff" -j "${ACCESS_BOUND_JOBS:-4}" > "$work/signoff.log" 2>&1 || true
 report=$work/signoff/report.json
 if [[ ! -r $report ]]; then
   tail -5 "$work/signoff.log"
