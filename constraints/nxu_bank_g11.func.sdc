@@ -39,9 +39,12 @@ set_input_delay {*}$outside -min 0   [get_ports frz]
 
 # Rows come from the address-list macros, with 240 ps of clock to output
 # (218 ps and the macro derate), 150 ps of strip distribution and a margin
-# of 60 ps
+# of 60 ps. At FF a list's clock to output is at least 196 ps with the
+# early derate, and the top clocks its lists at most 80 ps ahead of its
+# registers, so rows change no earlier than 116 ps after the edge, of which
+# the budget takes about half.
 set_input_delay {*}$outside -max 450 [get_ports {tx_row* rx_row*}]
-set_input_delay {*}$outside -min 0   [get_ports {tx_row* rx_row*}]
+set_input_delay {*}$outside -min 60  [get_ports {tx_row* rx_row*}]
 
 # Gathered bits and readback cross the strip to the link output registers
 # and the readback register, with the absolute budget of 1.0 GHz
@@ -50,12 +53,14 @@ set_output_delay {*}$outside -max 500 $to_strip
 set_output_delay {*}$outside -min 0   $to_strip
 
 # Cluster ports run straight down to top ports, so they take the top's
-# budget of 500 ps and 50 ps for the port buffer and under 10 um of wire
+# budget of 500 ps and 25 ps for the port buffer (a BUFx2, about 20 ps at
+# SS) and under 10 um of wire. At 550 ps the unload pointer missed by
+# 20.2 ps after routing.
 set cluster_in  [get_ports {clu_ld_data* clu_ld_vld clu_ul_rdy}]
 set cluster_out [get_ports {clu_ld_rdy clu_ul_data* clu_ul_vld}]
-set_input_delay  {*}$outside -max 550 $cluster_in
+set_input_delay  {*}$outside -max 525 $cluster_in
 set_input_delay  {*}$outside -min 0   $cluster_in
-set_output_delay {*}$outside -max 550 $cluster_out
+set_output_delay {*}$outside -max 525 $cluster_out
 set_output_delay {*}$outside -min 0   $cluster_out
 
 # Scan ports run to the top's west edge, so they take the top's

@@ -169,13 +169,17 @@ foreach iterm $macro_clock_pins {
   dict lappend memory_pins [$iterm getInst] $iterm
 }
 
+# A level may cap the memories on one net, since six branches from one
+# net carry its slew past the limit
 set memory_master [$db findMaster $memory_clock_buffer]
 set index 0
+set fed [dict create]
 dict for {memory pins} $memory_pins {
   lassign [centre [lindex $pins 0]] x y
   set best {}
   set best_distance {}
   foreach net $branch_nets {
+    if {[info exists memory_feed_limit] && [dict exists $fed $net] && [dict get $fed $net] >= $memory_feed_limit} continue
     lassign [driver_location $net] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -191,6 +195,7 @@ dict for {memory pins} $memory_pins {
   foreach iterm $pins {
     $iterm connect $net
   }
+  dict incr fed $best
   puts [format "%s: %d clock pins on %s, fed from %s" [$memory getName] [llength $pins] [$buffer getName] [$best getName]]
   incr index
 }

@@ -48,6 +48,17 @@ set port_band_cells   {u_cluster.* clu_write_data* clu_ul_data*}
 set port_band_box     {19.80 1.08 67.35 16.20}
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# All six memory buffers hung from one net of the tree's second level, and
+# its far branches reached 145.8 ps of slew at TT. The memories' clock was
+# then wire-bound, 33 ps ahead of the registers at SS but 49 ps behind them
+# at FF, and the rows missed the value macros' hold by 8.9 ps. Three
+# memories a net, as in release 1.0, split them west and east.
+set memory_feed_limit 3
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 

@@ -29,7 +29,7 @@ input_ns = [0.0, 0.25]
 [[timing.port]]
 name     = ["tx_row*", "rx_row*"]
 modes    = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.06, 0.45]
 
 [[timing.port]]
 name      = ["gth_bits*", "cfg_ack", "cfg_rdata*"]
@@ -43,7 +43,13 @@ modes    = ["func"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
-name      = ["clu_*", "scan_in*", "scan_out*"]
+name      = ["clu_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.525]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
