@@ -164,6 +164,32 @@ foreach entry [tree_nets $root_net] {
   }
 }
 
+# The builder balances the halves of the tree with delay chains, behind
+# which a second-level net is not found by the walk above. A level that caps
+# the memories on one net takes those nets too, at the level of the tree
+# buffer that they follow.
+if {[info exists memory_feed_limit]} {
+  set branch_nets {}
+  set walk [list [list $root_net 0]]
+  for {set index 0} {$index < [llength $walk]} {incr index} {
+    lassign [lindex $walk $index] net depth
+    if {$depth == 2} {
+      lappend branch_nets $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst findITerm Y] eq "NULL"} continue
+      if {[string match clkbuf_* [$inst getName]]} {
+        lappend walk [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      } elseif {[string match delaybuf_* [$inst getName]]} {
+        lappend walk [list [[$inst findITerm Y] getNet] $depth]
+      }
+    }
+  }
+  puts "Memory feed nets: [join [lmap net $branch_nets {$net getName}] { }]"
+}
+
 set memory_pins [dict create]
 foreach iterm $macro_clock_pins {
   dict lappend memory_pins [$iterm getInst] $iterm
@@ -276,31 +302,35 @@ proc pin_arrival {pin corner} {
   return [sta::time_sta_ui [dict get $times $::clock_port $corner]]
 }
 
-foreach {master view_dir} $block_views {
-  set channel [open $view_dir/${master}_ss.latency]
-  set inner [string trim [read $channel]]
-  close $channel
-  set delay_master [$db findMaster $block_delay_buffer]
-  set outer [mean_clock_arrival $clock_port ss]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} continue
-    set pin  [$inst findITerm $clock_port]
-    set name [$inst getName]
-    for {set count 0} {$count < 16} {incr count} {
-      set lag [expr {$outer - [pin_arrival [get_pins $name/$clock_port] ss] - $inner}]
-      if {$lag < $block_delay_step / 2} break
-      lassign [centre $pin] x y
-      set buffer [new_buffer clkbuf_${name}_$count $delay_master $x $y]
-      set net    [odb::dbNet_create $block clknet_${name}_$count]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$pin getNet]
-      [$buffer findITerm Y] connect $net
-      $pin connect $net
-      estimate_parasitics -placement
+proc balance_blocks {suffix} {
+  global block_views db block block_delay_buffer block_delay_step clock_port
+  foreach {master view_dir} $block_views {
+    set channel [open $view_dir/${master}_ss.latency]
+    set inner [string trim [read $channel]]
+    close $channel
+    set delay_master [$db findMaster $block_delay_buffer]
+    set outer [mean_clock_arrival $clock_port ss]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      set pin  [$inst findITerm $clock_port]
+      set name [$inst getName]
+      for {set count 0} {$count < 16} {incr count} {
+        set lag [expr {$outer - [pin_arrival [get_pins $name/$clock_port] ss] - $inner}]
+        if {$lag < $block_delay_step / 2} break
+        lassign [centre $pin] x y
+        set buffer [new_buffer clkbuf_${name}_$suffix$count $delay_master $x $y]
+        set net    [odb::dbNet_create $block clknet_${name}_$suffix$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$pin getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        estimate_parasitics -placement
+      }
+      puts [format "%s: %d delay buffers, registers %.1f ps from the mean of %.1f ps" $name $count $lag $outer]
     }
-    puts [format "%s: %d delay buffers, registers %.1f ps from the mean of %.1f ps" $name $count $lag $outer]
   }
 }
+balance_blocks {}
 
 # Where the registers sit far down the tree, behind the banks' latency, a
 # memory fed one level below the root is clocked hundreds of ps ahead of
@@ -398,6 +428,13 @@ if {$port_register_window ne ""} {
       puts [format "%s: %d delay buffers, port registers %.1f ps early and %.1f ps late" $net_name $count $early $late]
     }
   }
+}
+
+# The port registers' delays move the mean later than the banks were
+# balanced to, by about 50 ps at SS in the grade's first top, so a level
+# that asks for it balances the banks again
+if {[info exists rebalance_blocks] && $rebalance_blocks} {
+  balance_blocks r
 }
 
 repair_design {*}$repair_design_options

@@ -51,12 +51,18 @@ set port_band_box     {19.80 1.08 67.35 16.20}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# All six memory buffers hung from one net of the tree's second level, and
-# its far branches reached 145.8 ps of slew at TT. The memories' clock was
-# then wire-bound, 33 ps ahead of the registers at SS but 49 ps behind them
-# at FF, and the rows missed the value macros' hold by 8.9 ps. Three
-# memories a net, as in release 1.0, split them west and east.
-set memory_feed_limit 3
+# All six memory buffers hung from the one second-level net in the south
+# half, since the north one lay behind the builder's delay chain, and the
+# far branches to the value macros reached 145.8 ps of slew at TT. The
+# memories' clock was then wire-bound, 33 ps ahead of the registers at SS
+# but 49 ps behind them at FF, and the rows missed the value macros' hold
+# by 8.9 ps. With the north net found, the four value macros take it and
+# the two list macros the south one.
+set memory_feed_limit 4
+
+# Leaf nets of 30 um across left the scatter gates' clock pins at up to
+# 88.6 ps at TT
+set cts_cluster_diameter 20
 
 # ----------------------------------------------------------------------------
 # Views

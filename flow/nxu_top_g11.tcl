@@ -49,6 +49,17 @@ set eco_room_cones    {}
 set eco_room_fraction 0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The port registers' delay chains moved the mean of the top's registers
+# after the banks had been balanced to it, and the banks' registers were
+# then clocked about 50 ps before the top's, which cost the cluster inputs
+# into the banks 37.8 ps at SS after the tree. The banks are balanced again
+# after the port registers.
+set rebalance_blocks  1
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
