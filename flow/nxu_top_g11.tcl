@@ -43,10 +43,10 @@ set block_pin_uncertainty {setup 35 hold 15}
 set freeze_start      {get_cells {trig_hit_reg bp_hit_reg inv_hit_reg}}
 set freeze_path_margin 20
 
-# The grade is laid out afresh, so no room is kept for a later ECO
-set eco_room_cells    {}
-set eco_room_cones    {}
-set eco_room_fraction 0
+# The link slices and the freeze cone keep release 1.0's room of a tenth
+# of each cell's width, now taken by the ECO's flags. Packed without it,
+# the trial top on the first grade bank's views overflowed global routing
+# at 5 places on M2 and M4.
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -87,14 +87,24 @@ check-views-g11: $(G11_VIEW_CHECKS)
 $(G11_VIEW_CHECKS): check-views-g11-%: handoff-g11
 	@mkdir -p $(CHECK_DIR)/views/g11
 	@CORNER=$* HANDOFF_DIR=build/handoff/g11 SDC=constraints/nxu_top_g11.func.sdc \
-	  BANK_VIEW=build/nxu_bank_g11/views/nxu_bank_$*.lib WORK_DIR=$(CHECK_DIR)/views/g11 \
+	  BANK_VIEW=build/nxu_bank_g11/views/nxu_bank_$*.lib BANK_VIEW_DERATED=1 WORK_DIR=$(CHECK_DIR)/views/g11 \
 	  $(STA) -no_init -exit scripts/check_views.tcl > $(CHECK_DIR)/views/g11_$*.log 2>&1; \
 	  status=$$?; grep -e '^parasitics' -e '^worst' -e '^check_views' -e '^Error' $(CHECK_DIR)/views/g11_$*.log; \
 	  exit $$status
 
 # ----------------------------------------------------------------------------
-# Closing ECO of the grade top
+# Closing ECO of both grade levels
 # ----------------------------------------------------------------------------
+
+# The same stage on the routed grade bank, for its clock pins over the slew
+# bound and its hold misses
+build/nxu_bank_g11/fixed.odb: build/nxu_bank_g11/repair.odb flow/fix.tcl flow/fix_slew.tcl flow/extract.tcl \
+    flow/nxu_bank_g11.fix.tcl flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_bank_g11.tcl \
+    constraints/nxu_bank_g11.func.sdc constraints/nxu_bank_g11.sdc $(G11_BANK_BASE) FORCE
+	$(call content_stage,nxu_bank_g11,fix,$(OPENROAD) -no_init -exit flow/fix.tcl)
+
+build/nxu_bank_g11/final.odb: build/nxu_bank_g11/fixed.odb
+
 
 # The fix stage's generic steps (open nets, clock pins over the slew bound,
 # setup into the banks, hold chains) on the routed grade top, with settings
