@@ -24,13 +24,18 @@ set top_spef     [from_env TOP_SPEF     $handoff_dir/nxu_top/nxu_top_$corner.spe
 set bank_spef    [from_env BANK_SPEF    $handoff_dir/nxu_bank/nxu_bank_$corner.spef]
 set sdc_file     [from_env SDC          constraints/nxu_top.func.sdc]
 set bank_view    [from_env BANK_VIEW    build/nxu_bank/views/nxu_bank_$corner.lib]
+set bank_sdc     constraints/nxu_bank.sdc
+set bank_derated [from_env BANK_VIEW_DERATED 0]
 set work_dir     [from_env WORK_DIR     build/checks/views]
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 
-foreach file [list $view_lib $top_netlist $bank_netlist $top_spef $bank_spef $sdc_file $bank_view] {
+foreach file [list $view_lib $top_netlist $bank_netlist $top_spef $bank_spef $sdc_file $bank_view $bank_sdc] {
   if {![file readable $file]} {
     error "cannot read $file"
   }
+}
+if {$bank_derated ni {0 1}} {
+  error "BANK_VIEW_DERATED must be 0 or 1, not $bank_derated"
 }
 file mkdir $work_dir
 
@@ -66,6 +71,33 @@ file mkdir $work_dir
 #               through a bank differed from its terms by more than 1.8 ps
 #               at any corner. An arc through a bank pin is allowed 2.0 ps
 #               for them (tolerance).
+#
+# A bank view written with view_derates (BANK_VIEW_DERATED=1) holds each
+# setup and hold value as a table over the slew at the pin and at xclk,
+# measured with the bank's derates and without the BUFx2. On arcs into such
+# a bank the drive and latency terms fall away, and these take their place:
+#
+#   derates     Every input's arcs are timed a second time with the bank
+#               SDC's derates on the bank's own cells and nets, and the
+#               figure expected of the view comes from that run. Each wire
+#               across a bank pin has the top's driver and keeps a derate
+#               of 1.
+#   pin load    The view gives each bank pin one capacitance, the top of the
+#               first cell's range, where the flat hold run takes the bottom.
+#               On a hold arc the top's driver is thus slower in the view,
+#               and the bank's table is read at a higher slew. Both are taken
+#               as the flat max run has them, from the driver's arc delays
+#               and the pin's slews. On clu1_ul_rdy hold rise at SS these
+#               were 0.59 fF, -2.20 ps at the driver and -0.70 ps in the
+#               table.
+#   bank table  The bank's check tables are linear between their points. The
+#               second divided differences along each slew bound the error
+#               at the flat slews of the pin and of the bank's clock buffer
+#               (tolerance).
+#
+# Clock-to-output arcs of such a view are written as before and keep their
+# terms. On the base layouts of release 1.0 with derated bank views, no arc
+# through a bank differed from its terms by more than 0.73 ps at any corner.
 #
 # A path that enters or leaves a bank is found from the launch and the
 # capture side alike, by the cells it passes. Up to paths_per_arc paths are
@@ -210,6 +242,95 @@ proc table_error {table load} {
   return $worst
 }
 
+# A view written with view_derates holds its setup and hold values as
+# tables of one template, rows over the data slew and columns over the xclk
+# slew. Returns the two slew lists and the values by pin, kind and edge, all
+# empty for a view without that template.
+proc read_derated_checks {file} {
+  set channel [open $file]
+  set text [string map [list "\\\n" ""] [read $channel]]
+  close $channel
+
+  set checks [dict create]
+  set template {lu_table_template\(derated_check\) \{[^\}]*index_1\("([^"]*)"\);[^\}]*index_2\("([^"]*)"\);}
+  if {![regexp $template $text -> rows columns]} {
+    return [list {} {} $checks]
+  }
+  set data_slews  [split [string map {" " ""} $rows] ,]
+  set clock_slews [split [string map {" " ""} $columns] ,]
+
+  set pin ""
+  set kind ""
+  set edge ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set kind ""
+    } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
+      set kind [expr {$type in {setup_rising hold_rising} ? [lindex [split $type _] 0] : ""}]
+    } elseif {$kind ne "" && [regexp {(rise|fall)_constraint\(derated_check\)} $line -> edge]} {
+      continue
+    } elseif {$edge ne "" && [regexp {values\((.*)\);} $line -> numbers]} {
+      set values [split [string map {\" "" " " ""} $numbers] ,]
+      if {[llength $values] != [llength $data_slews] * [llength $clock_slews]} {
+        error "$file: $pin $kind $edge has [llength $values] values for [llength $data_slews] by [llength $clock_slews] slews"
+      }
+      dict set checks $pin $kind $edge $values
+      set edge ""
+    }
+  }
+  return [list $data_slews $clock_slews $checks]
+}
+
+# The segment of an index that holds a value, the end ones beyond its ends
+proc segment_of {index value} {
+  set at 0
+  while {$at < [llength $index] - 2 && $value > [lindex $index $at+1]} {
+    incr at
+  }
+  return $at
+}
+
+# A derated check table at a pair of slews, bilinear between its points
+proc check_at {values data_slews clock_slews data_slew clock_slew} {
+  set width [llength $clock_slews]
+  set row [segment_of $data_slews $data_slew]
+  set column [segment_of $clock_slews $clock_slew]
+  lassign [lrange $data_slews $row $row+1] x0 x1
+  lassign [lrange $clock_slews $column $column+1] y0 y1
+  set along_data  [expr {($data_slew - $x0) / ($x1 - $x0)}]
+  set along_clock [expr {($clock_slew - $y0) / ($y1 - $y0)}]
+  set first [expr {$row * $width + $column}]
+  lassign [lrange $values $first $first+1] v00 v01
+  set next [expr {$first + $width}]
+  lassign [lrange $values $next $next+1] v10 v11
+  return [expr {(1 - $along_data) * ((1 - $along_clock) * $v00 + $along_clock * $v01)
+                + $along_data * ((1 - $along_clock) * $v10 + $along_clock * $v11)}]
+}
+
+# Error bound of the bilinear lookup in a derated check table, the bound
+# along each slew taken at both neighbouring rows or columns
+proc check_error {values data_slews clock_slews data_slew clock_slew} {
+  set width [llength $clock_slews]
+  set row [segment_of $data_slews $data_slew]
+  set column [segment_of $clock_slews $clock_slew]
+
+  set along_data 0.0
+  foreach at [list $column [expr {$column + 1}]] {
+    set curve [dict create index $data_slews values {}]
+    for {set first 0} {$first < [llength $data_slews]} {incr first} {
+      dict lappend curve values [lindex $values [expr {$first * $width + $at}]]
+    }
+    set along_data [expr {max($along_data, [table_error $curve $data_slew])}]
+  }
+
+  set along_clock 0.0
+  foreach at [list $row [expr {$row + 1}]] {
+    set curve [dict create index $clock_slews values [lrange $values [expr {$at * $width}] [expr {$at * $width + $width - 1}]]]
+    set along_clock [expr {max($along_clock, [table_error $curve $clock_slew])}]
+  }
+  return [expr {$along_data + $along_clock}]
+}
+
 # ============================================================================
 # Liberty view
 # ============================================================================
@@ -234,6 +355,21 @@ if {[llength $unparsed]} {
   exit 1
 }
 puts "view: [dict size $view_pins] pins"
+
+# The bank's view and BANK_VIEW_DERATED must agree, because each calls for
+# its own terms
+lassign [read_derated_checks $bank_view] bank_data_slews bank_clock_slews bank_checks
+if {$bank_derated && ![dict size $bank_checks]} {
+  puts "check_views $corner: FAIL, BANK_VIEW_DERATED is set, but $bank_view has no derated checks"
+  exit 1
+}
+if {!$bank_derated && [dict size $bank_checks]} {
+  puts "check_views $corner: FAIL, $bank_view has derated checks, so BANK_VIEW_DERATED=1 is needed"
+  exit 1
+}
+if {$bank_derated} {
+  puts "bank view: derated checks on [dict size $bank_checks] pins"
+}
 
 # ============================================================================
 # Libraries
@@ -277,7 +413,7 @@ if {[info exists ::env(CHECK_VIEWS_BANK)]} {
   set ::timing_model_session 1
   create_clock -name xclk -period 1000 [get_ports xclk]
   set_case_analysis 0 [get_ports scan_en]
-  source constraints/nxu_bank.sdc
+  source $bank_sdc
   read_spef $bank_spef
   set_propagated_clock [all_clocks]
   unset_timing_derate
@@ -515,10 +651,47 @@ proc point_edge {point} {
   return [expr {$mark eq "^" ? "rise" : "fall"}]
 }
 
-# View less flat on one path, from its points, and the bank terms in it
+# A path's entry into a derated bank at point "at": the pin load term of a
+# hold path and the error bound of the bank's check table at the flat slews
+# of the pin and of the bank's clock buffer
+proc derated_entry {kind bank port pins edges at} {
+  global bank_checks bank_data_slews bank_clock_slews entries
+  set pin [lindex $pins $at]
+  set edge [lindex $edges $at]
+  if {![dict exists $bank_checks $port $kind $edge]} {
+    error "the bank's view has no derated $kind check for $port $edge"
+  }
+  set values [dict get $bank_checks $port $kind $edge]
+  set data_side  [expr {$kind eq "hold" ? "min" : "max"}]
+  set clock_side [expr {$kind eq "hold" ? "max" : "min"}]
+  set data_slew  [get_property $pin slew_${data_side}_$edge]
+  set clock_slew [get_property [dict get $entries $bank] slew_${clock_side}_rise]
+  set error [check_error $values $bank_data_slews $bank_clock_slews $data_slew $clock_slew]
+  if {$kind ne "hold"} {
+    return [list 0.0 $error]
+  }
+
+  # The driver's delay and the pin's slew as the setup run has them, with
+  # the first cell at the top of its range
+  set driver [lindex $pins $at-1]
+  if {[get_cells -quiet -of_objects $driver] eq ""} {
+    set delay [expr {[get_property $driver arrival_max_$edge] - [get_property $driver arrival_min_$edge]}]
+  } else {
+    set stage [get_timing_edges -from [lindex $pins $at-2] -to $driver]
+    set delay [expr {[get_property $stage delay_max_$edge] - [get_property $stage delay_min_$edge]}]
+  }
+  set top_slew [get_property $pin slew_max_$edge]
+  set table [expr {[check_at $values $bank_data_slews $bank_clock_slews $top_slew $clock_slew]
+                   - [check_at $values $bank_data_slews $bank_clock_slews $data_slew $clock_slew]}]
+  return [list [expr {$table - $delay}] $error]
+}
+
+# View less flat on one path, from its points, the bank terms in it and the
+# error bound of the bank tables that it reads
 proc path_terms {kind pins arrivals edges} {
-  global bank_load bank_drive bank_stage
+  global bank_load bank_drive bank_stage bank_derated
   set total 0.0
+  set bound 0.0
   set names {}
   set side [expr {$kind eq "hold" ? "min" : "max"}]
   set sign [expr {$kind eq "hold" ? -1.0 : 1.0}]
@@ -538,8 +711,20 @@ proc path_terms {kind pins arrivals edges} {
         lappend names [format "%s/%s %s 5 fF %+.2f" $previous_bank $port $edge $term]
       }
 
-      # Entering a bank: the BUFx2 drive and the first cell's delay
-      if {$bank ne ""} {
+      # Entering a bank: the BUFx2 drive and the first cell's delay, or
+      # with derated views the error of the bank's check table
+      if {$bank ne "" && $bank_derated} {
+        set port [bank_port $pin $bank]
+        set edge [lindex $edges $at]
+        lassign [derated_entry $kind $bank $port $pins $edges $at] load error
+        set total [expr {$total + $load}]
+        set bound [expr {$bound + $error}]
+        if {$kind eq "hold"} {
+          lappend names [format "%s/%s %s derated, pin load %+.2f, table %.2f" $bank $port $edge $load $error]
+        } else {
+          lappend names [format "%s/%s %s derated, table %.2f" $bank $port $edge $error]
+        }
+      } elseif {$bank ne ""} {
         set port [bank_port $pin $bank]
         set edge [lindex $edges $at]
         set drive [dict get $bank_drive $port $edge $side]
@@ -557,16 +742,20 @@ proc path_terms {kind pins arrivals edges} {
     set previous_bank $bank
   }
 
-  # Launch clock of an output arc, capture clock of a setup or hold arc
+  # Launch clock of an output arc, capture clock of a setup or hold arc.
+  # Derated checks hold the bank's latency at the slew of its clock pin.
   switch -- $kind {
     output { set change [expr {-[latency_change [clock_pin_of [lindex $pins 0]] max]}] }
     setup  { set change [latency_change [clock_pin_of [lindex $pins end]] min] }
     hold   { set change [expr {-[latency_change [clock_pin_of [lindex $pins end]] max]}] }
   }
+  if {$bank_derated && $kind ne "output"} {
+    set change 0.0
+  }
   if {$change != 0.0} {
     lappend names [format "latency %+.2f" $change]
   }
-  return [list [expr {$total + $change}] $names]
+  return [list [expr {$total + $change}] $names $bound]
 }
 
 # ============================================================================
@@ -618,22 +807,23 @@ proc flat_window {kind ends clock} {
   set flat {}
   set moved {}
   foreach {figure pins arrivals edges} $paths {
-    lassign [path_terms $kind $pins $arrivals $edges] term names
+    lassign [path_terms $kind $pins $arrivals $edges] term names bound
     if {$flat eq "" || $figure > $flat} {
       set flat $figure
     }
     if {$moved eq "" || $figure + $term > $moved} {
       set moved [expr {$figure + $term}]
       set crossings $names
+      set table_bound $bound
     }
   }
-  return [list $flat $moved $crossings]
+  return [list $flat $moved $crossings $table_bound]
 }
 
 proc compare {port kind edge window view extra} {
   global compared beyond worst worst_arc closest closest_arc rounding_ps boundary_ps
-  lassign $window flat expected crossings
-  set tolerance [expr {$rounding_ps + $extra}]
+  lassign $window flat expected crossings table_bound
+  set tolerance [expr {$rounding_ps + $extra + $table_bound}]
   if {[llength $crossings]} {
     set tolerance [expr {$tolerance + $boundary_ps}]
   }
@@ -658,6 +848,85 @@ proc compare {port kind edge window view extra} {
     $port $kind $edge $view $flat $difference [expr {$expected - $flat}] $tolerance $margin $mark $through]
 }
 
+# ============================================================================
+# Derated bank checks
+# ============================================================================
+
+# One of the bank SDC's derates on the banks' own cells or nets. Without
+# objects the derate would also reach the drive at the top's ports.
+proc derate_banks {args} {
+  global bank_cells bank_nets
+  set flags {}
+  set value ""
+  set objects {}
+  foreach arg $args {
+    if {[string match -* $arg] && ![string is double -strict $arg]} {
+      lappend flags $arg
+    } elseif {$value eq ""} {
+      set value $arg
+    } else {
+      set objects $arg
+    }
+  }
+  if {"-net_delay" in $flags} {
+    if {[llength $objects]} {
+      error "set_timing_derate -net_delay on objects is not carried to the banks"
+    }
+    set targets $bank_nets
+  } elseif {[llength $objects]} {
+    set names [lmap cell $objects {get_name $cell}]
+    set targets {}
+    foreach cell $bank_cells {
+      if {[get_property $cell ref_name] in $names} {
+        lappend targets $cell
+      }
+    }
+  } else {
+    set targets $bank_cells
+  }
+  set_timing_derate {*}$flags $value $targets
+}
+
+# With derated bank views each input's arcs are timed first with the bank
+# SDC's derates in force, for the figure expected of the view, and then
+# without them. Derates on library cells are set last, so that on those
+# cells they replace the plain ones as in the SDC.
+set derated_windows [dict create]
+if {$bank_derated} {
+  set bank_cells {}
+  set bank_nets {}
+  foreach bank $banks {
+    lappend bank_cells {*}[get_cells $bank/*]
+    lappend bank_nets {*}[get_nets $bank/*]
+  }
+  set channel [open $bank_sdc]
+  set derates [lsearch -all -inline -regexp [split [read $channel] "\n"] {^\s*set_timing_derate\s}]
+  close $channel
+  if {![llength $derates]} {
+    error "$bank_sdc sets no derates"
+  }
+  set derates [concat [lsearch -all -inline -not $derates {*\[*}] [lsearch -all -inline $derates {*\[*}]]
+  foreach line $derates {
+    eval [regsub {^\s*set_timing_derate} $line derate_banks]
+  }
+  puts "bank derates: [llength $derates] lines of $bank_sdc on [llength $bank_cells] cells and [llength $bank_nets] nets"
+
+  foreach port $inputs {
+    set clock [port_clock $port]
+    foreach {kind side} {setup max hold min} {
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
+                    -group_path_count $paths_per_arc -endpoint_path_count 1]
+        set window [flat_window $kind $ends $clock]
+        if {[llength $window]} {
+          dict set derated_windows [list $port $kind $edge] [lrange $window 1 end]
+        }
+      }
+    }
+  }
+  unset_timing_derate
+}
+
 # Setup and hold from each input, for an edge at the port
 foreach port $inputs {
   set clock [port_clock $port]
@@ -667,6 +936,9 @@ foreach port $inputs {
       set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
                   -group_path_count $paths_per_arc -endpoint_path_count 1]
       set window [flat_window $kind $ends $clock]
+      if {$bank_derated && [llength $window]} {
+        set window [list [lindex $window 0] {*}[dict get $derated_windows [list $port $kind $edge]]]
+      }
       if {![llength $window] && $arc eq {}} continue
       if {$arc eq {} || ![dict exists $arc tables $table]} {
         lappend missing "$port $kind $edge"
