@@ -25,9 +25,9 @@ set synth_vts         {L R}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The partition outline of release 1.0, so that the top takes the grade in
-# the same places
-set fixed_core_width  85.00
+# The partition outline of release 1.0, 1,574 sites of 0.054 um, so that
+# the top takes the grade in the same places
+set fixed_core_width  84.996
 
 # The clock gates' enables are timed against a clock one branch ahead of
 # their registers, and the RVT gate's own setup took 71 ps of the cluster
@@ -43,8 +43,10 @@ set clock_gate_vt     L
 # south edge, between the list macros and over the cluster pins. Placed
 # freely, the load pointer went beside the value macros 140 um from
 # clu_ld_vld, which arrives 550 ps into the period (-64.1 ps at the first
-# global route). The box leaves the macros' 2 um halos.
-set port_band_cells   {u_cluster.* clu_write_data* clu_ul_data*}
+# global route). The read-row registers share the unload gate, whose clock
+# net reached 105.2 ps of slew at TT with them beside the value macros. The
+# box leaves the macros' 2 um halos.
+set port_band_cells   {u_cluster.* clu_write_data* clu_ul_data* clu_read_row*}
 set port_band_box     {19.80 1.08 67.35 16.20}
 
 # ----------------------------------------------------------------------------
@@ -60,9 +62,10 @@ set port_band_box     {19.80 1.08 67.35 16.20}
 # the two list macros the south one.
 set memory_feed_limit 4
 
-# Leaf nets of 30 um across left the scatter gates' clock pins at up to
-# 88.6 ps at TT
+# Leaf nets of 30 um across and 12 sinks left the scatter gates' clock pins
+# at up to 88.6 ps at TT, and at 20 um still 95.3 ps after extraction
 set cts_cluster_diameter 20
+set cts_cluster_size  8
 
 # ----------------------------------------------------------------------------
 # Views
