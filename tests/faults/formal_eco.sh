@@ -29,7 +29,7 @@ for name in formal_eco_drop_term formal_eco_untaken_flag formal_eco_entry_flag; 
   copy=$work/$name
   mkdir -p "$copy"
   cp -r build/eco/src/rtl "$copy/rtl"
-  if ! patch -d "$copy" -p1 --no-backup-if-mismatch --batch < "tests/faults/$name.patch" > "$copy/patch.log"; then
+  if ! patch -d "$copy" -p1 --no-backup-if-mismatch --batch < "tests/cases/$name.patch" > "$copy/patch.log"; then
     cat "$copy/patch.log"
     echo "fault $name: FAIL, the damage does not apply to the ECO RTL"
     status=1
