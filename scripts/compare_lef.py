@@ -27,9 +27,9 @@ class Tokens:
             raise Unreadable(f"cannot read {path}: not a text file")
         self.path = path
         self.words = []
-        for number, line in enumerate(text.splitlines(), 1):
+        for line_number, line in enumerate(text.splitlines(), 1):
             for word in line.split("#", 1)[0].replace(";", " ; ").split():
-                self.words.append((word, number))
+                self.words.append((word, line_number))
         self.at = 0
 
     def fail(self, message):
@@ -51,11 +51,6 @@ class Tokens:
         while (word := self.next()) != ";":
             words.append(word)
         return words
-
-    def expect(self, *wanted):
-        word = self.next()
-        if word != wanted[0] or any(self.next() != other for other in wanted[1:]):
-            self.fail(f"expected {' '.join(wanted)}")
 
 
 def number(tokens, word):
@@ -151,7 +146,8 @@ def read_lef(path):
         elif word == "UNITS":
             while tokens.next() != "END":
                 tokens.statement()
-            tokens.expect("UNITS")
+            if tokens.next() != "UNITS":
+                tokens.fail("UNITS does not end with END UNITS")
         elif word == "MACRO":
             macros.append(read_macro(tokens, tokens.next()))
         else:
