@@ -147,3 +147,36 @@ after writing 1.
 The upper power estimate is about 230 mW, of which about 41 mW of macros and
 12 mW of logic are in each bank and 9 mW of macros and 8 mW of logic in the
 top. The estimate rests on the macros' typical views and is an upper bound.
+
+6. The 1.1 GHz grade
+====================
+
+The grade is a drop-in part for the ECO revision. Ports, pin positions,
+outline, macros, register map and software use are unchanged, and the send
+and receive latencies stay 4 and 3 cycles. What changes for the chip is
+listed in the next table.
+
+==========================  ==================================================
+Item                        Grade
+==========================  ==================================================
+``xclk``                    909 ps in ``func``; ``hclk`` 2.5 ns and both
+                            clocks at 10 ns in ``shift`` as before
+Crossing bound              909 ps, one ``xclk`` period
+Port budgets                Unchanged in absolute terms: 400 ps on the links,
+                            500 ps on the cluster ports, 1.25 ns on AHB-Lite
+Views                       ``build/handoff/g11/LEVEL/``, kept in
+                            ``views/g11``; the partition's Liberty carries
+                            its derates and input slew in its setup and hold
+                            tables (specification, section 12.5)
+Cluster port enable         One register a partition in place of one for all
+                            four; the ports behave exactly as before
+Vt mix                      LVT flip-flops, clock gates and tree buffers;
+                            SLVT within 25% of the cells at each level
+==========================  ==================================================
+
+A parent that reads the grade's partition views times paths into a
+partition with the partition's own derates, so it must not derate the
+partition's setup and hold values again. The clock-to-output arcs are
+written as in release 1.0. Power rises with the clock and with the leakage
+of the LVT and SLVT cells; the measured figures of the grade are in the
+README and in the run records.

@@ -652,3 +652,103 @@ The last three rows date from layout T7. With the lists abutting, no
 keep-out in y and the test ports beside bank 0, layout T6 had spacing
 markers at the lists, supply shorts at the partitions' top edge and slew
 faults on the test nets.
+
+12. Speed grade 1.1 GHz
+=======================
+
+12.1 Function and sources
+-------------------------
+
+The 1.1 GHz grade implements the function of the ECO revision, cycle for
+cycle, with ``xclk`` at 909 ps. Ports, pin positions, outline, macros,
+register map and latencies are those of the ECO revision, so the chip takes
+the grade in the place of release 1.0. Its sources are the frozen RTL with
+the ECO's patch and any patch in ``g11/``, which ``make g11-sources`` applies
+to a copy in ``build/g11/src``. A patch in ``g11/`` changes timing only and
+keeps every port and readback value cycle-identical.
+
+The levels of the grade are named in the next table.
+
+=================  ===================  =====================  ========================
+Level              Module               Settings               Build folder
+=================  ===================  =====================  ========================
+Partition          ``nxu_bank``         ``nxu_bank_g11.tcl``   ``build/nxu_bank_g11``
+Top                ``nxu_top``          ``nxu_top_g11.tcl``    ``build/nxu_top_g11``
+=================  ===================  =====================  ========================
+
+12.2 Constraints
+----------------
+
+The port budgets of the top keep their absolute values (400 ps on the
+links, 500 ps on the cluster ports, 1.25 ns on AHB-Lite), and the crossing
+bound is one ``xclk`` period, 909 ps. The partition's budgets at the grade
+are given in the next table.
+
+==============================================  =======  =======  ===============================================
+Pins                                            Max      Min      Derivation
+==============================================  =======  =======  ===============================================
+Schedule, configuration and reset inputs        250 ps   0        Top register, 200 um of wire, 50 ps margin
+``frz``                                         250 ps   0        Flag and OR 100 ps, distribution 110 ps, 40 ps
+``tx_row``, ``rx_row``                          450 ps   60 ps    List clock to output 240 ps, 150 ps of strip
+Gathered bits and readback (outputs)            500 ps   0        As in release 1.0
+Cluster port                                    525 ps   0        Top budget 500 ps and the port buffer
+Scan ports                                      550 ps   0        As in release 1.0
+==============================================  =======  =======  ===============================================
+
+A list macro's clock to output at FF is at least 196 ps with the 10% early
+derate, and the top clocks its lists at most 80 ps ahead of its registers,
+so a row changes no earlier than 116 ps after the edge. The rows' minimum
+delay takes about half of that.
+
+12.3 Freeze path
+----------------
+
+The freeze path closes in one period of 909 ps with its wire to every
+partition, and no register enters it. Its budget at SS is given in the next
+table.
+
+====================================================  ======
+Item                                                  ps
+====================================================  ======
+Period less setup uncertainty                         879
+Flag launch and four-input OR                         100
+Top distribution to the four ``frz`` pins             110
+Bank distribution to about 60 enables, merge gate     200
+Clock-gate setup and derate                           110
+Early clock arrival of gates and macros               110
+Slack target at placement                             249
+====================================================  ======
+
+12.4 Implementation
+-------------------
+
+Both levels are placed, clocked and routed afresh with the flow of release
+1.0 and settings of their own. The grade differs from release 1.0 in these
+settings:
+
+* Flip-flops, tree buffers and clock gates are LVT. SLVT is left to timing
+  repair, within the limit of 25% of the cells at each level.
+* The partition keeps its release 1.0 core of 85.00 x 154.17 um instead of
+  sizing it from the cell area.
+* The cluster port's registers and clock gates are held to a band at the
+  partition's south edge, between the list macros and over the cluster
+  pins (19.80 to 67.35 um in x, up to 16.20 um in y).
+* The partition's timing views carry its derates and the slew at each
+  input (section 12.5).
+* The top keeps 5 ps of setup and hold margin over sign-off's uncertainty
+  on every path into a partition.
+* No clock pin is named in any stage. The top's last violations are mended
+  by its closing ECO stage, which finds them in its own reports.
+
+12.5 Partition timing views
+---------------------------
+
+``write_timing_model`` sets the SDC's derates aside and takes each setup
+and hold value at the slew of the SDC's BUFx2. The grade's partition views
+are written by it and then have every setup and hold value measured again
+in the same session, with the derates in force and each input driven only
+by its input transition, and written as tables over the input's slew (5 to
+320 ps) and the clock's slew (5 to 60 ps). Clock-to-output arcs and the
+clock latency stay as written. On the release 1.0 layouts, views written
+this way agreed with flat timing within 1.1 ps on every partition input at
+SS setup and FF hold, where the release 1.0 views read up to 59 ps better.

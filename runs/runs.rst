@@ -166,3 +166,43 @@ the tree, against 20,925 at synthesis, because placement repair removed
 buffers), so 4 stays the value nearest to 96,000 placed cells with the 32
 macros of the plan. The placed count of the whole design is taken once both
 levels are routed.
+
+3. Runs of the 1.1 GHz grade
+============================
+
+The grade's flow runs are listed below in the order they were made, with
+the same columns as section 1. GB runs are grade banks and GT runs grade
+tops, each built at eight threads in ``build/nxu_bank_g11`` and
+``build/nxu_top_g11`` unless the note says otherwise. Figures are the
+flow's own and are not signed off. V8 and V9 ran on the working folder's
+1.0 layouts, whose top differs slightly from T15.
+
+=====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
+Run    Level     Stage reached     WNS (ps)   TNS (ps)  Hold      Overflow    DRC       Cells  Area    Util.       Note
+=====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
+GB1    bank      clock tree        -70.7      -505.0    +15.0     \-          \-        22873  2595    48.0%       Cluster load gate, RVT gate (record G1)
+GB2    bank      finish            -20.2      -31.7     -8.9      0           0         24444  2749    48.0%       LVT gates, port band; slew 145.8 ps (G1)
+GT0    top       placement         -35.2      -220.6    \-        \-          \-        9403   \-      \-          1.0 bank views, four threads; trial
+GT1    top       global route      \-         \-        \-        5           \-        \-     \-      \-          GB2 views, four threads; trial (record G2)
+GB3    bank      clock tree        \-         \-        \-        \-          \-        \-     \-      48.0%       Memory cap, no north net found (G1)
+GB4    bank      finish            +1.9       0         +0.5      0           0         22825  2595    48.0%       Memory feed, 25 ps off the cluster budget
+GB5    bank      finish            +7.1       0         -14.6     0           0         22834  2595    48.0%       GB4 and the closing ECO (record G1)
+=====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
+
+The grade's verification runs are listed in the next table.
+
+==== ============================================ ============================================================
+Run  What                                         Result
+==== ============================================ ============================================================
+GF1  ``signoff --only lock,design,bench,mutants,  lock and design pass; bench 8 of 9 at the top and 7 of 8 in the
+     coverage`` on both grade configurations      bank: ``invalid_edges`` fails at 909 ps (pending); coverage and
+                                                  mutants cannot run; 64.00 bits per cycle each way
+GF2  GF1 in scratch copies with the               Top: 9 of 9, lines 99.26%, branches 99.40%, mutants 28 of 30 and
+     ``invalid_edges`` run alone at 1.0 ns        19 of 20; bank: 8 of 8, 100% and 100%, 30 of 30 and 18 of 20
+GF3  The locked bench's ``invalid_edges`` run at  Passes at 1.0 ns, fails at 0.5, 0.909, 0.95 and 0.98 ns
+     other periods, compiled once
+V8   Derated views of a 1.0 bank against flat     Every bank input within 1.1 ps at SS setup and FF hold, from up
+     timing of a 1.0 top (``view_derates``)       to 59 ps with the 1.0 views; 1.0 views unchanged with it off
+V9   ``check_views.tcl`` with derated views of    PASS at SS, TT and FF: 236 arcs, bank arcs within 0.73 ps of
+     a 1.0 bank, on a 1.0 base top                the expected figure
+==== ============================================ ============================================================
