@@ -115,3 +115,20 @@ build/nxu_top_g11/fixed.odb: build/nxu_top_g11/repair.odb flow/fix.tcl flow/fix_
 	$(call content_stage,nxu_top_g11,fix,$(OPENROAD) -no_init -exit flow/fix.tcl)
 
 build/nxu_top_g11/final.odb: build/nxu_top_g11/fixed.odb
+
+# ----------------------------------------------------------------------------
+# Layout pictures of the grade
+# ----------------------------------------------------------------------------
+
+.PHONY: bank-g11-picture top-g11-picture
+
+bank-g11-picture: build/nxu_bank_g11/final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	mkdir -p $(PICTURE_DIR)
+	ODB=$< BOXES=$(PICTURE_DIR)/bank_g11.boxes $(OPENROAD) -no_init -exit scripts/layout_boxes.tcl > $(PICTURE_DIR)/bank_g11.log 2>&1 \
+	  || { tail -5 $(PICTURE_DIR)/bank_g11.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/bank_g11.boxes doc/img/bank_g11_routed.png 620 --labels
+
+top-g11-picture: bank-g11-picture build/nxu_top_g11/final.odb
+	ODB=build/nxu_top_g11/final.odb BOXES=$(PICTURE_DIR)/top_g11.boxes $(OPENROAD) -no_init -exit scripts/layout_boxes.tcl > $(PICTURE_DIR)/top_g11.log 2>&1 \
+	  || { tail -5 $(PICTURE_DIR)/top_g11.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/top_g11.boxes doc/img/top_g11_routed.png 720 --bank $(PICTURE_DIR)/bank_g11.boxes
