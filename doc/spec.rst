@@ -726,13 +726,24 @@ Both levels are placed, clocked and routed afresh with the flow of release
 1.0 and settings of their own. The grade differs from release 1.0 in these
 settings:
 
-* Flip-flops, tree buffers and clock gates are LVT. SLVT is left to timing
-  repair, within the limit of 25% of the cells at each level.
-* The partition keeps its release 1.0 core of 85.00 x 154.17 um instead of
-  sizing it from the cell area.
-* The cluster port's registers and clock gates are held to a band at the
-  partition's south edge, between the list macros and over the cluster
-  pins (19.80 to 67.35 um in x, up to 16.20 um in y).
+* Flip-flops and clock gates are LVT, as the tree buffers were in release
+  1.0. SLVT is left to timing repair, within the limit of 25% of the cells
+  at each level.
+* The partition keeps its release 1.0 core of 84.996 x 154.17 um (1,574
+  sites) instead of sizing it from the cell area.
+* The cluster port's registers and clock gates, and the read-row registers
+  that share the unload gate, are held to a band at the partition's south
+  edge, between the list macros and over the cluster pins (19.80 to 67.35 um
+  in x, up to 16.20 um in y).
+* The partition's tree feeds its four value macros from the second-level
+  net in the north half and its two list macros from the one in the south
+  half, and clusters at most 8 sinks within 20 um a leaf.
+* The top balances its partitions' clock pins again after the delays that
+  it adds for its port registers.
+* The grade's RTL patch gives each partition's cluster ports their own copy
+  of the open enable, kept apart in synthesis, and folds the invalid-word
+  term into the OR of the other freeze flags. Neither changes a port or a
+  readback value in any cycle.
 * The partition's timing views carry its derates and the slew at each
   input (section 12.5).
 * The top keeps 5 ps of setup and hold margin over sign-off's uncertainty

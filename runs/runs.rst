@@ -187,6 +187,9 @@ GT1    top       global route      \-         \-        \-        5           \-
 GB3    bank      clock tree        \-         \-        \-        \-          \-        \-     \-      48.0%       Memory cap, no north net found (G1)
 GB4    bank      finish            +1.9       0         +0.5      0           0         22825  2595    48.0%       Memory feed, 25 ps off the cluster budget
 GB5    bank      finish            +7.1       0         -14.6     0           0         22834  2595    48.0%       GB4 and the closing ECO (record G1)
+GT2    top       closing ECO       -54.2      -373.5    -58.6     0           \-        15025  2077    \-          GB5 views; ECO stopped on DRT-1231 (G2)
+GB6    bank      finish            +9.2       0         +2.5      0           0         23197  2631    48.0%       1.0 width, read rows in the band (G2)
+GT3    top       GT3_STAGE         GT3_WNS    GT3_TNS   GT3_HOLD  GT3_OVF     GT3_DRC   GT3_C  GT3_A   \-          GB6 views, RTL patch (record G2)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 The grade's verification runs are listed in the next table.
@@ -205,4 +208,14 @@ V8   Derated views of a 1.0 bank against flat     Every bank input within 1.1 ps
      timing of a 1.0 top (``view_derates``)       to 59 ps with the 1.0 views; 1.0 views unchanged with it off
 V9   ``check_views.tcl`` with derated views of    PASS at SS, TT and FF: 236 arcs, bank arcs within 0.73 ps of
      a 1.0 bank, on a 1.0 base top                the expected figure
+O20  Grade's own checks on its sources            Four-state on the grade's RTL: 432 samples, none unknown; access: at most
+                                                  6 cycles in the 4 runs that pass, the bound-2 run fails as it
+                                                  must, ``invalid_edges`` fails (pending)
+W34  Whole sign-off run of the grade bank on      FAIL: slack (setup -9.6 ps at SS, hold -27.1 ps at FF in shift),
+     GB6, three jobs                              gatesim, rebuilt, record; bench, coverage, mutants pending; IR 0.76%
+                                                  (record G2)
+CI13 ``.ci/run`` on a clean clone of c71ae06,     9 of 9 checks pass in 1,827 s, alongside GB6 and GT3
+     three jobs a stream
+DRC1 ``--only drc`` with seeds 2 to 4 on the      No marker; 66 of the bank's 144 windows and 268 of the top's 703
+     working folder's 1.0 bank and top            checked in all (record DRC1)
 ==== ============================================ ============================================================

@@ -12,7 +12,9 @@ dimension, and scatters the 64-bit word received on that link back into the
 banks. The top level `nxu_top` holds the step sequencer, the address lists,
 the dimension switch and an AHB-Lite slave on the 400 MHz fabric clock. The
 value bank `nxu_bank` is a hardened partition placed four times. The design
-has 32 SRAM macros (16 value, 8 list and 8 address-list macros).
+has 32 SRAM macros (16 value, 8 list and 8 address-list macros). A 1.1 GHz
+speed grade of the ECO revision, with the same outline, pins, macros and
+latencies, is in progress (`g11`, section below).
 
 ![Routed top level](doc/img/top_placed.png)
 
@@ -69,38 +71,49 @@ taps and which reached 312.5 and 398.5 ps of slew at SS against 320 ps
 (224.3 and 287.0 ps after; record MS4). Layout E14; MS4's ECO layout is
 byte-identical to it.
 
+**1.1 GHz grade: open, not signed off.** The grade implements the ECO
+revision's function with `xclk` at 909 ps (specification, section 12). Its
+configurations, constraints, settings, own checks and make targets
+(`make g11-final`, `make signoff-g11`) are in place, and the grade bank GB6
+is routed with the release 1.0 outline and pins. The grade top has not yet
+been laid out to a state that can be signed off, and no release 1.1 exists.
+The figures of the grade column come from the working folder's layouts GB6
+(flow of commit 9542814) and GT3 (commit 914af77) and the runs named in it;
+they are the flow's own where the run is a GB or GT run, and sign-off's
+where it is a W run.
+
 The table gives the targets against the measured results. Each figure names
 the run that made it; the runs are listed in `runs/runs.rst`.
 
-| Target | Limit | Base | Run | ECO | Run |
-|---|---|---|---|---|---|
-| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 |
-| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W32 | 5 of 5 runs, RTL and both netlists | W33 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W32 | 93.3% and 95% | W33 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W31 | bank unchanged | W31 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 |
-| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 |
-| Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 |
-| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 |
-| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 2 base inverters and 2 base registers in SLVT, in place) | W33 |
-| Partition utilization at start | 48% | 48.0% | O1 | unchanged | |
-| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 |
-| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 |
-| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 |
-| Port skew at SS, top | 50 ps | 46.8 ps | W32 | 47.5 ps | W33 |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 |
-| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 |
-| DRC and LVS | clean | both clean | W31, W32 | clean | W33 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 |
-| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 |
-| Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 |
-| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V6 | 252 arcs at SS, TT and FF | V7 |
-| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 |
+| Target | Limit | Base | Run | ECO | Run | 1.1 GHz grade | Run |
+|---|---|---|---|---|---|---|---|
+| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 | 64.00 and 64.00 | GF1 |
+| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W32 | 5 of 5 runs, RTL and both netlists | W33 | 4 of 5 runs on RTL; `invalid_edges` fails with the locked bench (pending) | GF1 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W32 | 93.3% and 95% | W33 | not run (pending); 93.3% and 95% with `invalid_edges` at 1.0 ns | GF2 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W31 | bank unchanged | W31 | not run (pending); 100% and 90% likewise | GF2 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 | not run (pending); 99.26% and 99.40% likewise | GF2 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 | at most 6 in the 4 runs that pass; fails on `invalid_edges` (pending) | O20 |
+| Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 | not run on the grade's RTL |  |
+| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 | bank 23,197 after its closing ECO (GB6); top open | GB6 |
+| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 2 base inverters and 2 base registers in SLVT, in place) | W33 | not applicable |  |
+| Partition utilization at start | 48% | 48.0% | O1 | unchanged | | 48.0% | GB6 |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 | bank LEF equal to 1.0's, 87.156 x 156.33 um, 292 pins; top die 362.83 x 184.95 um at the floorplan | GB6, GT3 |
+| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 | setup -9.6 ps at SS, hold -27.1 ps at FF in shift mode (pending) | W34 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 | not signed off; flow figures in record G2 | GT3 |
+| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 | not run |  |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 | not run |  |
+| Port skew at SS, top | 50 ps | 46.8 ps | W32 | 47.5 ps | W33 | not run |  |
+| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps | GB6 |
+| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0 | W34 |
+| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703) | W31, W32 | clean, on the same sampling | W33 | bank: LVS clean, DRC clean on 36 of 144 windows | W34 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76% | W34 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW (macros 44.3 mW) | W34 |
+| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.6% | GB6 |
+| Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | | not counted |  |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 | not run |  |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 | none unknown on the grade's RTL | O20 |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V6 | 252 arcs at SS, TT and FF | V7 | not run |  |
+| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 | bank FAIL, 23 checks pass (slack, gatesim, rebuilt and record fail; bench, coverage, mutants pending); top not run | W34 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -116,6 +129,8 @@ A block owner watches these thin margins of the base, each from its run.
 | Flat setup at SS, func | +6.5 ps, `list_dim[1]_reg` into `u_bank3`'s read address (+6.3 in the ECO) | O18, O19 |
 | Bank clock slew at TT | 58.9 ps of 60 | MS3 |
 | Freeze path kept for the ECO | 70.2 ps flat, 48.2 ps left in the ECO | O18, O19 |
+| Bank hold at FF | +1.2 ps | W31 |
+| Bank's worst pin slew at SS | 317.9 ps of 320 | W31 |
 
 ## Build and test
 
@@ -130,12 +145,14 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
-levels and on the ECO revision, the partition's flow through placement,
-`signoff run --early` at both levels and the floorplan and scan target
-checks, in two streams side by side. On a clean clone of b52fa59 it took 18
-minutes alone on the machine (run CI12; 20 minutes in CI11, alongside run
-MS4). Other
-targets are listed below.
+levels, on the ECO revision and on both levels of the 1.1 GHz grade, the
+partition's flow through placement, `signoff run --early` at both levels
+and the floorplan and scan target checks, in two streams side by side. On a
+clean clone of b52fa59, before the grade's checks, it took 18 minutes alone
+on the machine (run CI12). With them, on a clean clone of c71ae06 at three
+jobs a stream alongside two layout runs, it passed 9 of 9 checks in 31
+minutes (run CI13); its time alone at the default seven jobs was not
+measured. Other targets are listed below.
 
 | Target | What it builds or checks |
 |---|---|
@@ -149,6 +166,10 @@ targets are listed below.
 | `make worst-paths`, `make freeze-path` | Excerpts of each level's worst paths, and of the flat freeze path against its budget |
 | `make picture`, `make bank-picture` | The layout pictures in `doc/img`, from the final databases |
 | `make formal`, `make formal-eco`, `make model` | SBY proofs of both revisions, and the Murphi models (outside CI; needs `rumur`) |
+| `make g11-final` | Both levels of the 1.1 GHz grade from the grade's sources (`make g11-sources`) to GDS, each with its closing ECO stage |
+| `make signoff-g11` | The grade from a clean checkout: both levels, their hand-off views, `signoff run` on both grade configurations, `make checks-g11` and `make check-views-g11`; `make signoff` of release 1.0 is unchanged |
+| `make checks-g11`, `make check-views-g11` | The grade's own checks, including the comparison of its LEF abstracts with release 1.0's, and its top Liberty against flat timing |
+| `make bank-g11-picture`, `make top-g11-picture` | The grade's layout pictures in `doc/img` |
 
 ## Layout of the repository
 
@@ -160,14 +181,45 @@ targets are listed below.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings per level |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `eco/` | The ECO revision's RTL and testbench patches and its make rules |
+| `g11/` | The 1.1 GHz grade's RTL patch, make rules and own checks |
 | `views/` | Hand-off abstracts and timing views, compared at each sign-off run |
 | `designs/` | Design descriptions for sign-off |
 | `formal/`, `model/` | SBY proofs and Murphi protocol models |
-| `scripts/`, `tests/` | Own target checks and their fault demonstrations |
+| `scripts/`, `tests/` | Own target checks and their fault demonstrations; inputs the project wrote for them in `tests/cases/` |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table, run records and sign-off figures |
 
 ## Open items
+
+The 1.1 GHz grade is open. What is left, each with its run:
+
+* The locked testbench's `invalid_edges` run fails at 909 ps on the grade's
+  RTL and netlists (GF1, GF3, W34). It measures the crossing delay of an
+  ABORT once, at an `xclk` edge that is a multiple of five, and reuses it,
+  which holds a fixed `hclk` phase only when five `xclk` periods equal two
+  `hclk` periods. The bench is locked, so the run, and the coverage and
+  mutant checks and the access-time check that it stops, are pending, and a
+  release of the grade needs a bench that allows for the clock ratio.
+* The grade bank GB6 misses sign-off's setup at SS by 9.6 ps on one path
+  into a value macro's write mask, where the flow read +9.2 ps, and hold in
+  shift mode by up to 27.1 ps at FF on the row inputs, whose 60 ps minimum
+  delay the shift SDC does not carry (W34). The next bank run gives the
+  rows their minimum delay in both modes, or drops it now that the value
+  macros are clocked from the north half of the tree, and keeps more setup
+  margin on the paths into the value macros.
+* The grade top is not signed off (record G2). With SS and FF loaded in one
+  session the flow times the ports from one reference register, which in
+  GT2 was clocked 43 ps after the SS mean, so the flow reads the cluster
+  inputs into the banks tens of ps worse than sign-off, which loads one
+  corner a session, would.
+* Flat timing, the freeze path, scan shift, the view check and the other
+  own checks of the grade have not run on grade layouts; `make checks-g11`
+  was shown on release 1.0's layouts only.
+* DRC with further seeds (DRC1) ran on the working folder's 1.0 layouts,
+  which are not shown to equal the release run's, and not on the ECO top or
+  the grade.
+
+Release 1.0:
 
 * The banks' views leave out the SDC's derates of the bank's inside and
   the slew that the top's wire brings to each input, so the top's own flow and its sign-off run see paths
