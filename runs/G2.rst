@@ -89,4 +89,33 @@ mean.
 4. GT3
 ======
 
-GT3_RESULTS
+GT3 is the first top on GB6's views, with the grade's RTL patch and the
+DRT-1231 retry in the closing ECO. Its flow figures by stage are given in
+the next table, with GT2's for comparison.
+
+==============  ==========  ==========  ==========  ==========
+Stage           GT2 setup   GT2 hold    GT3 setup   GT3 hold
+                SS          FF          SS          FF
+==============  ==========  ==========  ==========  ==========
+Placement       -2.3        \-          +0.3        \-
+Clock tree      -33.4       -47.9       -8.4        +5.0
+Global route    -157.0      -57.8       -26.7       +10.1
+Extracted       -54.2       -58.6       -26.9       +2.8
+After repair    \-           \-           -26.9       +7.3
+==============  ==========  ==========  ==========  ==========
+
+After the tree and at global route the worst setup paths of GT3 are the
+cluster inputs into the banks (``clu2_ul_rdy`` into ``u_bank2`` at
+-26.7 ps), the class that the flow's reference register reads late (section
+3). The cluster enable's copies and the folded freeze term took the other
+two classes of GT2 out of the worst paths. The freeze path from
+``inv_hit_reg`` read +133.8 ps at placement with ideal clocks, under the
+249 ps that the grade's budget sets as the target there.
+
+GT3 routed with no marker after 17 iterations of the detailed router, and
+its repair on the flow's extraction left setup at -26.9 ps (TNS -77.9 ps)
+on ``clu0_ul_rdy`` into ``u_bank0``, with hold +7.3 ps at FF and +25.2 ps at
+SS. The closing ECO stage was stopped in its first minutes so that the
+work of this record could land, so GT3 has no final database, picture or
+sign-off run. The remaining class is the one that the flow's single
+reference register reads late, and its sign-off figure is not known.

@@ -189,7 +189,7 @@ GB4    bank      finish            +1.9       0         +0.5      0           0 
 GB5    bank      finish            +7.1       0         -14.6     0           0         22834  2595    48.0%       GB4 and the closing ECO (record G1)
 GT2    top       closing ECO       -54.2      -373.5    -58.6     0           \-        15025  2077    \-          GB5 views; ECO stopped on DRT-1231 (G2)
 GB6    bank      finish            +9.2       0         +2.5      0           0         23197  2631    48.0%       1.0 width, read rows in the band (G2)
-GT3    top       GT3_STAGE         GT3_WNS    GT3_TNS   GT3_HOLD  GT3_OVF     GT3_DRC   GT3_C  GT3_A   \-          GB6 views, RTL patch (record G2)
+GT3    top       repair            -26.9      -77.9     +7.3      0           0         13642  1969    \-          GB6 views, RTL patch; ECO stopped (G2)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 The grade's verification runs are listed in the next table.
@@ -214,7 +214,9 @@ O20  Grade's own checks on its sources            Four-state on the grade's RTL:
 W34  Whole sign-off run of the grade bank on      FAIL: slack (setup -9.6 ps at SS, hold -27.1 ps at FF in shift),
      GB6, three jobs                              gatesim, rebuilt, record; bench, coverage, mutants pending; IR 0.76%
                                                   (record G2)
-CI13 ``.ci/run`` on a clean clone of c71ae06,     9 of 9 checks pass in 1,827 s, alongside GB6 and GT3
+CI13 ``.ci/run`` on a clean clone of c71ae06,     9 of 9 checks pass in 1,827 s, alongside GT3 and W34
+     three jobs a stream
+CI14 ``.ci/run`` on a clean clone of 8fc12de,     9 of 9 checks pass in 2,000 s, alongside GT3
      three jobs a stream
 DRC1 ``--only drc`` with seeds 2 to 4 on the      No marker; 66 of the bank's 144 windows and 268 of the top's 703
      working folder's 1.0 bank and top            checked in all (record DRC1)

@@ -75,8 +75,8 @@ byte-identical to it.
 revision's function with `xclk` at 909 ps (specification, section 12). Its
 configurations, constraints, settings, own checks and make targets
 (`make g11-final`, `make signoff-g11`) are in place, and the grade bank GB6
-is routed with the release 1.0 outline and pins. The grade top has not yet
-been laid out to a state that can be signed off, and no release 1.1 exists.
+is routed with the release 1.0 outline and pins. The grade top GT3 is routed
+but not finished or signed off, and no release 1.1 exists.
 The figures of the grade column come from the working folder's layouts GB6
 (flow of commit 9542814) and GT3 (commit 914af77) and the runs named in it;
 they are the flow's own where the run is a GB or GT run, and sign-off's
@@ -94,17 +94,17 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 | not run (pending); 99.26% and 99.40% likewise | GF2 |
 | Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 | at most 6 in the 4 runs that pass; fails on `invalid_edges` (pending) | O20 |
 | Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 | not run on the grade's RTL |  |
-| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 | bank 23,197 after its closing ECO (GB6); top open | GB6 |
+| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 | 106,430 before the top's closing ECO (13,642 top, 4 x 23,197 bank) | GB6, GT3 |
 | ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 2 base inverters and 2 base registers in SLVT, in place) | W33 | not applicable |  |
 | Partition utilization at start | 48% | 48.0% | O1 | unchanged | | 48.0% | GB6 |
 | Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 | bank LEF equal to 1.0's, 87.156 x 156.33 um, 292 pins; top die 362.83 x 184.95 um at the floorplan | GB6, GT3 |
 | Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 | setup -9.6 ps at SS, hold -27.1 ps at FF in shift mode (pending) | W34 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 | not signed off; flow figures in record G2 | GT3 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 | not signed off; flow, func: -26.9 ps at SS on the cluster inputs, +7.3 ps at FF | GT3 |
 | Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 | not run |  |
 | Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 | not run |  |
 | Port skew at SS, top | 50 ps | 46.8 ps | W32 | 47.5 ps | W33 | not run |  |
 | Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps | GB6 |
-| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0 | W34 |
+| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0, top 0 after detailed routing | W34, GT3 |
 | DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703) | W31, W32 | clean, on the same sampling | W33 | bank: LVS clean, DRC clean on 36 of 144 windows | W34 |
 | Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76% | W34 |
 | Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW (macros 44.3 mW) | W34 |
@@ -149,10 +149,10 @@ levels, on the ECO revision and on both levels of the 1.1 GHz grade, the
 partition's flow through placement, `signoff run --early` at both levels
 and the floorplan and scan target checks, in two streams side by side. On a
 clean clone of b52fa59, before the grade's checks, it took 18 minutes alone
-on the machine (run CI12). With them, on a clean clone of c71ae06 at three
-jobs a stream alongside two layout runs, it passed 9 of 9 checks in 31
-minutes (run CI13); its time alone at the default seven jobs was not
-measured. Other targets are listed below.
+on the machine (run CI12). With them, on a clean clone of 8fc12de at three
+jobs a stream alongside a layout run, it passed 9 of 9 checks in 33
+minutes (run CI14; 31 minutes for c71ae06 in CI13); its time alone at the
+default seven jobs was not measured. Other targets are listed below.
 
 | Target | What it builds or checks |
 |---|---|
@@ -207,11 +207,13 @@ The 1.1 GHz grade is open. What is left, each with its run:
   rows their minimum delay in both modes, or drops it now that the value
   macros are clocked from the north half of the tree, and keeps more setup
   margin on the paths into the value macros.
-* The grade top is not signed off (record G2). With SS and FF loaded in one
-  session the flow times the ports from one reference register, which in
-  GT2 was clocked 43 ps after the SS mean, so the flow reads the cluster
-  inputs into the banks tens of ps worse than sign-off, which loads one
-  corner a session, would.
+* The grade top is not signed off (record G2). GT3 routed with no marker,
+  and its repair left -26.9 ps at SS on the cluster inputs into the banks
+  and +7.3 ps of hold at FF; its closing ECO, finish and sign-off run are
+  still to run. With SS and FF loaded in one session the flow times the
+  ports from one reference register, which in GT2 was clocked 43 ps after
+  the SS mean, so the flow reads these inputs worse than sign-off, which
+  loads one corner a session; the figure at sign-off is not known.
 * Flat timing, the freeze path, scan shift, the view check and the other
   own checks of the grade have not run on grade layouts; `make checks-g11`
   was shown on release 1.0's layouts only.
