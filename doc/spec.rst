@@ -748,8 +748,18 @@ settings:
   input (section 12.5).
 * The top keeps 5 ps of setup and hold margin over sign-off's uncertainty
   on every path into a partition.
-* No clock pin is named in any stage. The top's last violations are mended
-  by its closing ECO stage, which finds them in its own reports.
+* No clock pin is named in any stage. The last violations of both levels
+  are mended by their closing ECO stage, which finds them in its own
+  reports.
+* With both corners in one session, the port budgets count from the one
+  register nearest the mean clock arrival at both corners, and at SS it
+  can sit ahead of the SS mean that sign-off counts from (19.4 ps in the
+  partition of layout GB6). The partition's closing ECO adds that
+  difference to every path from an input, and holds those paths to 5 ps of
+  setup at SS and the cluster inputs to 30 ps, which the top's port buffer
+  and margin take.
+* The rows keep their 60 ps of minimum delay in shift mode, since the list
+  macros drive them in both modes.
 
 12.5 Partition timing views
 ---------------------------

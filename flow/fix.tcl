@@ -14,12 +14,13 @@
 #      the far sinks of their net get a clock buffer of their own at their
 #      centre, driven from the level above the net's driver, so that their
 #      latency stays near that of their level.
-#   2. Paths into the banks' pins that miss setup with
-#      fix_block_setup_uncertainty at the banks' clock pins: their cells are
-#      sized up or moved to a faster Vt.
+#   2. Paths from the inputs that miss fix_input_setup at SS once the port
+#      reference's offset from the SS mean is added, and paths into the
+#      banks' pins that miss setup with fix_block_setup_uncertainty at the
+#      banks' clock pins: their cells are sized up or moved to a faster Vt.
 #   3. Hold misses under fix_hold_target at FF or SS: a chain of the kit's
-#      delay cells in front of the endpoint, only where setup keeps twice
-#      the chain's delay above the repair's setup margin.
+#      delay cells in front of the endpoint, only where setup keeps four
+#      times the chain's delay above the repair's setup margin.
 # New cells are placed with every other cell locked, only the nets whose
 # pins changed are routed again, and extraction runs in a session of its
 # own, as in the repair stage. The result is fixed.odb, which the finish
@@ -322,28 +323,103 @@ if {$clock_buffers > 0 || $open_nets > 0 || $advanced_pins > 0} {
 }
 
 # ============================================================================
-# Setup into the banks
+# Setup from the inputs and into the banks
 # ============================================================================
 
-# Paths into the banks' pins are timed with the fix stage's own uncertainty
-# at the banks' clock pins, and the resizer sizes their cells up or moves
-# them to a faster Vt. No buffer is added. A cell that changes its footprint
-# is placed again and its nets are routed again.
-set sized_cells {}
-if {[info exists fix_block_setup_uncertainty]} {
-  set bank_clock_pins {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $block_views [[$inst getMaster] getName]]} {
-      lappend bank_clock_pins [get_pins [$inst getName]/$::clock_port]
+# With both corners in one session, the port budgets count from the one
+# register nearest the mean clock arrival at both corners. At SS it can sit
+# ahead of the SS mean that sign-off counts from, one corner a session
+# (19.4 ps in layout GB6), and paths from the inputs then read that much
+# too well. fix_input_setup gives a setup target for each input pattern,
+# the first match binding. input_setup_scan returns, for each endpoint of
+# a path from an input within 200 ps of its target, the path's slack less
+# the difference and the target, and sets those of the paths that miss as
+# setup uncertainty at their capturing clock pins, over
+# fix_input_uncertainty, the constraints' own.
+proc input_setup_scan {} {
+  global fix_input_setup fix_input_clock fix_input_uncertainty setup_pins bank_clock_pins block_pin_uncertainty
+  lassign [::clock_arrival::measure $fix_input_clock] clock_name clock_pins means
+  set chosen [array names ::clock_arrival::chosen $clock_name,*]
+  if {[llength $chosen] != 1} {
+    error "fix input: [llength $chosen] reference pins of $clock_name"
+  }
+  set reference $::clock_arrival::chosen([lindex $chosen 0])
+  set arrivals [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
+  set offset [expr {max(0.0, ([dict get $means ss] - [dict get $arrivals $clock_name ss]) * 1e12)}]
+  puts "fix input: reference [lindex $chosen 0], [format %.1f $offset] ps ahead of the SS mean"
+  set shortfalls [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set port_name [get_full_name $port]
+    set target ""
+    foreach {pattern value} $fix_input_setup {
+      if {[string match $pattern $port_name]} {
+        set target $value
+        break
+      }
+    }
+    if {$target eq ""} continue
+    foreach end [find_timing_paths -from $port -path_delay max -corner ss -slack_max [expr {$offset + $target + 200}] \
+                   -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set end_name [get_full_name [[$end path] pin]]
+      set left [expr {[get_property $end slack] - $offset - $target}]
+      if {![dict exists $shortfalls $end_name] || [dict get $shortfalls $end_name] > $left} {
+        dict set shortfalls $end_name $left
+      }
+      if {$left >= 0} continue
+      puts "fix input: $port_name to $end_name, [format %.1f [get_property $end slack]] ps, target [format %.1f [expr {$offset + $target}]] ps"
+      set clock_pin [get_full_name [[$end target_clk_path] pin]]
+      set base [expr {$clock_pin in $bank_clock_pins ? [dict get $block_pin_uncertainty setup] : $fix_input_uncertainty}]
+      set value [expr {$base + $offset + $target}]
+      if {![dict exists $setup_pins $clock_pin] || [dict get $setup_pins $clock_pin] < $value} {
+        dict set setup_pins $clock_pin $value
+      }
     }
   }
-  set_clock_uncertainty -setup $fix_block_setup_uncertainty $bank_clock_pins
+  return $shortfalls
+}
+
+set setup_pins [dict create]
+set bank_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[dict exists $block_views [[$inst getMaster] getName]]} {
+    lappend bank_clock_pins [get_full_name [get_pins [$inst getName]/$::clock_port]]
+  }
+}
+if {[info exists fix_input_setup]} {
+  input_setup_scan
+}
+
+# Paths into the banks' pins are timed with the fix stage's own uncertainty
+# at the banks' clock pins
+if {[info exists fix_block_setup_uncertainty]} {
+  foreach clock_pin $bank_clock_pins {
+    if {![dict exists $setup_pins $clock_pin] || [dict get $setup_pins $clock_pin] < $fix_block_setup_uncertainty} {
+      dict set setup_pins $clock_pin $fix_block_setup_uncertainty
+    }
+  }
+}
+
+# The resizer sizes the cells of the paths that miss up or moves them to a
+# faster Vt, and adds no buffer. A cell that changes its footprint is placed
+# again and its nets are routed again.
+set sized_cells {}
+if {[dict size $setup_pins] > 0} {
+  dict for {clock_pin value} $setup_pins {
+    set_clock_uncertainty -setup $value [get_pins $clock_pin]
+  }
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   report_stage_timing fix_setup_target
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap
+  dict for {clock_pin value} $setup_pins {
+    if {$clock_pin in $bank_clock_pins} {
+      set_clock_uncertainty -setup [dict get $block_pin_uncertainty setup] [get_pins $clock_pin]
+    } else {
+      unset_clock_uncertainty -setup [get_pins $clock_pin]
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
@@ -351,6 +427,7 @@ if {[info exists fix_block_setup_uncertainty]} {
     }
     if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
       lappend sized_cells $inst
+      puts "fix setup: $name from [dict get $masters $name] to [[$inst getMaster] getName]"
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -359,7 +436,6 @@ if {[info exists fix_block_setup_uncertainty]} {
       }
     }
   }
-  set_clock_uncertainty -setup [expr {[dict get $block_pin_uncertainty setup]}] $bank_clock_pins
   puts "fix setup: [llength $sized_cells] cells sized or moved to a faster Vt"
   if {[llength $sized_cells] > 0} {
     set new_insts [concat $new_insts $sized_cells]
@@ -390,9 +466,14 @@ foreach corner {ff ss} {
 # The kit's delay cells give about 35 ps (HB4) and 12 ps (HB1) each at FF.
 # At SS they are slower still, and slowest on a long wire, so a chain is
 # placed at the endpoint's pin and is only built where setup keeps four
-# times its FF delay above the repair's setup margin. (In the first fix of
+# times its FF delay above the repair's setup margin, or for a path from an
+# input above its target. (In the first fix of
 # layout T12 the chains sat at the instance's origin, which for a bank pin
 # is the bank's corner: one HB1 then drove 100 um and took 166 ps at SS.)
+set shortfalls [dict create]
+if {[info exists fix_input_setup]} {
+  set shortfalls [input_setup_scan]
+}
 set chains 0
 set delay_cells 0
 dict for {end_name miss} $misses {
@@ -404,6 +485,9 @@ dict for {end_name miss} $misses {
   }
   set inst  [$iterm getInst]
   set setup [get_property $pin slack_max]
+  if {[dict exists $shortfalls $end_name]} {
+    set setup [expr {min($setup, [dict get $shortfalls $end_name] + $repair_setup_margin)}]
+  }
   set need  [expr {$fix_hold_target - $slack}]
   set chain {}
   while {$need > 0} {
@@ -438,7 +522,7 @@ dict for {end_name miss} $misses {
 puts "fix hold: $chains chains, $delay_cells delay cells"
 if {$chains > 0} {
   place_and_route fix_hold
-} elseif {$clock_buffers == 0 && $open_nets == 0 && $advanced_pins == 0} {
+} elseif {$clock_buffers == 0 && $open_nets == 0 && $advanced_pins == 0 && [llength $sized_cells] == 0} {
   # Nothing to mend: the repaired database and its extraction go on as they are
   write_db $build_dir/fixed.odb
   file copy -force $build_dir/route.spef $build_dir/fixed.spef

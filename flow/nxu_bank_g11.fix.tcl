@@ -15,3 +15,11 @@ set fix_clock_advance {}
 set fix_clock_slew    55
 set fix_clock_buffer  BUFx4_ASAP7_75t_L
 set fix_hold_target   5
+
+# Paths from the inputs keep 5 ps at SS against sign-off's reference, and
+# the cluster inputs 30 ps. The top reaches those through its port buffer,
+# and read clu_ul_rdy into the banks at -12.5 ps against its own SS mean in
+# layout GT3, with the views of layout GB6.
+set fix_input_clock       xclk
+set fix_input_uncertainty 30
+set fix_input_setup       {clu_ul_rdy 30 clu_ld_vld 30 clu_ld_data* 30 * 5}

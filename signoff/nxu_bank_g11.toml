@@ -55,6 +55,11 @@ input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
+name     = ["tx_row*", "rx_row*"]
+modes    = ["shift"]
+input_ns = [0.06, 3.0]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
