@@ -190,6 +190,7 @@ GB5    bank      finish            +7.1       0         -14.6     0           0 
 GT2    top       closing ECO       -54.2      -373.5    -58.6     0           \-        15025  2077    \-          GB5 views; ECO stopped on DRT-1231 (G2)
 GB6    bank      finish            +9.2       0         +2.5      0           0         23197  2631    48.0%       1.0 width, read rows in the band (G2)
 GT3    top       repair            -26.9      -77.9     +7.3      0           0         13642  1969    \-          GB6 views, RTL patch; ECO stopped (G2)
+GB7    bank      finish            +9.2       0         +2.5      0           0         23196  2632    48.0%       Closing ECO on GB6's repair, inputs (G3)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 The grade's verification runs are listed in the next table.
@@ -214,6 +215,9 @@ O20  Grade's own checks on its sources            Four-state on the grade's RTL:
 W34  Whole sign-off run of the grade bank on      FAIL: slack (setup -9.6 ps at SS, hold -27.1 ps at FF in shift),
      GB6, three jobs                              gatesim, rebuilt, record; bench, coverage, mutants pending; IR 0.76%
                                                   (record G2)
+W35  Whole sign-off run of the grade bank on      FAIL only on two stale pending rows: setup +9.2 ps at SS, hold
+     GB7, four jobs, ``--record``                 +2.5 ps at FF in both modes; bench, coverage, mutants, gatesim
+                                                  pending; IR 0.76%, 45.1 mW (record G3)
 CI13 ``.ci/run`` on a clean clone of c71ae06,     9 of 9 checks pass in 1,827 s, alongside GT3 and W34
      three jobs a stream
 CI14 ``.ci/run`` on a clean clone of 8fc12de,     9 of 9 checks pass in 2,000 s, alongside GT3

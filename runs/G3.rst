@@ -1,0 +1,109 @@
+.. ============================================================================
+.. G3.rst
+.. Port reference at SS, grade bank GB7 and the grade top GT4
+.. ============================================================================
+
+==================================================================
+G3: the port reference at SS, grade bank GB7 and the grade top GT4
+==================================================================
+
+1. Cause of W34's setup miss
+============================
+
+The only setup miss of W34, ``cfg_word[0]`` into the write mask of
+``g_value[3]``, read -9.6 ps at sign-off and +10.4 ps in the flow's own
+timing of the same layout, on the same cells with the same delays. The
+whole difference was in the launch reference of the input delay. The port
+budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``). With SS and FF in one session, the flow takes the
+register nearest the mean at both corners, and sign-off, one corner a
+session, the register nearest the mean at that corner::
+
+    flow       clu_read_row[1]_reg/CLK   350.16 ps at SS, late
+    sign-off   rx_bits1[14]_reg/CLK      370.10 ps at SS, late
+
+The flow's references and their offsets from the mean arrival (midway
+between early and late) are given in the next table. A reference ahead of
+the mean makes paths from the inputs read better at setup and worse at
+hold than at sign-off, and paths to the outputs the other way round.
+
+========  ========================  =========================  =========================
+Layout    Flow's reference          SS, from the SS mean (ps)  FF, from the FF mean (ps)
+========  ========================  =========================  =========================
+GB6       ``clu_read_row[1]_reg``   -19.4                      -16.6
+GB6, fix  ``load_pending_reg``      -29.4                      not read
+GT3       ``bp_hit_reg``            +14.5                      +5.1
+========  ========================  =========================  =========================
+
+The second row is the closing ECO's own session, which reads the repaired
+database rather than the final one and so takes another register.
+
+2. Closing ECO on the inputs
+============================
+
+The closing ECO (``flow/fix.tcl``) now times every path from an input
+against sign-off's reference. It measures the offset of its session's
+reference at SS, and a path from an input that misses its target with the
+offset added gets both as setup uncertainty at its capturing clock pin for
+one round of sizing and Vt moves. The grade bank's targets
+(``flow/nxu_bank_g11.fix.tcl``) are 5 ps on every input and 30 ps on the
+cluster inputs, because the grade top read ``clu_ul_rdy`` into the banks at
+-12.5 ps against its own SS mean in GT3 (-26.9 ps in its flow, 14.5 ps of
+it the top's reference). The hold fix then weighs each delay cell against
+the same shortfall, since in GB6 its delay cell on the write mask
+(``fix_hold_17``, HB1xp67, 85 ps at SS) made the miss.
+
+A first run kept the raised uncertainty through the hold fix only at the
+pins that missed their target. The write mask met its target before the
+hold fix and would have got its delay cell again, so the run was stopped
+after its sizing step.
+
+3. GB7
+======
+
+GB7 is the closing ECO of commit bcdb898 on GB6's repaired database. Its
+tree, routing and repair are GB6's. The ECO logged::
+
+    fix input: reference xclk,u_cluster.load_pending_reg/CLK, 29.4 ps ahead of the SS mean
+    fix input: clu_ul_rdy to u_cluster.u_unload_control_gate.g_x2.u_icg/ENA, 48.1 ps, target 59.4 ps
+    fix input: clu_ul_rdy to clu_read_row[6]_reg/D, 56.1 ps, target 59.4 ps
+    fix setup: hold8537 from BUFx2_ASAP7_75t_R to BUFx12f_ASAP7_75t_SL
+    fix hold: g_value[3].u_ram.u_macro/wmask_in[29] at ff, 4.7 ps, left: too little setup for a delay cell
+    fix hold: 18 chains, 18 delay cells
+
+It also gave four scatter gates a clock buffer of their own, as in GB6,
+and sized two more cells of the unload path. GB7 has 23,196 cells, 5.6% of
+them SLVT, and its flow reads setup +9.2 ps at SS, hold +2.5 ps at FF and
+49.9 ps of clock slew at TT. Its abstract equals GB6's. In its SS view the
+setup of ``clu_ul_rdy`` fell from -48.8 to -69.3 ps at the smallest slews.
+
+4. Sign-off run W35
+===================
+
+W35 is the whole sign-off run of ``signoff/nxu_bank_g11.toml`` on GB7 with
+``--record``, at four jobs alongside GT4. Every layout and timing check
+passed. The figures that moved are given in the next table.
+
+======================================================  ==========  ==========
+Path at sign-off                                        W34 (GB6)   W35 (GB7)
+======================================================  ==========  ==========
+Worst setup at SS                                       -9.6 ps     +9.2 ps
+``cfg_word[0]`` to ``g_value[3]`` write mask, SS        -9.6 ps     +49.4 ps
+``clu_ul_rdy`` to the unload gate, SS                   +18.3 (1)   +37.6 ps
+Worst hold at FF, shift mode                            -27.1 ps    +2.5 ps
+Worst hold at FF, functional mode                       +2.5 ps     +2.5 ps
+======================================================  ==========  ==========
+
+(1) W34 did not report the path. The figure is the flow's +37.7 ps on GB6
+less the offset of 19.4 ps.
+
+The worst setup path is now the scatter list into ``scatter_mask[28]``,
+where the flow's figure is sign-off's. The worst hold path is
+``scatter_data[211]_reg`` into a value macro's write data, in both modes,
+which the hold fix left at +2.5 ps for want of setup. The verdict was
+FAIL only on the two pending rows of W34, which nothing failed under any
+more and which were removed. Bench, gatesim, coverage and mutants are open
+on the locked bench's ``invalid_edges`` run, as in W34. IR drop was 0.76%,
+power 45.1 mW and DRC on 36 windows clean, with 14,515 markers in the
+rules that stock blocks break too. The run wrote the grade bank's figures
+to ``runs/signoff.csv``.

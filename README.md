@@ -98,17 +98,17 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 2 base inverters and 2 base registers in SLVT, in place) | W33 | not applicable |  |
 | Partition utilization at start | 48% | 48.0% | O1 | unchanged | | 48.0% | GB6 |
 | Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 | bank LEF equal to 1.0's, 87.156 x 156.33 um, 292 pins; top die 362.83 x 184.95 um at the floorplan | GB6, GT3 |
-| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 | setup -9.6 ps at SS, hold -27.1 ps at FF in shift mode (pending) | W34 |
+| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 | +9.2 ps and +2.5 ps, both modes | W35 |
 | Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 | not signed off; flow, func: -26.9 ps at SS on the cluster inputs, +7.3 ps at FF | GT3 |
 | Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 | not run |  |
 | Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 | not run |  |
 | Port skew at SS, top | 50 ps | 46.8 ps | W32 | 47.5 ps | W33 | not run |  |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps | GB6 |
+| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps | GB7 |
 | Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0, top 0 after detailed routing | W34, GT3 |
 | DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703) | W31, W32 | clean, on the same sampling | W33 | bank: LVS clean, DRC clean on 36 of 144 windows | W34 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76% | W34 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW (macros 44.3 mW) | W34 |
-| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.6% | GB6 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76% | W35 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW (macros 44.3 mW) | W35 |
+| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.64% | O21 |
 | Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | | not counted |  |
 | Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 | not run |  |
 | Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 | none unknown on the grade's RTL | O20 |
