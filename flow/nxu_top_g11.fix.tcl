@@ -7,9 +7,12 @@
 # its own timing and slew reports. No clock pin is named.
 set fix_clock_advance {}
 
-# Clock pins over 55 ps at TT get a buffer of their own (the limit is 60 ps
+# Clock pins over 58 ps at TT get a buffer of their own (the limit is 60 ps
 # at TT), and hold misses under 5 ps at FF or SS get delay cells, which is
-# the margin that the grade keeps on paths into the banks
-set fix_clock_slew    55
+# the margin that the grade keeps on paths into the banks. At 55 ps the
+# stage took the input of a trunk's branch buffer in layout GT4 (57.9 ps),
+# and its buffer, driven from the trunk's level above, put 114.9 ps on that
+# net.
+set fix_clock_slew    58
 set fix_clock_buffer  BUFx4_ASAP7_75t_L
 set fix_hold_target   5

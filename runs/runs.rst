@@ -224,4 +224,6 @@ CI14 ``.ci/run`` on a clean clone of 8fc12de,     9 of 9 checks pass in 2,000 s,
      three jobs a stream
 DRC1 ``--only drc`` with seeds 2 to 4 on the      No marker; 66 of the bank's 144 windows and 268 of the top's 703
      working folder's 1.0 bank and top            checked in all (record DRC1)
+DRC2 ``--only drc`` with further seeds on MS4's  No marker; with the default seeds, 63 of the bank's 144 windows,
+     bank, base and ECO tops, and on GB7          210 and 209 of the tops' 703, 67 of GB7's 144 (record DRC2)
 ==== ============================================ ============================================================
