@@ -149,3 +149,100 @@ a delay cell there would take more setup than the flow reads.
 GT5 is GT4's repaired database with the closing ECO again, whose clock slew
 bound for the top is now 58 ps (``flow/nxu_top_g11.fix.tcl``), so that the
 branch buffer's input, under the limit of 60 ps, is left as it is.
+
+GT5 has 13,628 cells, 3.74% of them SLVT, and its final report reads
+setup +10.6 ps at SS and hold +1.6 ps at FF. Clock slew at TT is 57.9 ps at
+``clkbuf_branch_25/A``. The closing ECO put six delay cells on hold paths
+under 5 ps and again left ``u_bank3/clu_ul_rdy`` and ``u_bank1/clu_ul_rdy``
+for want of setup.
+
+6. Sign-off runs W36 and W37
+============================
+
+W36 is the grade bank's sign-off run again on GB7, at four jobs, after the
+stale rows were removed: SIGNOFF OPEN, 26 checks pass, and bench, gatesim,
+coverage and mutants are open on the pending ``invalid_edges`` run alone.
+The top's ``levels`` check reads this report.
+
+W37 is the whole sign-off run of ``signoff/nxu_top_g11.toml`` on GT5 with
+``--record``, at eight jobs. Slack passed in every mode and corner::
+
+    setup/func/SS    0.010634 ns, u_bank3/cfg_rdata[14] to resp_rdata[14]_reg/D
+    output_setup     0.025151 ns, u_bank3/clu_ld_rdy to clu3_ld_rdy
+    hold/func/FF     0.003682 ns, clu3_ul_rdy to u_bank3/clu_ul_rdy
+    output_hold      0.028957 ns, lnk0_tx_data[5]_reg/QN to lnk0_tx_data[5]
+
+The verdict was FAIL on one item of ``clocks``::
+
+    fail port_skew/func/SS/xclk: 0.062676 ns (at most 0.04545), clu_open_q[1]_reg/CLK at 0.5691, mean 0.6318; 4 of 530 port registers over
+
+The four registers are the grade patch's copies of the cluster enable, one
+for each partition. The top's tree clocks them 63 ps before the port
+registers' mean at SS (40 ps at TT and 27 ps at FF, within the limit
+there), and no stage of the flow measures port skew. Their own inputs have
+118 ps of setup or more, so a later clock for them costs only the paths that
+they launch. The item is listed as pending. Bench, gatesim, coverage and
+mutants are open on ``invalid_edges``, and ``levels`` is open because W36
+is. IR drop was 1.21% (1.97% with the bank's 0.76%, against 3%), power on
+the workload 210.9 mW (208.9 mW of it the macros, an estimate), DRC on 141
+sampled windows clean with 99,035 stock markers, and the router left no
+marker.
+
+The hold path into ``u_bank3/clu_ul_rdy`` keeps +3.7 ps at FF, under the
+grade's margin of 5 ps on paths into the partitions. The bank's closing ECO
+of GB7 moved ``hold8537`` on that input from BUFx2 (RVT) to BUFx12f (SLVT)
+to gain setup, which took hold margin that the top needed, and the top's
+ECO found too little setup for a delay cell there.
+
+7. Own checks on GB7 and GT5 (O21)
+==================================
+
+``make -k checks-g11`` ran on GB7 and GT5 with the reports of W36 and W37.
+Flat timing across the levels, on sign-off's final netlists and
+extraction at 0 ps, is given in the next table.
+
+==========  =========  =========  ====================================================
+Corner      Setup      Hold       Worst path into the partitions
+==========  =========  =========  ====================================================
+SS, func    +8.9 ps    +13.4 ps   ``clu0_ul_rdy`` to ``u_bank0``'s unload gate, setup
+SS, shift   +446.0 ps  +13.4 ps   ``clu3_ul_rdy`` to ``u_bank3``'s ``unload_full_reg``
+FF, func    +162.0 ps  +2.5 ps    ``clu3_ul_rdy`` to ``unload_pointer[0]_reg``, +6.6 ps
+FF, shift   pass       pass       as FF, func
+==========  =========  =========  ====================================================
+
+The worst hold at FF, +2.5 ps, lies inside a partition, on the path that
+W35 reads alone. Flat setup into ``u_bank0/clu_ul_rdy`` is +8.9 ps, where
+the top's run through the views read about +12 ps, so the views read that
+path up to 3.2 ps better than flat timing.
+
+The flat freeze path passed at +39.7 ps into ``u_bank3``'s value macros,
+segment by segment as follows (ps, at SS).
+
+=============  ========  =====  =====  =====  =====  =====
+Path           Flag, OR  Top    Bank   Setup  Clock  Slack
+=============  ========  =====  =====  =====  =====  =====
+Budget         100       110    200    110    110    249
+u_bank0 gate   189.7     143.1  234.1  60.0   151.7  100.5
+u_bank0 macro  189.7     143.1  314.3  50.0   108.5  73.4
+u_bank1 gate   189.7     81.0   239.4  60.0   137.6  171.4
+u_bank1 macro  189.7     81.0   319.6  50.0   94.4   144.3
+u_bank2 gate   189.7     148.3  232.0  60.0   156.5  92.5
+u_bank2 macro  189.7     148.3  312.2  50.0   113.3  65.4
+u_bank3 gate   189.7     191.3  234.2  60.0   137.0  66.8
+u_bank3 macro  189.7     191.3  314.4  50.0   93.8   39.7
+=============  ========  =====  =====  =====  =====  =====
+
+The flag launch and OR, the top's wire to ``u_bank3`` and the bank's
+distribution to its value macros each take more than their budget, and the
+early clock of gates and macros gives back less than budgeted to the
+macros. The slack target at placement is not held, and the path closes at
+0 ps with 39.7 ps to spare.
+
+The flat paths from ``rx_ptr``, ``tx_ptr`` and ``list_dim`` into the list
+and value macros passed: setup at SS from +48.4 ps (``list_dim[0]`` into
+``u_bank3``'s value macro read address) and hold at FF from +37.5 ps. The
+floorplan and scan targets of both levels, SLVT (5.64% and 3.74%), clock
+slew at TT (49.9 and 57.9 ps), the IR split, scan shift through 4 and 24
+chains (longest 191 and 291 flops), four-state runs on the RTL and on the
+routed netlists, the LEF comparison with release 1.0 and the cell count
+(106,412) passed.

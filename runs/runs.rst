@@ -191,6 +191,8 @@ GT2    top       closing ECO       -54.2      -373.5    -58.6     0           \-
 GB6    bank      finish            +9.2       0         +2.5      0           0         23197  2631    48.0%       1.0 width, read rows in the band (G2)
 GT3    top       repair            -26.9      -77.9     +7.3      0           0         13642  1969    \-          GB6 views, RTL patch; ECO stopped (G2)
 GB7    bank      finish            +9.2       0         +2.5      0           0         23196  2632    48.0%       Closing ECO on GB6's repair, inputs (G3)
+GT4    top       clock slew        +8.2       0         -3.4      0           0         13632  1966    \-          GB7 views; ECO buffer 114.9 ps slew (G3)
+GT5    top       finish            +10.6      0         +1.6      0           0         13628  1966    \-          GT4's repair, ECO slew bound 58 ps (G3)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 The grade's verification runs are listed in the next table.
@@ -218,9 +220,16 @@ W34  Whole sign-off run of the grade bank on      FAIL: slack (setup -9.6 ps at 
 W35  Whole sign-off run of the grade bank on      FAIL only on two stale pending rows: setup +9.2 ps at SS, hold
      GB7, four jobs, ``--record``                 +2.5 ps at FF in both modes; bench, coverage, mutants, gatesim
                                                   pending; IR 0.76%, 45.1 mW (record G3)
+W36  Sign-off run of the grade bank on GB7 again,  OPEN: 26 checks pass; bench, coverage, mutants, gatesim open on
+     four jobs                                    ``invalid_edges`` (pending) (record G3)
+W37  Whole sign-off run of the grade top on GT5,  FAIL: port skew 62.7 ps at SS against 45.5 ps (pending); slack
+     eight jobs, ``--record``                     passes, setup +10.6 ps at SS, hold +3.7 ps at FF; IR 1.21%,
+                                                  210.9 mW; function items and levels open (record G3)
 CI13 ``.ci/run`` on a clean clone of c71ae06,     9 of 9 checks pass in 1,827 s, alongside GT3 and W34
      three jobs a stream
 CI14 ``.ci/run`` on a clean clone of 8fc12de,     9 of 9 checks pass in 2,000 s, alongside GT3
+     three jobs a stream
+CI15 ``.ci/run`` on a clean clone of 2c8ab35,     9 of 9 checks pass in 1,493 s, alongside GT4 and GT5
      three jobs a stream
 DRC1 ``--only drc`` with seeds 2 to 4 on the      No marker; 66 of the bank's 144 windows and 268 of the top's 703
      working folder's 1.0 bank and top            checked in all (record DRC1)
