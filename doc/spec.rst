@@ -758,6 +758,12 @@ settings:
   difference to every path from an input, and holds those paths to 5 ps of
   setup at SS and the cluster inputs to 30 ps, which the top's port buffer
   and margin take.
+* The top's tree does not balance the partitions' copies of the cluster
+  enable with the strip's port registers. The top's closing ECO gives a port
+  register whose clock arrives at SS more than 35 ps ahead of the mean
+  clock arrival delay cells of its own in front of its clock pin, one
+  BUFx2 for each 15 ps ahead of 20 ps, so that port skew stays within 5% of
+  the period.
 * The rows keep their 60 ps of minimum delay in shift mode, since the list
   macros drive them in both modes.
 

@@ -14,6 +14,9 @@
 #      the far sinks of their net get a clock buffer of their own at their
 #      centre, driven from the level above the net's driver, so that their
 #      latency stays near that of their level.
+#      Port registers whose clock arrives at SS more than fix_port_skew
+#      ahead of the registers' mean: a chain of fix_port_delay_buffer cells
+#      in front of their clock pin, so that sign-off's port skew holds.
 #   2. Paths from the inputs that miss fix_input_setup at SS once the port
 #      reference's offset from the SS mean is added, and paths into the
 #      banks' pins that miss setup with fix_block_setup_uncertainty at the
@@ -317,9 +320,80 @@ dict for {net_name pin_names} $slow_pins {
   puts "fix clock: $count pins of $net_name to [$buffer getName], driven from [$upstream getName]"
 }
 puts "fix clock: $clock_buffers clock buffers"
-if {$clock_buffers > 0 || $open_nets > 0 || $advanced_pins > 0} {
+
+# ============================================================================
+# Port registers clocked early
+# ============================================================================
+
+# A register on a path from an input or to an output whose clock arrives at
+# SS more than fix_port_skew ahead of the mean of the registers gets a chain
+# of fix_port_delay_buffer cells in front of its clock pin, at the register,
+# of one cell for each fix_port_delay_step that it lies ahead of
+# fix_port_skew_target. Sign-off holds port registers within 5% of the period
+# of that mean, and no stage before this one measures it.
+proc clock_pin_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    dict set arrivals [get_full_name $pin] [expr {[dict get $corners ss] * 1e12}]
+  }
+  return [list [expr {[dict get $means ss] * 1e12}] $arrivals]
+}
+
+set delayed_pins {}
+if {[info exists fix_port_skew]} {
+  set port_cells [dict create]
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner ss \
+                 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $end endpoint]
+    if {[catch {dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1}]} continue
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -corner ss \
+                 -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set pin [get_property $end startpoint]
+    if {[catch {dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1}]} continue
+  }
+  lassign [clock_pin_arrivals $fix_port_clock] mean arrivals
+  dict for {pin_name arrival} $arrivals {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} continue
+    if {![dict exists $port_cells $inst_name]} continue
+    set early [expr {$mean - $arrival}]
+    if {$early <= $fix_port_skew} continue
+    set count [expr {int(ceil(($early - $fix_port_skew_target) / $fix_port_delay_step))}]
+    set inst  [$block findInst [db_name $inst_name]]
+    set iterm [$inst findITerm $term_name]
+    set source [$iterm getNet]
+    touch_net $source
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set chain {}
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [new_inst fix_clkdelay $fix_port_delay_buffer] buffer output
+      $output setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      reconnect [$buffer findITerm A] $source
+      reconnect [$buffer findITerm Y] $output
+      set source $output
+      lappend chain [$buffer getName]
+    }
+    reconnect $iterm $source
+    lappend delayed_pins $pin_name
+    puts "fix port skew: $pin_name [format %.1f $early] ps ahead of the SS mean, [join $chain { }]"
+  }
+  puts "fix port skew: [dict size $port_cells] port cells, [llength $delayed_pins] clock pins delayed"
+}
+
+if {$clock_buffers > 0 || $open_nets > 0 || $advanced_pins > 0 || [llength $delayed_pins] > 0} {
   place_and_route fix_clock
   global_route -start_incremental
+  if {[llength $delayed_pins] > 0} {
+    lassign [clock_pin_arrivals $fix_port_clock] mean arrivals
+    foreach pin_name $delayed_pins {
+      puts "fix port skew: $pin_name now [format %.1f [expr {$mean - [dict get $arrivals $pin_name]}]] ps ahead of the SS mean"
+    }
+  }
 }
 
 # ============================================================================
@@ -522,7 +596,7 @@ dict for {end_name miss} $misses {
 puts "fix hold: $chains chains, $delay_cells delay cells"
 if {$chains > 0} {
   place_and_route fix_hold
-} elseif {$clock_buffers == 0 && $open_nets == 0 && $advanced_pins == 0 && [llength $sized_cells] == 0} {
+} elseif {$clock_buffers == 0 && $open_nets == 0 && $advanced_pins == 0 && [llength $delayed_pins] == 0 && [llength $sized_cells] == 0} {
   # Nothing to mend: the repaired database and its extraction go on as they are
   write_db $build_dir/fixed.odb
   file copy -force $build_dir/route.spef $build_dir/fixed.spef
@@ -536,7 +610,7 @@ report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_coun
 
 set channel [open $build_dir/reports/fix_cells.txt w]
 set added [lsearch -all -inline -glob [lmap inst $new_insts {$inst getName}] fix_*]
-puts $channel "Fix stage: [llength $added] cells added, [llength $removed_cells] removed, $open_nets open nets routed again, $advanced_pins clock pins advanced, $clock_buffers clock buffers, [llength $sized_cells] cells sized, $chains hold chains"
+puts $channel "Fix stage: [llength $added] cells added, [llength $removed_cells] removed, $open_nets open nets routed again, $advanced_pins clock pins advanced, $clock_buffers clock buffers, [llength $delayed_pins] clock pins delayed, [llength $sized_cells] cells sized, $chains hold chains"
 foreach removed $removed_cells {
   puts $channel "removed: $removed"
 }

@@ -16,3 +16,14 @@ set fix_clock_advance {}
 set fix_clock_slew    58
 set fix_clock_buffer  BUFx4_ASAP7_75t_L
 set fix_hold_target   5
+
+# Port registers more than 35 ps ahead of the mean clock arrival at SS get
+# BUFx2 delay cells of their own in front of the clock pin, one for each
+# 15 ps ahead of 20 ps. The limit is 5% of the period, 45.5 ps, and the four
+# copies of the cluster enable were 53 to 63 ps ahead in layout GT5 (W37),
+# with at least 118 ps of setup on their own inputs.
+set fix_port_clock        xclk
+set fix_port_skew         35
+set fix_port_skew_target  20
+set fix_port_delay_step   15
+set fix_port_delay_buffer BUFx2_ASAP7_75t_L
