@@ -1,11 +1,11 @@
 .. ============================================================================
 .. G3.rst
-.. Port reference at SS, grade bank GB7 and the grade top GT4
+.. Port reference at SS, grade bank GB7 and the grade tops GT4 to GT6
 .. ============================================================================
 
-==================================================================
-G3: the port reference at SS, grade bank GB7 and the grade top GT4
-==================================================================
+==========================================================================
+G3: the port reference at SS, grade bank GB7 and the grade tops GT4 to GT6
+==========================================================================
 
 1. Cause of W34's setup miss
 ============================
@@ -246,3 +246,86 @@ slew at TT (49.9 and 57.9 ps), the IR split, scan shift through 4 and 24
 chains (longest 191 and 291 flops), four-state runs on the RTL and on the
 routed netlists, the LEF comparison with release 1.0 and the cell count
 (106,412) passed.
+
+8. GT6
+======
+
+GT6 is GT5's repaired database with the closing ECO of a new step: a port
+register whose clock arrives at SS more than 35 ps ahead of the mean gets
+BUFx2 delay cells of its own in front of its clock pin, one for each 15 ps
+ahead of 20 ps (``flow/fix.tcl``, settings in ``flow/nxu_top_g11.fix.tcl``).
+The step finds the port registers from the paths of the ports and the mean
+as sign-off does, and found the same four registers and offsets as W37::
+
+    fix port skew: clu_open_q[1]_reg/CLK 62.7 ps ahead of the SS mean, fix_clkdelay_3 fix_clkdelay_4 fix_clkdelay_5
+    fix port skew: 634 port cells, 4 clock pins delayed
+    fix port skew: clu_open_q[1]_reg/CLK now 10.5 ps ahead of the SS mean
+    fix port skew: clu_open_q[3]_reg/CLK now -8.4 ps ahead of the SS mean
+
+The twelve delay cells took none of the flow's setup or hold (+8.2 ps at
+SS and -3.4 ps at FF before the hold fix, as in GT5), and the hold fix
+then did as in GT5. GT6 has 13,640 cells; its final report reads setup
++10.6 ps at SS and hold +1.6 ps at FF, and clock slew at TT is 57.9 ps.
+
+The working folder's layouts were lost with the machine before GT6 had a
+sign-off run. Both grade levels were then built again from the checkout
+(``make bank-g11-final``, ``bank-g11-views``, ``top-g11-final``, at eight
+threads) on a new machine. The rebuilt bank's timing views and abstract
+equal the committed views of GB7 line for line, and its sign-off run W38
+wrote the same figures as W35. The rebuilt top's closing ECO logged the same
+steps as above, with the other two registers at 53.2 and 62.2 ps before and
+0.2 and 6.5 ps after, and the same six hold chains, and its Liberty and
+abstract equal the views of GT6 committed with this record. The figures of
+GT6 and of the runs in section 9 come from that rebuild.
+
+9. Sign-off runs W39 and W40, own checks O22 and views V11 on GT6
+=================================================================
+
+W39 is the whole sign-off run of ``signoff/nxu_top_g11.toml`` on GT6 with
+``--record``, at twelve jobs. Port skew passed in every mode and corner::
+
+    port_skew/func/SS/xclk  0.028167 ns (at most 0.04545), lnk0_tx_data[15]_reg/CLK at 0.6037, mean 0.6319; 0 of 530 port registers over
+    port_skew/func/TT/xclk  0.020184 ns
+    port_skew/func/FF/xclk  0.01596 ns
+
+The verdict was FAIL on the pending row of port skew alone, which sign-off
+reports when nothing fails under a row (``remove the row``). The row was
+removed, and W40 is the same run again: SIGNOFF OPEN, 25 checks pass, and
+bench, gatesim, coverage and mutants are open on ``invalid_edges`` alone,
+with ``levels``, which reads W38's OPEN verdict. Its slack is that of W37
+within 0.1 ps::
+
+    setup/func/SS    0.010634 ns, u_bank3/cfg_rdata[14] to resp_rdata[14]_reg/D
+    output_setup     0.0253 ns, u_bank3/clu_ld_rdy to clu3_ld_rdy
+    hold/func/FF     0.00374 ns, clu3_ul_rdy to u_bank3/clu_ul_rdy
+    output_hold      0.028898 ns, lnk0_tx_data[5]_reg/QN to lnk0_tx_data[5]
+
+IR drop was 1.21% (VSS; 1.92% with the bank's, against 3%), power on the
+workload 211.0 mW, DRC on 141 sampled windows clean with 99,035 stock
+markers, and the router left no marker.
+
+``make -k checks-g11`` on GT6 with the reports of W38 and W39 (O22) passed
+every check but the access bound, which is pending on the locked bench's
+``invalid_edges`` run as before. Flat timing across the levels:
+
+==========  =========  =========  ====================================================
+Corner      Setup      Hold       Worst path into the partitions
+==========  =========  =========  ====================================================
+SS, func    +7.8 ps    +12.4 ps   ``clu0_ul_rdy`` to ``u_bank0``'s unload gate, setup
+SS, shift   +446.0 ps  +12.4 ps   ``clu3_ul_rdy`` to ``u_bank3``'s ``unload_full_reg``
+FF, func    +161.9 ps  +2.5 ps    ``clu3_ul_rdy`` to ``unload_pointer[0]_reg``, +6.6 ps
+FF, shift   +677.3 ps  +2.5 ps    as FF, func
+==========  =========  =========  ====================================================
+
+Flat setup into the partitions fell from +8.9 to +7.8 ps, which keeps the
+grade's 5 ps. The freeze path (+39.7 ps, segments as in section 7), the
+macro paths (setup from +48.4 ps, hold from +37.5 ps), the IR split, scan
+shift through 4 and 24 chains (longest 191 and 291 flops), four-state runs,
+the LEF comparison, the floorplan and Vt checks (SLVT 5.64% and 3.74%),
+clock slew at TT (49.9 and 57.9 ps) and the cell count (106,424, of which
+13,640 in the top) passed. ``make check-views-g11`` (V11) passed at SS, TT
+and FF on 252 arcs, worst difference 25.6 ps (``clu1_ul_rdy`` setup at SS),
+within its terms.
+
+The check lines of W38 and W40 and the verdict lines of O22 and V11 are in
+``runs/excerpts/grade_w38_w40.txt``.

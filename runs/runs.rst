@@ -193,6 +193,7 @@ GT3    top       repair            -26.9      -77.9     +7.3      0           0 
 GB7    bank      finish            +9.2       0         +2.5      0           0         23196  2632    48.0%       Closing ECO on GB6's repair, inputs (G3)
 GT4    top       clock slew        +8.2       0         -3.4      0           0         13632  1966    \-          GB7 views; ECO buffer 114.9 ps slew (G3)
 GT5    top       finish            +10.6      0         +1.6      0           0         13628  1966    \-          GT4's repair, ECO slew bound 58 ps (G3)
+GT6    top       finish            +10.6      0         +1.6      0           0         13640  1967    \-          GT5's repair, port skew step; rebuilt (G3)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 The grade's verification runs are listed in the next table.
@@ -229,10 +230,34 @@ CI13 ``.ci/run`` on a clean clone of c71ae06,     9 of 9 checks pass in 1,827 s,
      three jobs a stream
 CI14 ``.ci/run`` on a clean clone of 8fc12de,     9 of 9 checks pass in 2,000 s, alongside GT3
      three jobs a stream
+O21  Grade's own checks (``make -k checks-g11``)   All pass but the access bound (pending): flat SS +8.9 ps setup,
+     on GB7 and GT5 with W36 and W37              FF +2.5 ps hold; freeze +39.7 ps; macro paths, scan, four-state,
+                                                  IR split, LEF, cells (record G3)
+V10  ``make check-views-g11`` on GT5's views      PASS at SS, TT and FF, 252 arcs; worst difference 25.6 ps
+                                                  (``clu1_ul_rdy`` setup at SS), within its terms
 CI15 ``.ci/run`` on a clean clone of 2c8ab35,     9 of 9 checks pass in 1,493 s, alongside GT4 and GT5
      three jobs a stream
 DRC1 ``--only drc`` with seeds 2 to 4 on the      No marker; 66 of the bank's 144 windows and 268 of the top's 703
      working folder's 1.0 bank and top            checked in all (record DRC1)
 DRC2 ``--only drc`` with further seeds on MS4's  No marker; with the default seeds, 63 of the bank's 144 windows,
-     bank, base and ECO tops, and on GB7          210 and 209 of the tops' 703, 67 of GB7's 144 (record DRC2)
+     bank, base and ECO tops, GB7 and GT5         210 and 209 of the tops' 703, 67 of GB7's 144 and 214 of GT5's
+                                                  703 (record DRC2)
+F3   ``make formal-g11``, ``formal-g11-broken``   ECO freeze proof passes on the grade's RTL (folded term) in 54 s;
+                                                  fails on three broken copies, one with the folded term dropped
+CI16 ``.ci/run`` on a clean clone of 0a961ad,     9 of 9 checks pass in 1,726 s on a new machine, alongside the
+     three jobs a stream                          grade's layout runs
+W38  ``signoff run signoff/nxu_bank_g11.toml``    OPEN, 25 pass; open only bench, gatesim, coverage, mutants on
+     on GB7 rebuilt on a new machine, recorded    ``invalid_edges``; setup +9.2 ps, IR 0.76%, 45.1 mW; recorded
+                                                  figures equal W35's (record G3)
+DRC3 ``--only drc`` with seeds 2 to 5 on GB7      No marker; 76 of the bank's 144 windows in all (record DRC2)
+     rebuilt on a new machine
+W39  Whole sign-off run of the grade top on GT6,  FAIL only on the pending row of port skew, which no longer
+     twelve jobs, ``--record``                    fails: 28.2 ps at SS against 45.5 ps (record G3)
+O22  Grade's own checks (``make -k checks-g11``)   All pass but the access bound (pending): flat SS +7.8 ps setup,
+     on GB7 and GT6 with W38 and W39              FF +2.5 ps hold, +6.6 ps into the banks; freeze +39.7 ps; macro
+                                                  paths, scan, four-state, IR split, LEF, cells 106,424 (G3)
+V11  ``make check-views-g11`` on GT6's views      PASS at SS, TT and FF, 252 arcs; worst difference 25.6 ps
+W40  W39 again, with the port skew row removed,  OPEN, 25 pass; open only bench, gatesim, coverage, mutants on
+     twelve jobs, ``--record``                    ``invalid_edges`` and levels (W38 OPEN); setup +10.6 ps at SS, hold
+                                                  +3.7 ps at FF, port skew 28.2 ps; IR 1.21%, 211.0 mW (G3)
 ==== ============================================ ============================================================

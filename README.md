@@ -75,16 +75,18 @@ byte-identical to it.
 revision's function with `xclk` at 909 ps (specification, section 12). Its
 configurations, constraints, settings, own checks and make targets
 (`make g11-final`, `make signoff-g11`) are in place. The grade bank GB7 and
-the grade top GT5 are routed with release 1.0's outline and pins, and
-sign-off's slack passes at both levels in both modes. The bank's run W36
-is OPEN only on the locked bench's `invalid_edges` run at 909 ps, and the
-top's run W37 fails only on port skew at SS, 62.7 ps against 45.5 ps, on the
-four copies of the cluster enable (pending). No release 1.1 exists, since
-the locked bench fails at the grade's period (open items below). The
-figures of the grade column come from the working folder's layouts GB7
-(flow of commit bcdb898) and GT5 (commit f4a1219) and the runs named in it;
-they are the flow's own where the run is a GB or GT run, and sign-off's
-where it is a W run.
+the grade top GT6 are routed with release 1.0's outline and pins, and every
+check of sign-off passes at both levels but those on the locked bench's
+`invalid_edges` run at 909 ps: the bank's run W38 and the top's run W40 are
+SIGNOFF OPEN on bench, gatesim, coverage and mutants (and, at the top,
+levels, which reads the bank's verdict), all pending. Every own check of
+the grade passes but the access bound, pending on the same run (O22). No
+release 1.1 exists, since the locked bench fails at the grade's period (open
+items below). The figures of the grade column come from GB7 and GT6 as
+the flow of commit a4884ab builds them (both rebuilt from the checkout on
+the working folder, the bank's views and the top's equal to the committed
+ones) and the runs named in it; they are the flow's own where the run is a
+GB or GT run, and sign-off's where it is a W run.
 
 The table gives the targets against the measured results. Each figure names
 the run that made it; the runs are listed in `runs/runs.rst`.
@@ -97,27 +99,27 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Mutants, bank: all and control | 85% and 70% | 100% and 90% | W31 | bank unchanged | W31 | not run (pending); 100% and 90% likewise | GF2 |
 | Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 | not run (pending); 99.26% and 99.40% likewise | GF2 |
 | Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 | at most 6 in the 4 runs that pass; fails on `invalid_edges` (pending) | O20 |
-| Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 | not run on the grade's RTL |  |
-| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 | 106,412 (13,628 top, 4 x 23,196 bank) | O21 |
+| Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 | freeze flags with the folded term; bank RTL unchanged (F1) | F3 |
+| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 | 106,424 (13,640 top, 4 x 23,196 bank) | O22 |
 | ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 2 base inverters and 2 base registers in SLVT, in place) | W33 | not applicable |  |
 | Partition utilization at start | 48% | 48.0% | O1 | unchanged | | 48.0% | GB7 |
-| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O21, W36, W37 |
-| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 | +9.2 ps and +2.5 ps, both modes | W35 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 | +10.6 ps and +3.7 ps | W37 |
-| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 | +8.9 ps at SS, +2.5 ps at FF (inside a bank); +6.6 ps into the banks | O21 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 | +39.7 ps | O21 |
-| Port skew at SS, top | 5% of the period | 46.8 ps of 50 | W32 | 47.5 ps of 50 | W33 | 62.7 ps of 45.5 (pending) | W37 |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps, top 57.9 ps | O21 |
-| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0, top 0 | W36, W37 |
-| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703); with further seeds no marker on 63 and 210 windows | W31, W32, DRC2 | clean, on the same sampling; with a further seed no marker on 209 windows | W33, DRC2 | both clean; bank with further seeds on 67 windows | W36, W37, DRC2 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76%, top 1.21% | W36, W37 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW, top with banks 210.9 mW (macros 208.9 mW) | W36, W37 |
-| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.64%, top 3.74% | O21 |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O22, W38, W40 |
+| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 | +9.2 ps and +2.5 ps, both modes | W38 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 | +10.6 ps and +3.7 ps | W40 |
+| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 | +7.8 ps at SS, +2.5 ps at FF (inside a bank); +6.6 ps into the banks | O22 |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 | +39.7 ps | O22 |
+| Port skew at SS, top | 5% of the period | 46.8 ps of 50 | W32 | 47.5 ps of 50 | W33 | 28.2 ps of 45.5 | W40 |
+| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps, top 57.9 ps | O22 |
+| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0, top 0 | W38, W40 |
+| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703); with further seeds no marker on 63 and 210 windows | W31, W32, DRC2 | clean, on the same sampling; with a further seed no marker on 209 windows | W33, DRC2 | both clean; with further seeds no marker on 76 of the bank's windows (DRC3) and 214 of GT5's top | W38, W40, DRC2, DRC3 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76%, top 1.21% | W38, W40 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW, top with banks 211.0 mW (macros 208.9 mW) | W38, W40 |
+| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.64%, top 3.74% | O22 |
 | Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | | not counted |  |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 | 4 and 24 chains pass, longest 191 and 291 | O21 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 | none unknown, RTL and routed netlists | O21 |
-| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V6 | 252 arcs at SS, TT and FF | V7 | not run |  |
-| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 | bank OPEN, 26 checks pass (bench, gatesim, coverage, mutants pending); top FAIL, 24 checks pass (port skew pending; function checks and levels open) | W36, W37 |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 | 4 and 24 chains pass, longest 191 and 291 | O22 |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 | none unknown, RTL and routed netlists | O22 |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V6 | 252 arcs at SS, TT and FF | V7 | 252 arcs at SS, TT and FF | V11 |
+| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 | bank OPEN, 25 checks pass; top OPEN, 25 checks pass; open only bench, gatesim, coverage, mutants (pending) and, at the top, levels | W38, W40 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -169,7 +171,7 @@ default seven jobs was not measured. Other targets are listed below.
 | `make checks CHECK_STAGE=final` | The project's own target checks in `scripts/` |
 | `make worst-paths`, `make freeze-path` | Excerpts of each level's worst paths, and of the flat freeze path against its budget |
 | `make picture`, `make bank-picture` | The layout pictures in `doc/img`, from the final databases |
-| `make formal`, `make formal-eco`, `make model` | SBY proofs of both revisions, and the Murphi models (outside CI; needs `rumur`) |
+| `make formal`, `make formal-eco`, `make formal-g11`, `make model` | SBY proofs of both revisions and the grade, and the Murphi models (outside CI; needs `rumur`) |
 | `make g11-final` | Both levels of the 1.1 GHz grade from the grade's sources (`make g11-sources`) to GDS, each with its closing ECO stage |
 | `make signoff-g11` | The grade from a clean checkout: both levels, their hand-off views, `signoff run` on both grade configurations, `make checks-g11` and `make check-views-g11`; `make signoff` of release 1.0 is unchanged |
 | `make checks-g11`, `make check-views-g11` | The grade's own checks, including the comparison of its LEF abstracts with release 1.0's, and its top Liberty against flat timing |
@@ -198,23 +200,22 @@ default seven jobs was not measured. Other targets are listed below.
 The 1.1 GHz grade is open. What is left, each with its run:
 
 * The locked testbench's `invalid_edges` run fails at 909 ps on the grade's
-  RTL and netlists (GF1, GF3, W36, W37). It measures the crossing delay of an
+  RTL and netlists (GF1, GF3, W38, W40). It measures the crossing delay of an
   ABORT once, at an `xclk` edge that is a multiple of five, and reuses it,
   which holds a fixed `hclk` phase only when five `xclk` periods equal two
   `hclk` periods. The bench is locked, so the run, and the coverage and
   mutant checks and the access-time check that it stops, are pending, and a
   release of the grade needs a bench that allows for the clock ratio.
-* Port skew of the grade top at SS is 62.7 ps against 45.5 ps (W37,
-  pending). The four copies of the cluster enable that the grade's RTL
-  patch adds, one for each partition, are clocked 63 ps before the port
-  registers' mean, and neither the tree stage nor the closing ECO balances
-  them. Their inputs have at least 118 ps of setup, so a later clock for
-  them (a tree setting, or a clock-delay step in the closing ECO) is the
-  next run.
 * The hold path from `clu3_ul_rdy` into `u_bank3` keeps +3.7 ps at FF at
-  sign-off and +6.6 ps flat, where the grade keeps 5 ps on paths into the
-  partitions. The bank's closing ECO sped up that input (GB7) and the top's
-  found too little setup for a delay cell (record G3).
+  sign-off through the bank's views (W40) and +6.6 ps flat (O22), where the
+  grade keeps 5 ps on paths into the partitions: flat timing holds it, the
+  views read it 2.9 ps worse. The bank's closing ECO sped up that input
+  (GB7) and the top's found too little setup for a delay cell (record G3).
+* The top's tree does not balance the four copies of the cluster enable
+  with the strip's port registers (63 ps early at SS in GT5); the closing
+  ECO's port skew step delays their clock pins by BUFx2 cells (GT6), which
+  sign-off's port skew then passes at 28.2 ps against 45.5 ps (W40). The
+  tree stage itself still does not measure port skew.
 * The flow's two-corner port reference sits up to 29 ps from the SS mean.
   The closing ECO corrects paths from the inputs where the offset flatters
   them, but not paths to the outputs, nor hold at FF (record G3).
@@ -222,8 +223,10 @@ The 1.1 GHz grade is open. What is left, each with its run:
   above the slow pin's, which on a trunk's branch buffer put 114.9 ps on
   that net (GT4). The grade top's bound was raised to 58 ps to leave that
   pin (57.9 ps at TT, limit 60 ps) as it is.
-* DRC with further seeds ran on release 1.0's layouts of MS4 and on the
-  grade bank (DRC2), not on the grade top beyond its sign-off sample.
+* DRC with further seeds ran on release 1.0's layouts of MS4, on the grade
+  bank and on the grade top GT5 (DRC2, DRC3), and covers 76 of the grade
+  bank's 144 windows and under a third of each top's 703; the grade top GT6
+  was checked only on its sign-off sample (141 windows).
 
 Release 1.0:
 
