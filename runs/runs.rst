@@ -260,4 +260,21 @@ V11  ``make check-views-g11`` on GT6's views      PASS at SS, TT and FF, 252 arc
 W40  W39 again, with the port skew row removed,  OPEN, 25 pass; open only bench, gatesim, coverage, mutants on
      twelve jobs, ``--record``                    ``invalid_edges`` and levels (W38 OPEN); setup +10.6 ps at SS, hold
                                                   +3.7 ps at FF, port skew 28.2 ps; IR 1.21%, 211.0 mW (G3)
+CI17 ``.ci/run`` on a clean clone of 3452e2b,     9 of 9 checks pass in 1,033 s on a new machine, alongside MG1
+     three jobs a stream
+MG1  ``make -j3 signoff-g11`` on a clean clone of exit 2 in 2 h 20 min: W41 and W42 OPEN on the pending rows alone,
+     3452e2b, eight threads, six jobs             O23 fails only on the pending access bound, V12 passes (MS5)
+W41  Grade bank run in MG1, six jobs              OPEN, 25 pass; slack, port skew, IR, power and stock markers as W38 (732 s)
+W42  Grade top run in MG1, six jobs               OPEN, 25 pass; slack, port skew, IR, power and stock markers as W40 (1,235 s)
+O23  ``make -k checks-g11`` in MG1                All pass but the access bound (pending); flat, freeze, macro paths, scan, Vt, cells as O22
+V12  ``make check-views-g11`` in MG1              PASS at SS, TT and FF, 252 arcs
+MS5  ``make -j3 signoff``, ``--release``, clean   Release 1.0 again: exit 0 in 1 h 57 min; W43 to W45 PASS, O24, O25,
+     clone of 3452e2b, eight threads, four jobs   V13 and V14 pass; every view equals the committed one (MS5)
+W43  Bank release run in MS5                      SIGNOFF PASS, 29 checks; ``lock`` N/A, since the clone had no lock to compare
+W44  Top release run in MS5                       SIGNOFF PASS, 30 checks; setup +12.3 ps, hold +4.5 ps, as W32
+W45  ECO top release run in MS5                   SIGNOFF PASS, 31 checks; setup +4.8 ps, hold +4.1 ps, as W33
+O24  Own checks of the base in MS5                All pass: flat +6.5 ps at SS, +4.5 ps at FF, freeze path 70.2 ps
+O25  Own checks of the ECO in MS5                 All pass: flat +6.3 ps at SS, +4.1 ps at FF
+V13  ``make check-views``, base views, in MS5     PASS at SS, TT and FF, 236 arcs
+V14  ``make check-views``, ECO views, in MS5      PASS at SS, TT and FF, 252 arcs
 ==== ============================================ ============================================================

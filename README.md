@@ -43,7 +43,11 @@ Liberty views of both revisions passed against flat timing (V6, V7). The
 views that MS4 built equal the committed ones, and `signoff/pending` is
 empty. RTL is frozen at commit a8a1b85
 (the specification, section 11); the ECO revision is that RTL with the
-patches of `eco/`. Record MS4 gives the run.
+patches of `eco/`. Record MS4 gives the run. Run MS5 repeated the same
+command on a fresh clone of commit 3452e2b, which carries the grade's
+changes to the shared flow scripts: every view it built equals the
+committed one, and the release runs W43 to W45 passed with MS4's figures
+(record MS5).
 
 **Base revision.** The flat timing check had read setup -12.7 ps at SS into
 `u_bank3`'s value macros on layout T11 of run MS1 (O4, record MS2). The
@@ -83,10 +87,12 @@ levels, which reads the bank's verdict), all pending. Every own check of
 the grade passes but the access bound, pending on the same run (O22). No
 release 1.1 exists, since the locked bench fails at the grade's period (open
 items below). The figures of the grade column come from GB7 and GT6 as
-the flow of commit a4884ab builds them (both rebuilt from the checkout on
-the working folder, the bank's views and the top's equal to the committed
-ones) and the runs named in it; they are the flow's own where the run is a
-GB or GT run, and sign-off's where it is a W run.
+the flow of commit a4884ab builds them and the runs named in it; they are
+the flow's own where the run is a GB or GT run, and sign-off's where it is
+a W run. Run MG1, one `make -j3 signoff-g11` on a fresh clone of commit
+3452e2b, built both levels with views equal to the committed ones, and its
+runs W41, W42, O23 and V12 read the figures of W38, W40, O22 and V11; it
+ends with exit status 2 on the access bound alone (record MS5).
 
 The table gives the targets against the measured results. Each figure names
 the run that made it; the runs are listed in `runs/runs.rst`.
@@ -158,7 +164,9 @@ clean clone of b52fa59, before the grade's checks, it took 18 minutes alone
 on the machine (run CI12). With them, on a clean clone of 8fc12de at three
 jobs a stream alongside a layout run, it passed 9 of 9 checks in 33
 minutes (run CI14; 31 minutes for c71ae06 in CI13); its time alone at the
-default seven jobs was not measured. Other targets are listed below.
+default seven jobs was not measured. On a clean clone of 3452e2b, at three
+jobs a stream alongside a layout run on a newer machine, it passed in 17
+minutes (run CI17). Other targets are listed below.
 
 | Target | What it builds or checks |
 |---|---|
