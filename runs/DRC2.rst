@@ -85,9 +85,67 @@ No marker was found. The five seeds cover 76 of the bank's 144 windows
 (53%); seeds 4 and 5 added 9, so the draw returns mostly to windows already
 checked, and further seeds add little.
 
-3. Not run
+3. Seeds 2 to 6 on the layouts of MS5 and MG1 (DRC4)
+=====================================================
+
+DRC4 ran the ``drc`` check alone on the layouts that runs MS5 and MG1
+built from clean clones of commit 3452e2b, on a newer machine, with each
+clone's own sign-off run for the default seed (record MS5). The views of
+these layouts equal the committed ones, so they are the layouts of release
+1.0 and of GT6. Each GDS carries the date it was written, which is why its
+SHA-256 differs from DRC2's, and the stock markers and new windows of every
+seed that DRC2 also ran came out the same. The bank ran at six jobs, the
+tops at four to six jobs, two or three runs side by side::
+
+    signoff run signoff/LEVEL.toml --only drc --seed N -j 5 --out build/drc_seeds/LEVEL_sN
+
+=============  ==========  =======  =======  ===========  =======  =============  ========
+Level          GDS         Seed     Windows  New windows  Markers  Stock markers  Time (s)
+=============  ==========  =======  =======  ===========  =======  =============  ========
+bank           6fa3437c    default  36       36           0        14,661         W43
+bank           6fa3437c    2        36       16           0        15,585         281
+bank           6fa3437c    3        36       11           0        16,359         286
+bank           6fa3437c    4        36       3            0        16,907         324
+bank           6fa3437c    5        36       4            0        15,681         371
+base top       5d797d21    default  141      141          0        98,214         W44
+base top       5d797d21    2        141      69           0        97,170         1,023
+base top       5d797d21    3        141      51           0        98,406         962
+base top       5d797d21    4        141      46           0        99,259         972
+base top       5d797d21    5        141      43           0        100,695        991
+base top       5d797d21    6        141      44           0        96,205         856
+ECO top        01186e99    default  141      141          0        98,731         W45
+ECO top        01186e99    2        141      68           0        97,659         1,213
+ECO top        01186e99    3        141      52           0        98,889         1,161
+ECO top        01186e99    4        141      46           0        99,746         968
+ECO top        01186e99    5        141      43           0        101,178        985
+ECO top        01186e99    6        141      43           0        96,450         863
+grade top      4fa2aa3b    default  141      141          0        99,035         W42
+grade top      4fa2aa3b    2        141      73           0        98,698         944
+grade top      4fa2aa3b    3        141      52           0        100,159        929
+grade top      4fa2aa3b    4        141      44           0        100,432        983
+grade top      4fa2aa3b    5        141      42           0        101,297        991
+grade top      4fa2aa3b    6        141      43           0        97,843         866
+=============  ==========  =======  =======  ===========  =======  =============  ========
+
+In every run the GDS matched the database (``gds/wires`` and ``gds/cells``
+pass), and no marker was found. The windows covered in all are given in the
+next table, the grade bank's from DRC3.
+
+==========  ==================  ============  ================  =====
+Level       Windows on the die  Seeds         Distinct windows  Share
+==========  ==================  ============  ================  =====
+bank        144                 default, 2-5  70                49%
+base top    703                 default, 2-6  394               56%
+ECO top     703                 default, 2-6  393               56%
+grade bank  144                 default, 2-5  76                53%
+grade top   703                 default, 2-6  395               56%
+==========  ==================  ============  ================  =====
+
+Each further seed of a top adds about 43 windows, fewer with each seed, so
+full coverage by the sample would take many more runs of some 16 minutes.
+
+4. Not run
 ==========
 
-* Further seeds of the released tops (3 and on) were not run, for the
-  hours that each takes at three jobs.
-* The grade top's seed 2 ran on GT5, whose closing ECO GT6 later redid.
+* No seed was run on any die beyond those listed, so about half of each
+  die's windows have never been checked.

@@ -62,7 +62,7 @@ Setup at SS, func                   +11.8 ps         +12.3 ps         +4.8 ps
 Hold at FF                          +1.2 ps          +4.5 ps          +4.1 ps
 Port skew at SS                     30.2 ps          46.8 ps          47.5 ps
 Static IR drop                      0.69%            1.13%            1.13%
-Power on the workload               42.3 mW         197.5 mW         197.5 mW
+Power on the workload               42.3 mW          197.5 mW         197.5 mW
 DRC stock markers                   14,661           98,214           98,731
 Flat setup at SS, hold at FF        \-               +6.5, +4.5 ps    +6.3, +4.1 ps
 Flat freeze path                    \-               70.2 ps          48.2 ps

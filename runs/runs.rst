@@ -221,7 +221,7 @@ W34  Whole sign-off run of the grade bank on      FAIL: slack (setup -9.6 ps at 
 W35  Whole sign-off run of the grade bank on      FAIL only on two stale pending rows: setup +9.2 ps at SS, hold
      GB7, four jobs, ``--record``                 +2.5 ps at FF in both modes; bench, coverage, mutants, gatesim
                                                   pending; IR 0.76%, 45.1 mW (record G3)
-W36  Sign-off run of the grade bank on GB7 again,  OPEN: 26 checks pass; bench, coverage, mutants, gatesim open on
+W36  Sign-off run of the grade bank on GB7 again, OPEN: 26 checks pass; bench, coverage, mutants, gatesim open on
      four jobs                                    ``invalid_edges`` (pending) (record G3)
 W37  Whole sign-off run of the grade top on GT5,  FAIL: port skew 62.7 ps at SS against 45.5 ps (pending); slack
      eight jobs, ``--record``                     passes, setup +10.6 ps at SS, hold +3.7 ps at FF; IR 1.21%,
@@ -230,7 +230,7 @@ CI13 ``.ci/run`` on a clean clone of c71ae06,     9 of 9 checks pass in 1,827 s,
      three jobs a stream
 CI14 ``.ci/run`` on a clean clone of 8fc12de,     9 of 9 checks pass in 2,000 s, alongside GT3
      three jobs a stream
-O21  Grade's own checks (``make -k checks-g11``)   All pass but the access bound (pending): flat SS +8.9 ps setup,
+O21  Grade's own checks (``make -k checks-g11``)  All pass but the access bound (pending): flat SS +8.9 ps setup,
      on GB7 and GT5 with W36 and W37              FF +2.5 ps hold; freeze +39.7 ps; macro paths, scan, four-state,
                                                   IR split, LEF, cells (record G3)
 V10  ``make check-views-g11`` on GT5's views      PASS at SS, TT and FF, 252 arcs; worst difference 25.6 ps
@@ -239,7 +239,7 @@ CI15 ``.ci/run`` on a clean clone of 2c8ab35,     9 of 9 checks pass in 1,493 s,
      three jobs a stream
 DRC1 ``--only drc`` with seeds 2 to 4 on the      No marker; 66 of the bank's 144 windows and 268 of the top's 703
      working folder's 1.0 bank and top            checked in all (record DRC1)
-DRC2 ``--only drc`` with further seeds on MS4's  No marker; with the default seeds, 63 of the bank's 144 windows,
+DRC2 ``--only drc`` with further seeds on MS4's   No marker; with the default seeds, 63 of the bank's 144 windows,
      bank, base and ECO tops, GB7 and GT5         210 and 209 of the tops' 703, 67 of GB7's 144 and 214 of GT5's
                                                   703 (record DRC2)
 F3   ``make formal-g11``, ``formal-g11-broken``   ECO freeze proof passes on the grade's RTL (folded term) in 54 s;
@@ -253,11 +253,11 @@ DRC3 ``--only drc`` with seeds 2 to 5 on GB7      No marker; 76 of the bank's 14
      rebuilt on a new machine
 W39  Whole sign-off run of the grade top on GT6,  FAIL only on the pending row of port skew, which no longer
      twelve jobs, ``--record``                    fails: 28.2 ps at SS against 45.5 ps (record G3)
-O22  Grade's own checks (``make -k checks-g11``)   All pass but the access bound (pending): flat SS +7.8 ps setup,
+O22  Grade's own checks (``make -k checks-g11``)  All pass but the access bound (pending): flat SS +7.8 ps setup,
      on GB7 and GT6 with W38 and W39              FF +2.5 ps hold, +6.6 ps into the banks; freeze +39.7 ps; macro
                                                   paths, scan, four-state, IR split, LEF, cells 106,424 (G3)
 V11  ``make check-views-g11`` on GT6's views      PASS at SS, TT and FF, 252 arcs; worst difference 25.6 ps
-W40  W39 again, with the port skew row removed,  OPEN, 25 pass; open only bench, gatesim, coverage, mutants on
+W40  W39 again, with the port skew row removed,   OPEN, 25 pass; open only bench, gatesim, coverage, mutants on
      twelve jobs, ``--record``                    ``invalid_edges`` and levels (W38 OPEN); setup +10.6 ps at SS, hold
                                                   +3.7 ps at FF, port skew 28.2 ps; IR 1.21%, 211.0 mW (G3)
 CI17 ``.ci/run`` on a clean clone of 3452e2b,     9 of 9 checks pass in 1,033 s on a new machine, alongside MG1
@@ -277,4 +277,6 @@ O24  Own checks of the base in MS5                All pass: flat +6.5 ps at SS, 
 O25  Own checks of the ECO in MS5                 All pass: flat +6.3 ps at SS, +4.1 ps at FF
 V13  ``make check-views``, base views, in MS5     PASS at SS, TT and FF, 236 arcs
 V14  ``make check-views``, ECO views, in MS5      PASS at SS, TT and FF, 252 arcs
+DRC4 ``--only drc`` with seeds 2 to 6 on MS5's    No marker; 70 of the bank's 144 windows, 394 and 393 of the base
+     three layouts and MG1's GT6                  and ECO tops' 703, 395 of GT6's 703 in all (record DRC2)
 ==== ============================================ ============================================================

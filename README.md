@@ -117,7 +117,7 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Port skew at SS, top | 5% of the period | 46.8 ps of 50 | W32 | 47.5 ps of 50 | W33 | 28.2 ps of 45.5 | W40 |
 | Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps, top 57.9 ps | O22 |
 | Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0, top 0 | W38, W40 |
-| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703); with further seeds no marker on 63 and 210 windows | W31, W32, DRC2 | clean, on the same sampling; with a further seed no marker on 209 windows | W33, DRC2 | both clean; with further seeds no marker on 76 of the bank's windows (DRC3) and 214 of GT5's top | W38, W40, DRC2, DRC3 |
+| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703); with further seeds no marker on 70 and 394 windows | W31, W32, DRC4 | clean, on the same sampling; with further seeds no marker on 393 windows | W33, DRC4 | both clean; with further seeds no marker on 76 of the bank's windows (DRC3) and 395 of the top's (DRC4) | W38, W40, DRC3, DRC4 |
 | Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76%, top 1.21% | W38, W40 |
 | Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW, top with banks 211.0 mW (macros 208.9 mW) | W38, W40 |
 | SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.64%, top 3.74% | O22 |
@@ -231,10 +231,10 @@ The 1.1 GHz grade is open. What is left, each with its run:
   above the slow pin's, which on a trunk's branch buffer put 114.9 ps on
   that net (GT4). The grade top's bound was raised to 58 ps to leave that
   pin (57.9 ps at TT, limit 60 ps) as it is.
-* DRC with further seeds ran on release 1.0's layouts of MS4, on the grade
-  bank and on the grade top GT5 (DRC2, DRC3), and covers 76 of the grade
-  bank's 144 windows and under a third of each top's 703; the grade top GT6
-  was checked only on its sign-off sample (141 windows).
+* DRC with further seeds ran on the layouts of release 1.0 and of the
+  grade (DRC2 to DRC4). No marker was found, but the seeds cover only 70
+  and 76 of the two banks' 144 windows and 393 to 395 of each top's 703
+  (record DRC2).
 
 Release 1.0:
 
