@@ -40,8 +40,8 @@ SIGNOFF PASS for the partition (W31, 30 checks), the base top (W32, 31
 checks) and the ECO top (W33, 32 checks), each with its outline goal and
 record; every own check of both revisions passed (O18, O19), and the top's
 Liberty views of both revisions passed against flat timing (V6, V7). The
-views that MS4 built equal the committed ones, and `signoff/pending` is
-empty. RTL is frozen at commit a8a1b85
+views that MS4 built equal the committed ones, and `signoff/pending` was
+empty at that commit (its rows since then name only the grade). RTL is frozen at commit a8a1b85
 (the specification, section 11); the ECO revision is that RTL with the
 patches of `eco/`. Record MS4 gives the run. Run MS5 repeated the same
 command on a fresh clone of commit 3452e2b, which carries the grade's
