@@ -279,4 +279,6 @@ V13  ``make check-views``, base views, in MS5     PASS at SS, TT and FF, 236 arc
 V14  ``make check-views``, ECO views, in MS5      PASS at SS, TT and FF, 252 arcs
 DRC4 ``--only drc`` with seeds 2 to 6 on MS5's    No marker; 70 of the bank's 144 windows, 394 and 393 of the base
      three layouts and MG1's GT6                  and ECO tops' 703, 395 of GT6's 703 in all (record DRC2)
+CI18 ``.ci/run`` on a clean clone of 7b049a2,     9 of 9 checks pass in 1,084 s, alone on the machine
+     three jobs a stream
 ==== ============================================ ============================================================

@@ -164,9 +164,9 @@ clean clone of b52fa59, before the grade's checks, it took 18 minutes alone
 on the machine (run CI12). With them, on a clean clone of 8fc12de at three
 jobs a stream alongside a layout run, it passed 9 of 9 checks in 33
 minutes (run CI14; 31 minutes for c71ae06 in CI13); its time alone at the
-default seven jobs was not measured. On a clean clone of 3452e2b, at three
-jobs a stream alongside a layout run on a newer machine, it passed in 17
-minutes (run CI17). Other targets are listed below.
+default seven jobs was not measured. On a newer machine, at three jobs a
+stream, it passed in 17 minutes on a clean clone of 3452e2b alongside a
+layout run (CI17), and in 18 minutes on 7b049a2 alone (CI18). Other targets are listed below.
 
 | Target | What it builds or checks |
 |---|---|
