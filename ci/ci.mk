@@ -9,7 +9,7 @@ CI_JOBS  ?= 7
 # Two streams run side by side, each a list of checks run one after the
 # other, so that CI stays near 20 minutes on 15 cores
 CI_STREAM_1 := bank-function top-eco-function top-g11-function
-CI_STREAM_2 := top-function bank-flow bank-early top-early bank-targets bank-g11-function
+CI_STREAM_2 := top-function bank-flow bank-early top-early bank-targets bank-g11-function invalid-edges
 CI_CHECKS   := $(CI_STREAM_1) $(CI_STREAM_2)
 
 .PHONY: ci ci-stream $(addprefix ci-,$(CI_CHECKS))
@@ -79,3 +79,7 @@ ci-top-early:
 # Floorplan and scan targets of the placed partition
 ci-bank-targets: ci-bank-flow
 	$(MAKE) --no-print-directory check-floorplan-nxu_bank
+
+# invalid_edges of the ECO's and the grade's bench at eleven xclk periods
+ci-invalid-edges:
+	$(MAKE) --no-print-directory check-invalid-edges INVALID_EDGES_DIR=$(CI_OUT)/invalid_edges

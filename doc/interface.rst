@@ -293,6 +293,16 @@ event, except ``DONE``, which is set at the completion edge, and ``VALID`` of
 froze the unit, and ``CAUSE_INV`` likewise in the ECO revision. Size, alignment, unmapped-address and reset errors are
 answered on ``hclk`` without a crossing.
 
+A transfer whose address phase ends at ``hclk`` edge A raises its request to
+the ``xclk`` side at ``hclk`` edge A + 2, once the acknowledge of the previous
+transfer has fallen. If x is the first rising ``xclk`` edge after edge A + 2,
+a register write (a status clear included) takes effect at ``xclk`` edge x + 4
+and a command at edge x + 5. The latency from edge A is therefore two
+``hclk`` periods and then between four and five ``xclk`` periods for a
+register write, or between five and six for a command, according to the
+phase of ``xclk`` at edge A + 2. Software and testbenches must not assume a
+fixed count of ``xclk`` edges from the request.
+
 The start and the pointers behave as follows.
 
 * ``lnk_start`` starts the schedule only if the unit is ready at edge ``S`` and

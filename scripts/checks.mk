@@ -212,6 +212,32 @@ check-access-bound:
 	tests/faults/access_bound.sh all
 
 # ----------------------------------------------------------------------------
+# invalid_edges at other xclk periods
+# ----------------------------------------------------------------------------
+
+# The ECO's and the grade's bench run invalid_edges at eleven periods from
+# 0.5 to 1.2 ns with three seeds, alone and after invalid. Each fault case
+# of the ABORT and VALID clear edges must fail it at 1.0 ns and 909 ps.
+INVALID_EDGES_CASES  := $(basename $(notdir $(wildcard tests/cases/invalid_edges_*.patch)))
+INVALID_EDGES_FAULTS := $(foreach revision,eco g11,$(addprefix check-invalid-edges-fault-$(revision)-,$(INVALID_EDGES_CASES)))
+
+.PHONY: check-invalid-edges check-invalid-edges-faults check-invalid-edges-eco check-invalid-edges-g11 \
+        $(INVALID_EDGES_FAULTS)
+
+check-invalid-edges: check-invalid-edges-eco check-invalid-edges-g11
+
+check-invalid-edges-eco: eco-sources
+	tests/faults/invalid_edges.sh sweep eco
+
+check-invalid-edges-g11: g11-sources
+	tests/faults/invalid_edges.sh sweep g11
+
+check-invalid-edges-faults: $(INVALID_EDGES_FAULTS)
+
+$(INVALID_EDGES_FAULTS): check-invalid-edges-fault-%: eco-sources g11-sources
+	tests/faults/invalid_edges.sh fault $(firstword $(subst -, ,$*)) tests/cases/$(patsubst $(firstword $(subst -, ,$*))-%,%,$*).patch
+
+# ----------------------------------------------------------------------------
 # Fault demonstrations
 # ----------------------------------------------------------------------------
 
