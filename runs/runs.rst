@@ -281,4 +281,23 @@ DRC4 ``--only drc`` with seeds 2 to 6 on MS5's    No marker; 70 of the bank's 14
      three layouts and MG1's GT6                  and ECO tops' 703, 395 of GT6's 703 in all (record DRC2)
 CI18 ``.ci/run`` on a clean clone of 7b049a2,     9 of 9 checks pass in 1,084 s, alone on the machine
      three jobs a stream
+IE1  Corrected bench's ``invalid_edges`` on the   714 of 714 runs pass, seeds 1 to 3, alone and after ``invalid``
+     ECO RTL at 119 period settings, 0.40 to 2.5  (record IE1)
+     ns
+IE2  ``--only design,bench,gatesim,coverage,      bench 9 of 9, gatesim 10 of 10, lines and branches 100%, mutants
+     mutants`` on the ECO top E14 at 1.0 ns       93.3% and 95%, as W33 (record IE1)
+IE3  ``make check-invalid-edges``, ECO and grade  66 of 66 runs pass on each (record IE1)
+     RTL, 11 periods from 0.5 to 1.2 ns
+IE4  ``make check-invalid-edges-faults``, two     each case fails every run at 1.0 ns and 909 ps (record IE1)
+     fault cases on both RTLs
+MG2  ``make -j3 signoff-g11`` at 40ec60e on the   exit 0 in 55 min; placement rebuilt equal, later stages unchanged;
+     working folder's GB7 and GT6                 W46, W47, O26, V15 pass (record IE1)
+W46  Grade bank run in MG2, six jobs              SIGNOFF PASS, 30 checks, with the corrected bench; setup +9.2 ps,
+                                                  hold +2.5 ps, mutants 100% and 90% (1,074 s)
+W47  Grade top run in MG2, six jobs               SIGNOFF PASS, 31 checks, with the corrected bench; setup +10.6 ps,
+                                                  hold +3.7 ps, lines 99.26%, mutants 93.3% and 95% (1,564 s)
+O26  ``make -k checks-g11`` in MG2                All pass, the access bound included (at most 6 cycles)
+V15  ``make check-views-g11`` in MG2              PASS at SS, TT and FF, 252 arcs
+CI19 ``.ci/run`` on a clean clone of 40ec60e,     10 of 10 checks pass in 1,590 s, alongside MG2
+     seven jobs a stream
 ==== ============================================ ============================================================

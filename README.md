@@ -41,13 +41,19 @@ checks) and the ECO top (W33, 32 checks), each with its outline goal and
 record; every own check of both revisions passed (O18, O19), and the top's
 Liberty views of both revisions passed against flat timing (V6, V7). The
 views that MS4 built equal the committed ones, and `signoff/pending` was
-empty at that commit (its rows since then name only the grade). RTL is frozen at commit a8a1b85
+empty at that commit, as it is again at this one. RTL is frozen at commit a8a1b85
 (the specification, section 11); the ECO revision is that RTL with the
 patches of `eco/`. Record MS4 gives the run. Run MS5 repeated the same
 command on a fresh clone of commit 3452e2b, which carries the grade's
 changes to the shared flow scripts: every view it built equals the
 committed one, and the release runs W43 to W45 passed with MS4's figures
-(record MS5).
+(record MS5). Since commit 9abaae4 the ECO configuration's testbench also
+carries `eco/tb_crossing.patch`, so `make signoff` at this commit runs a
+bench that differs from release 1.0's locked one in the placement of the
+`invalid_edges` requests. With it, the ECO top's bench, gatesim on both
+netlists, coverage and mutants reach release 1.0's figures at 1.0 ns (run
+IE2). `make signoff` was not repeated at this commit. The base and bank
+benches are unchanged.
 
 **Base revision.** The flat timing check had read setup -12.7 ps at SS into
 `u_bank3`'s value macros on layout T11 of run MS1 (O4, record MS2). The
@@ -75,19 +81,22 @@ taps and which reached 312.5 and 398.5 ps of slew at SS against 320 ps
 (224.3 and 287.0 ps after; record MS4). Layout E14; MS4's ECO layout is
 byte-identical to it.
 
-**1.1 GHz grade: open, not signed off.** The grade implements the ECO
-revision's function with `xclk` at 909 ps (specification, section 12). Its
-configurations, constraints, settings, own checks and make targets
-(`make g11-final`, `make signoff-g11`) are in place. The grade bank GB7 and
-the grade top GT6 are routed with release 1.0's outline and pins, and every
-check of sign-off passes at both levels but those on the locked bench's
-`invalid_edges` run at 909 ps: the bank's run W38 and the top's run W40 are
-SIGNOFF OPEN on bench, gatesim, coverage and mutants (and, at the top,
-levels, which reads the bank's verdict), all pending. Every own check of
-the grade passes but the access bound, pending on the same run (O22). No
-release 1.1 exists, since the locked bench fails at the grade's period (open
-items below). The figures of the grade column come from GB7 and GT6 as
-the flow of commit a4884ab builds them and the runs named in it; they are
+**1.1 GHz grade: signed off in whole runs, not released.** The grade
+implements the ECO revision's function with `xclk` at 909 ps
+(specification, section 12). The grade bank GB7 and the grade top GT6 are
+routed with release 1.0's outline and pins. Run MG2, `make -j3 signoff-g11`
+at commit 40ec60e on the layouts of the working folder (whose placement the
+run rebuilt equal to the old, so no later stage ran), gave SIGNOFF PASS
+for the grade bank (W46, 30 checks) and the grade top (W47, 31 checks),
+and every own check of the grade passed, the access bound included (O26).
+Both runs used the corrected testbench of record IE1, which places the
+requests of `invalid_edges` by the phase of both clocks, so the run passes
+at 909 ps as at 1.0 ns. The correction is the patch `eco/tb_crossing.patch`
+on top of the locked `eco/tb.patch`, because sign-off refuses to leave the
+lock open. The lock therefore passes, but it does not yet hold that patch.
+Release 1.1 waits for the lock to take it and for a `--release` run. The
+figures of the grade column come from GB7 and GT6 as the flow of commit
+a4884ab builds them and the runs named in it; they are
 the flow's own where the run is a GB or GT run, and sign-off's where it is
 a W run. Run MG1, one `make -j3 signoff-g11` on a fresh clone of commit
 3452e2b, built both levels with views equal to the committed ones, and its
@@ -100,11 +109,11 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Target | Limit | Base | Run | ECO | Run | 1.1 GHz grade | Run |
 |---|---|---|---|---|---|---|---|
 | Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 | 64.00 and 64.00 | GF1 |
-| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W32 | 5 of 5 runs, RTL and both netlists | W33 | 4 of 5 runs on RTL; `invalid_edges` fails with the locked bench (pending) | GF1 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W32 | 93.3% and 95% | W33 | not run (pending); 93.3% and 95% with `invalid_edges` at 1.0 ns | GF2 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W31 | bank unchanged | W31 | not run (pending); 100% and 90% likewise | GF2 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 | not run (pending); 99.26% and 99.40% likewise | GF2 |
-| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 | at most 6 in the 4 runs that pass; fails on `invalid_edges` (pending) | O20 |
+| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W32 | 5 of 5 runs, RTL and both netlists | W33 | 5 of 5 runs, RTL and both netlists, with the corrected bench | W47 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W32 | 93.3% and 95% | W33 | 93.3% and 95% | W47 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W31 | bank unchanged | W31 | 100% and 90% | W46 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 | 99.26% and 99.40% | W47 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 | at most 6 in every bench run | O26 |
 | Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 | freeze flags with the folded term; bank RTL unchanged (F1) | F3 |
 | Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 | 106,424 (13,640 top, 4 x 23,196 bank) | O22 |
 | ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 2 base inverters and 2 base registers in SLVT, in place) | W33 | not applicable |  |
@@ -125,7 +134,7 @@ the run that made it; the runs are listed in `runs/runs.rst`.
 | Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 | 4 and 24 chains pass, longest 191 and 291 | O22 |
 | Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 | none unknown, RTL and routed netlists | O22 |
 | Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V6 | 252 arcs at SS, TT and FF | V7 | 252 arcs at SS, TT and FF | V11 |
-| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 | bank OPEN, 25 checks pass; top OPEN, 25 checks pass; open only bench, gatesim, coverage, mutants (pending) and, at the top, levels | W38, W40 |
+| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 | bank PASS, 30 checks; top PASS, 31 checks, with the corrected bench, not a `--release` run | W46, W47 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -166,7 +175,11 @@ jobs a stream alongside a layout run, it passed 9 of 9 checks in 33
 minutes (run CI14; 31 minutes for c71ae06 in CI13); its time alone at the
 default seven jobs was not measured. On a newer machine, at three jobs a
 stream, it passed in 17 minutes on a clean clone of 3452e2b alongside a
-layout run (CI17), and in 18 minutes on 7b049a2 alone (CI18). Other targets are listed below.
+layout run (CI17), and in 18 minutes on 7b049a2 alone (CI18). Since the
+corrected bench, CI also runs the grade's mutants and coverage and
+`make check-invalid-edges`, and it passed 10 of 10 checks in 27 minutes on
+a clean clone of 40ec60e alongside the grade's sign-off runs (CI19). Other
+targets are listed below.
 
 | Target | What it builds or checks |
 |---|---|
@@ -182,6 +195,7 @@ layout run (CI17), and in 18 minutes on 7b049a2 alone (CI18). Other targets are 
 | `make formal`, `make formal-eco`, `make formal-g11`, `make model` | SBY proofs of both revisions and the grade, and the Murphi models (outside CI; needs `rumur`) |
 | `make g11-final` | Both levels of the 1.1 GHz grade from the grade's sources (`make g11-sources`) to GDS, each with its closing ECO stage |
 | `make signoff-g11` | The grade from a clean checkout: both levels, their hand-off views, `signoff run` on both grade configurations, `make checks-g11` and `make check-views-g11`; `make signoff` of release 1.0 is unchanged |
+| `make check-invalid-edges`, `make check-invalid-edges-faults` | The ECO's and the grade's `invalid_edges` run at eleven `xclk` periods from 0.5 to 1.2 ns with three seeds, and the fault cases in `tests/cases` that it must catch |
 | `make checks-g11`, `make check-views-g11` | The grade's own checks, including the comparison of its LEF abstracts with release 1.0's, and its top Liberty against flat timing |
 | `make bank-g11-picture`, `make top-g11-picture` | The grade's layout pictures in `doc/img` |
 
@@ -194,7 +208,7 @@ layout run (CI17), and in 18 minutes on 7b049a2 alone (CI18). Other targets are 
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings per level |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
-| `eco/` | The ECO revision's RTL and testbench patches and its make rules |
+| `eco/` | The ECO revision's RTL and testbench patches (the locked `tb.patch`, and `tb_crossing.patch` on top of it) and its make rules |
 | `g11/` | The 1.1 GHz grade's RTL patch, make rules and own checks |
 | `views/` | Hand-off abstracts and timing views, compared at each sign-off run |
 | `designs/` | Design descriptions for sign-off |
@@ -207,13 +221,16 @@ layout run (CI17), and in 18 minutes on 7b049a2 alone (CI18). Other targets are 
 
 The 1.1 GHz grade is open. What is left, each with its run:
 
-* The locked testbench's `invalid_edges` run fails at 909 ps on the grade's
-  RTL and netlists (GF1, GF3, W38, W40). It measures the crossing delay of an
-  ABORT once, at an `xclk` edge that is a multiple of five, and reuses it,
-  which holds a fixed `hclk` phase only when five `xclk` periods equal two
-  `hclk` periods. The bench is locked, so the run, and the coverage and
-  mutant checks and the access-time check that it stops, are pending, and a
-  release of the grade needs a bench that allows for the clock ratio.
+* Release 1.1 waits for the lock to take `eco/tb_crossing.patch`, the
+  correction of the locked bench's `invalid_edges` placement (record IE1),
+  and then for one `make signoff-g11 SIGNOFF_FLAGS=--release`. W46 and W47
+  passed with that patch but were not release runs.
+* The corrected bench places the ABORT and the VALID clear by the clock
+  periods that it measures, and has been run from 0.40 to 2.5 ns (IE1). A
+  placement clear of the clock edges by 50 ps is found within 2,500 `xclk`
+  edges at any period, but a bench period far outside that range could
+  still put the words outside the schedule, which the bench reports as a
+  `bench:` failure.
 * The hold path from `clu3_ul_rdy` into `u_bank3` keeps +3.7 ps at FF at
   sign-off through the bank's views (W40) and +6.6 ps flat (O22), where the
   grade keeps 5 ps on paths into the partitions: flat timing holds it, the
