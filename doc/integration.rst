@@ -159,8 +159,23 @@ listed in the next table.
 ==========================  ==================================================
 Item                        Grade
 ==========================  ==================================================
-``xclk``                    909 ps in ``func``; ``hclk`` 2.5 ns and both
-                            clocks at 10 ns in ``shift`` as before
+``xclk``                    909 ps in ``func`` (1.0 ns in the ECO revision);
+                            ``hclk`` 2.5 ns and both clocks at 10 ns in
+                            ``shift`` as before
+Outline and pins            Unchanged: 362.83 x 184.95 um, the same pin
+                            positions and order, and LEF abstracts that
+                            equal release 1.0's pin for pin (292 pins on the
+                            partition, 1,208 on the top)
+Latencies                   Unchanged in cycles: send 4, receive 3, and every
+                            command, status and pointer edge of interface
+                            section 4.3; in time they shrink with the period
+Crossing latency            By phase, as in the ECO revision (interface,
+                            section 4.3): a write whose address phase ends at
+                            ``hclk`` edge A requests at edge A + 2; with x the
+                            first rising ``xclk`` edge after it, a register
+                            write takes effect at ``xclk`` edge x + 4 and a
+                            command at x + 5. Software waits for status
+                            and counts no ``xclk`` edges, as before
 Crossing bound              909 ps, one ``xclk`` period
 Port budgets                Unchanged in absolute terms: 400 ps on the links,
                             500 ps on the cluster ports, 1.25 ns on AHB-Lite

@@ -667,6 +667,14 @@ the ECO's patch and any patch in ``g11/``, which ``make g11-sources`` applies
 to a copy in ``build/g11/src``. A patch in ``g11/`` changes timing only and
 keeps every port and readback value cycle-identical.
 
+The bench of the ECO revision and of the grade is ``tb/nxu_tb.sv`` and
+``tb/nxu_model.sv`` with ``eco/tb.patch`` and then ``eco/tb_crossing.patch``,
+all four files locked. ``eco/eco.mk`` applies every ``eco/*.patch`` in sorted
+order (``rtl.patch``, ``tb.patch``, ``tb_crossing.patch``), and no patch in
+``g11/`` touches the bench. The second bench patch places the requests of
+``invalid_edges`` by the phase of both clocks, so the same bench runs at
+909 ps and at 1.0 ns.
+
 The levels of the grade are named in the next table.
 
 =================  ===================  =====================  ========================

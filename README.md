@@ -47,13 +47,14 @@ patches of `eco/`. Record MS4 gives the run. Run MS5 repeated the same
 command on a fresh clone of commit 3452e2b, which carries the grade's
 changes to the shared flow scripts: every view it built equals the
 committed one, and the release runs W43 to W45 passed with MS4's figures
-(record MS5). Since commit 9abaae4 the ECO configuration's testbench also
-carries `eco/tb_crossing.patch`, so `make signoff` at this commit runs a
-bench that differs from release 1.0's locked one in the placement of the
-`invalid_edges` requests. With it, the ECO top's bench, gatesim on both
-netlists, coverage and mutants reach release 1.0's figures at 1.0 ns (run
-IE2). `make signoff` was not repeated at this commit. The base and bank
-benches are unchanged.
+(record MS5). The bench of the ECO revision and of the grade is `tb/nxu_tb.sv` and
+`tb/nxu_model.sv` with `eco/tb.patch` and then `eco/tb_crossing.patch`
+applied (section Testbench below); all four files are locked. The second
+patch places the `invalid_edges` requests by the phase of both clocks
+(record IE1), so `make signoff` at this commit runs a bench that differs
+from release 1.0's in that placement only. With it, the ECO top's bench,
+gatesim on both netlists, coverage and mutants reach release 1.0's figures
+at 1.0 ns (run IE2). The base and bank benches are unchanged.
 
 **Base revision.** The flat timing check had read setup -12.7 ps at SS into
 `u_bank3`'s value macros on layout T11 of run MS1 (O4, record MS2). The
@@ -89,12 +90,9 @@ at commit 40ec60e on the layouts of the working folder (whose placement the
 run rebuilt equal to the old, so no later stage ran), gave SIGNOFF PASS
 for the grade bank (W46, 30 checks) and the grade top (W47, 31 checks),
 and every own check of the grade passed, the access bound included (O26).
-Both runs used the corrected testbench of record IE1, which places the
-requests of `invalid_edges` by the phase of both clocks, so the run passes
-at 909 ps as at 1.0 ns. The correction is the patch `eco/tb_crossing.patch`
-on top of the locked `eco/tb.patch`, because sign-off refuses to leave the
-lock open. The lock therefore passes, but it does not yet hold that patch.
-Release 1.1 waits for the lock to take it and for a `--release` run. The
+Both runs used the locked bench with `eco/tb_crossing.patch` (record IE1),
+which places the requests of `invalid_edges` by the phase of both clocks,
+so the run passes at 909 ps as at 1.0 ns. The
 figures of the grade column come from GB7 and GT6 as the flow of commit
 a4884ab builds them and the runs named in it; they are
 the flow's own where the run is a GB or GT run, and sign-off's where it is
@@ -199,6 +197,24 @@ targets are listed below.
 | `make checks-g11`, `make check-views-g11` | The grade's own checks, including the comparison of its LEF abstracts with release 1.0's, and its top Liberty against flat timing |
 | `make bank-g11-picture`, `make top-g11-picture` | The grade's layout pictures in `doc/img` |
 
+### Testbench
+
+The base and the partition run the locked `tb/nxu_tb.sv` with its reference
+model `tb/nxu_model.sv`. The ECO revision and the 1.1 GHz grade run the same
+two files after `eco/eco.mk` has applied every `eco/*.patch` in sorted order
+to a copy in `build/eco/src`:
+
+| Order | Patch | What it changes |
+|---|---|---|
+| 1 | `eco/rtl.patch` | The ECO's RTL (no bench file) |
+| 2 | `eco/tb.patch` | The ECO's tests and model terms in `tb/nxu_tb.sv` and `tb/nxu_model.sv` |
+| 3 | `eco/tb_crossing.patch` | The placement of the `invalid_edges` requests by the phase of both clocks, in `tb/nxu_tb.sv` (record IE1) |
+
+All four bench files are locked, and `signoff lock` fails if any of them
+differs from its locked copy. No patch outside the lock changes the bench:
+the grade's `g11/rtl.patch` changes only `rtl/top/nxu_seq.sv` and
+`rtl/top/nxu_top.sv`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -221,10 +237,11 @@ targets are listed below.
 
 The 1.1 GHz grade is open. What is left, each with its run:
 
-* Release 1.1 waits for the lock to take `eco/tb_crossing.patch`, the
-  correction of the locked bench's `invalid_edges` placement (record IE1),
-  and then for one `make signoff-g11 SIGNOFF_FLAGS=--release`. W46 and W47
-  passed with that patch but were not release runs.
+* Release 1.1 is made from a fresh clone of a commit by one
+  `make -j3 signoff-g11 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`,
+  with release 1.0's `make signoff` repeated the same way at that commit.
+  Until its record lands, W46 and W47 (not release runs) are the grade's
+  sign-off figures.
 * The corrected bench places the ABORT and the VALID clear by the clock
   periods that it measures, and has been run from 0.40 to 2.5 ns (IE1). A
   placement clear of the clock edges by 50 ps is found within 2,500 `xclk`
