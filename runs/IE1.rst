@@ -46,7 +46,8 @@ The correction is ``eco/tb_crossing.patch``, applied after the ECO's
 placed. Sign-off refuses a pending row on the lock ("the lock can't be left
 open"), so the locked ``eco/tb.patch`` is kept byte-equal to its locked copy
 and the correction stands at a path of its own, for the lock to take as a
-new file. Commit d41917d held the same bench as one changed ``eco/tb.patch``;
+new file, which it has since done (SHA-256
+bb89600adba94bb4b3188a64d0fcdc956f2ab0f82d665f63f9866624cf6f550d). Commit d41917d held the same bench as one changed ``eco/tb.patch``;
 the combined file of 9abaae4 is byte-equal to it.
 
 The bench now plans each placement from the measured periods of both
@@ -172,7 +173,8 @@ O26 measured at most 6 cycles for every access in all five runs, and its
 run at a bound of 2 failed as it must. W46 and W47 were not ``--release``
 runs. Their ``lock`` check passed because ``eco/tb.patch`` equals its
 locked copy, while the bench that they ran also holds
-``eco/tb_crossing.patch``, which the lock does not yet hold.
+``eco/tb_crossing.patch``, which the lock did not then hold; it holds it
+since, and the release runs of record MS6 check it.
 
 6. Not done
 ===========

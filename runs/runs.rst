@@ -300,4 +300,20 @@ O26  ``make -k checks-g11`` in MG2                All pass, the access bound inc
 V15  ``make check-views-g11`` in MG2              PASS at SS, TT and FF, 252 arcs
 CI19 ``.ci/run`` on a clean clone of 40ec60e,     10 of 10 checks pass in 1,590 s, alongside MG2
      seven jobs a stream
+MS6  ``make -j3 signoff-g11``, ``--release``,     Release 1.1: exit 0 in 2 h 20 min; W48, W49 PASS, O27, V16 pass;
+     fresh clone of dd76aa7, eight threads        layouts and views equal GB7, GT6 and ``views/g11`` (record MS6)
+W48  Grade bank release run in MS6, eight jobs    SIGNOFF PASS, 30 checks; setup +9.2 ps, hold +2.5 ps (716 s)
+W49  Grade top release run in MS6, eight jobs     SIGNOFF PASS, 31 checks, levels included; setup +10.6 ps,
+                                                  hold +3.7 ps, port skew 28.2 ps (884 s)
+O27  ``make -k checks-g11`` in MS6                All pass: flat +7.8 ps at SS, +2.5 ps at FF, freeze 39.7 ps, access 6
+V16  ``make check-views-g11`` in MS6              PASS at SS, TT and FF, 252 arcs
+MS7  ``make -j3 signoff``, ``--release``, fresh   Release 1.0 rebuilt: exit 0 in 1 h 56 min beside MS6; W50 to W52
+     clone of dd76aa7, eight threads              PASS, O28, O29, V17, V18 pass; figures and views as MS4 (record MS6)
+W50  Bank release run in MS7                      SIGNOFF PASS, 30 checks; setup +11.8 ps, hold +1.2 ps, as W31
+W51  Top release run in MS7                       SIGNOFF PASS, 31 checks; setup +12.3 ps, hold +4.5 ps, as W32
+W52  ECO top release run in MS7, corrected bench  SIGNOFF PASS, 32 checks; setup +4.8 ps, hold +4.1 ps, as W33
+O28  Own checks of the base in MS7                All pass: flat +6.5 ps at SS, +4.5 ps at FF, freeze path 70.2 ps
+O29  Own checks of the ECO in MS7                 All pass: flat +6.3 ps at SS, +4.1 ps at FF, freeze path 48.2 ps
+V17  ``make check-views``, base views, in MS7     PASS at SS, TT and FF, 236 arcs
+V18  ``make check-views``, ECO views, in MS7      PASS at SS, TT and FF, 252 arcs
 ==== ============================================ ============================================================

@@ -14,7 +14,7 @@ the dimension switch and an AHB-Lite slave on the 400 MHz fabric clock. The
 value bank `nxu_bank` is a hardened partition placed four times. The design
 has 32 SRAM macros (16 value, 8 list and 8 address-list macros). A 1.1 GHz
 speed grade of the ECO revision, with the same outline, pins, macros and
-latencies, is in progress (`g11`, section below).
+latencies, is released as release 1.1 (`g11`, section below).
 
 ![Routed top level](doc/img/top_placed.png)
 
@@ -27,6 +27,47 @@ strip along the north edge holds the eight address lists (orange), flip-flops
 databases of both levels.
 
 ## Status
+
+**Release 1.1: commit dd76aa7, run MS6.** Release 1.1 is the 1.1 GHz
+grade, `nxu_bank_g11` and `nxu_top_g11`. Run MS6 rebuilt both grade levels
+from a fresh clone of commit dd76aa7, with an empty build folder and an
+empty `HOME`, in one command at eight threads, with no stage run by hand,
+and ran `signoff run --release` on both grade configurations and every own
+check of the grade (2026-12-28, 14:57:27 to 17:17:38 UTC, 2 h 20 min,
+exit 0):
+
+    make -j3 signoff-g11 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+
+| Level | Verdict | Checks | Run |
+|---|---|---|---|
+| `nxu_bank_g11` | SIGNOFF PASS | 30 passed; not applicable: frozen, antenna, levels, faults | W48 |
+| `nxu_top_g11` | SIGNOFF PASS | 31 passed, levels included; not applicable: frozen, antenna, faults | W49 |
+| Own checks of the grade | pass | all, the access bound included (at most 6 cycles of 7) | O27 |
+| Top Liberty against flat timing | pass | 252 arcs at SS, TT and FF | V16 |
+
+Each sign-off run passed `lock` (the locked bench with both ECO bench
+patches), `rebuilt`, `goals` and `record`. The grade's layouts that MS6
+built are those of GB7 and GT6 (final DEF and netlist byte-identical), and
+its hand-off set equals the committed views (section Hand-off of release
+1.1 below). Run MS7 repeated release 1.0's release command on a fresh clone
+of the same commit, beside MS6 (14:57:29 to 16:53:26, 1 h 56 min, exit 0):
+
+    make -j3 signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+
+It gave SIGNOFF PASS for `nxu_bank` (W50, 30 checks), `nxu_top` (W51, 31
+checks) and `nxu_top_eco` (W52, 32 checks, with the corrected bench), every
+own check of both revisions passed (O28, O29), both top views passed
+against flat timing (V17, V18), the views that it built equal the
+committed ones, and every figure equals MS4's. Record MS6 gives both runs;
+`runs/excerpts/release_ms6_ms7.txt` holds their sign-off and own-check
+lines.
+
+![Routed grade top, release 1.1](doc/img/top_g11_routed.png)
+
+The routed grade top of release 1.1, with the routed grade bank drawn into
+its four places, in the colours of the picture above. `make top-g11-picture`
+and `make bank-g11-picture` on MS6's final databases drew both grade
+pictures in `doc/img` equal byte for byte to the committed ones.
 
 **Release 1.0: commit f8fc6bb, run MS4.** Run MS4 rebuilt every level of
 both revisions from a fresh clone of commit f8fc6bb, with an empty build
@@ -82,57 +123,58 @@ taps and which reached 312.5 and 398.5 ps of slew at SS against 320 ps
 (224.3 and 287.0 ps after; record MS4). Layout E14; MS4's ECO layout is
 byte-identical to it.
 
-**1.1 GHz grade: signed off in whole runs, not released.** The grade
+**1.1 GHz grade: release 1.1 (run MS6).** The grade
 implements the ECO revision's function with `xclk` at 909 ps
 (specification, section 12). The grade bank GB7 and the grade top GT6 are
-routed with release 1.0's outline and pins. Run MG2, `make -j3 signoff-g11`
-at commit 40ec60e on the layouts of the working folder (whose placement the
-run rebuilt equal to the old, so no later stage ran), gave SIGNOFF PASS
-for the grade bank (W46, 30 checks) and the grade top (W47, 31 checks),
-and every own check of the grade passed, the access bound included (O26).
+routed with release 1.0's outline and pins. The release run MS6 gave SIGNOFF PASS for the grade bank (W48, 30 checks)
+and the grade top (W49, 31 checks), both `--release` runs, and every own
+check of the grade passed, the access bound included (O27). Before it, run
+MG2 at commit 40ec60e in the working folder gave the same verdicts and
+figures (W46, W47, O26).
 Both runs used the locked bench with `eco/tb_crossing.patch` (record IE1),
 which places the requests of `invalid_edges` by the phase of both clocks,
 so the run passes at 909 ps as at 1.0 ns. The
-figures of the grade column come from GB7 and GT6 as the flow of commit
-a4884ab builds them and the runs named in it; they are
-the flow's own where the run is a GB or GT run, and sign-off's where it is
-a W run. Run MG1, one `make -j3 signoff-g11` on a fresh clone of commit
+figures of the grade column are those of MS6's runs where MS6 made them,
+and otherwise of the run named; they are the flow's own where the run is a
+GB, GF or GT run, and sign-off's where it is a W run. Run MG1, one `make -j3 signoff-g11` on a fresh clone of commit
 3452e2b, built both levels with views equal to the committed ones, and its
 runs W41, W42, O23 and V12 read the figures of W38, W40, O22 and V11; it
 ends with exit status 2 on the access bound alone (record MS5).
 
 The table gives the targets against the measured results. Each figure names
-the run that made it; the runs are listed in `runs/runs.rst`.
+the run that made it; the runs are listed in `runs/runs.rst` with the commit
+each ran on. The grade column's W48, W49, O27 and V16 and the runs W50 to
+W52, O28, O29, V17 and V18 ran on commit dd76aa7.
 
 | Target | Limit | Base | Run | ECO | Run | 1.1 GHz grade | Run |
 |---|---|---|---|---|---|---|---|
-| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 | 64.00 and 64.00 | GF1 |
-| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W32 | 5 of 5 runs, RTL and both netlists | W33 | 5 of 5 runs, RTL and both netlists, with the corrected bench | W47 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W32 | 93.3% and 95% | W33 | 93.3% and 95% | W47 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W31 | bank unchanged | W31 | 100% and 90% | W46 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 | 99.26% and 99.40% | W47 |
-| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 | at most 6 in every bench run | O26 |
+| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 | 64.00 and 64.00 | W49 |
+| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W32 | 5 of 5 runs, RTL and both netlists | W33 | 5 of 5 runs, RTL and both netlists, with the corrected bench | W49 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W32 | 93.3% and 95% | W33 | 93.3% and 95% | W49 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W31 | bank unchanged | W31 | 100% and 90% | W48 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 | 99.26% and 99.40% | W49 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 | at most 6 in every bench run | O27 |
 | Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 | freeze flags with the folded term; bank RTL unchanged (F1) | F3 |
-| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 | 106,424 (13,640 top, 4 x 23,196 bank) | O22 |
+| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 | 106,424 (13,640 top, 4 x 23,196 bank) | O27, W48, W49 |
 | ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 2 base inverters and 2 base registers in SLVT, in place) | W33 | not applicable |  |
 | Partition utilization at start | 48% | 48.0% | O1 | unchanged | | 48.0% | GB7 |
-| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O22, W38, W40 |
-| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 | +9.2 ps and +2.5 ps, both modes | W38 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 | +10.6 ps and +3.7 ps | W40 |
-| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 | +7.8 ps at SS, +2.5 ps at FF (inside a bank); +6.6 ps into the banks | O22 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 | +39.7 ps | O22 |
-| Port skew at SS, top | 5% of the period | 46.8 ps of 50 | W32 | 47.5 ps of 50 | W33 | 28.2 ps of 45.5 | W40 |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps, top 57.9 ps | O22 |
-| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0, top 0 | W38, W40 |
-| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703); with further seeds no marker on 70 and 394 windows | W31, W32, DRC4 | clean, on the same sampling; with further seeds no marker on 393 windows | W33, DRC4 | both clean; with further seeds no marker on 76 of the bank's windows (DRC3) and 395 of the top's (DRC4) | W38, W40, DRC3, DRC4 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76%, top 1.21% | W38, W40 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW, top with banks 211.0 mW (macros 208.9 mW) | W38, W40 |
-| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.64%, top 3.74% | O22 |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O27, W48, W49 |
+| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 | +9.2 ps and +2.5 ps, both modes | W48 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 | +10.6 ps and +3.7 ps | W49 |
+| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 | +7.8 ps at SS, +2.5 ps at FF (inside a bank); +6.6 ps into the banks | O27 |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 | +39.7 ps | O27 |
+| Port skew at SS, top | 5% of the period | 46.8 ps of 50 | W32 | 47.5 ps of 50 | W33 | 28.2 ps of 45.5 | W49 |
+| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps, top 57.9 ps | O27 |
+| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0, top 0 | W48, W49 |
+| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703); with further seeds no marker on 70 and 394 windows | W31, W32, DRC4 | clean, on the same sampling; with further seeds no marker on 393 windows | W33, DRC4 | both clean; with further seeds no marker on 76 of the bank's windows (DRC3) and 395 of the top's (DRC4) | W48, W49, DRC3, DRC4 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76%, top 1.21% | W48, W49 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW, top with banks 211.0 mW (macros 208.9 mW) | W48, W49 |
+| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.64%, top 3.74% | O27 |
 | Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | | not counted |  |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 | 4 and 24 chains pass, longest 191 and 291 | O22 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 | none unknown, RTL and routed netlists | O22 |
-| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V6 | 252 arcs at SS, TT and FF | V7 | 252 arcs at SS, TT and FF | V11 |
-| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 | bank PASS, 30 checks; top PASS, 31 checks, with the corrected bench, not a `--release` run | W46, W47 |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 | 4 and 24 chains pass, longest 191 and 291 | O27 |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 | none unknown, RTL and routed netlists | O27 |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V6 | 252 arcs at SS, TT and FF | V7 | 252 arcs at SS, TT and FF | V16 |
+| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 | bank PASS, 30 checks; top PASS, 31 checks, `--release`, with the corrected bench | W48, W49 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -150,6 +192,23 @@ A block owner watches these thin margins of the base, each from its run.
 | Freeze path kept for the ECO | 70.2 ps flat, 48.2 ps left in the ECO | O18, O19 |
 | Bank hold at FF | +1.2 ps | W31 |
 | Bank's worst pin slew at SS | 317.9 ps of 320 | W31 |
+
+## Hand-off of release 1.1
+
+`make handoff-g11` writes the grade's hand-off set, the same set as release
+1.0's, into `build/handoff/g11/LEVEL/` for `nxu_bank` and `nxu_top`; the
+LEF abstracts and Liberty views are committed in `views/g11`. Run MS6 built
+every file below from the fresh clone and compared it (record MS6,
+section 2.1).
+
+| View | Files | What it is | Found equal in MS6 |
+|---|---|---|---|
+| LEF abstract | `LEVEL.lef` | Outline, pins and blockages for the parent's placement and routing; pin for pin equal to release 1.0's (O27) | Equal to `views/g11` byte for byte (`rebuilt`, W48 and W49) |
+| Liberty | `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models, one corner a session; the bank's carries its derates and input slew in its setup and hold tables (specification, section 12.5) | Equal to `views/g11` byte for byte (`rebuilt`, W48 and W49); the top's checked against flat timing on 252 arcs (V16) |
+| Netlist | `LEVEL.v` | The routed netlist | Equal byte for byte to the working folder's, built from GB7 and GT6 |
+| SDC | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | The sign-off constraints of each mode | Equal byte for byte to the working folder's |
+| SPEF | `LEVEL_ss.spef`, with TT and FF linked to it | The extraction of the routed level (one rule set for every corner) | Equal to the working folder's but for the `*DATE` line |
+| GDS | `LEVEL.gds` | The layout | Same cells and shapes as the working folder's (KLayout `LayoutDiff`); the file carries the date it was written |
 
 ## Build and test
 
@@ -235,40 +294,47 @@ the grade's `g11/rtl.patch` changes only `rtl/top/nxu_seq.sv` and
 
 ## Open items
 
-The 1.1 GHz grade is open. What is left, each with its run:
+Release 1.1 is made. These items stay open at release 1.1, each with its
+figure and the run that gave it:
 
-* Release 1.1 is made from a fresh clone of a commit by one
-  `make -j3 signoff-g11 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`,
-  with release 1.0's `make signoff` repeated the same way at that commit.
-  Until its record lands, W46 and W47 (not release runs) are the grade's
-  sign-off figures.
+* The top's clock slew: 57.9 ps at TT against the limit of 60 ps, at
+  `clkbuf_branch_25/A` (own check in MS6, O27). The closing ECO's
+  clock-buffer step drives its new buffer from the net above the slow
+  pin's, which on a trunk's branch buffer put 114.9 ps on that net (GT4);
+  the grade top's bound was raised to 58 ps to leave that pin as it is.
+* View-level hold into `u_bank3`'s `clu_ul_rdy`: the path from
+  `clu3_ul_rdy` keeps +3.7 ps at FF at sign-off through the bank's views
+  (W49) and +6.6 ps flat (O27), where the grade keeps 5 ps on paths into
+  the partitions. Flat timing holds it; the views read it 2.9 ps worse. The
+  bank's closing ECO sped up that input (GB7) and the top's found too
+  little setup for a delay cell (record G3).
+* The two-corner port reference: the flow's reference for the port budgets
+  sits up to 29 ps from the SS mean of the port registers' clock arrivals.
+  The closing ECO corrects it only for setup from the inputs, where the
+  offset flatters them, not for paths to the outputs nor for hold at FF
+  (record G3). Sign-off's port skew passes at 28.2 ps against 45.5 ps
+  (W49).
+* Port skew is not measured in the tree stage. The top's tree does not
+  balance the four copies of the cluster enable with the strip's port
+  registers (63 ps early at SS in GT5); the closing ECO's port skew step
+  delays their clock pins by BUFx2 cells (GT6), and only then does sign-off
+  read 28.2 ps against 45.5 ps (W49).
+* Helper code shared by copy: `flow/fix.tcl` repeats helper procedures and
+  the delay-chain logic of `flow/eco.tcl`, and the grade's closing ECO
+  stages use `flow/fix.tcl` too. They were not merged into one file that
+  both source, so that the routes of the layouts on record (release 1.0 and
+  MS6) stay as they are; a merge needs a new release run after it.
+* Partial DRC window coverage: sign-off's DRC checks a sample of each
+  die's 10 um windows (36 of the bank's 144 and 141 of the top's 703 at
+  the default seed, W48 and W49). With further seeds no marker was found
+  on 76 of the grade bank's windows (DRC3) and 395 of the grade top's
+  (DRC4); the rest of the windows are unchecked (record DRC2).
 * The corrected bench places the ABORT and the VALID clear by the clock
   periods that it measures, and has been run from 0.40 to 2.5 ns (IE1). A
   placement clear of the clock edges by 50 ps is found within 2,500 `xclk`
   edges at any period, but a bench period far outside that range could
   still put the words outside the schedule, which the bench reports as a
   `bench:` failure.
-* The hold path from `clu3_ul_rdy` into `u_bank3` keeps +3.7 ps at FF at
-  sign-off through the bank's views (W40) and +6.6 ps flat (O22), where the
-  grade keeps 5 ps on paths into the partitions: flat timing holds it, the
-  views read it 2.9 ps worse. The bank's closing ECO sped up that input
-  (GB7) and the top's found too little setup for a delay cell (record G3).
-* The top's tree does not balance the four copies of the cluster enable
-  with the strip's port registers (63 ps early at SS in GT5); the closing
-  ECO's port skew step delays their clock pins by BUFx2 cells (GT6), which
-  sign-off's port skew then passes at 28.2 ps against 45.5 ps (W40). The
-  tree stage itself still does not measure port skew.
-* The flow's two-corner port reference sits up to 29 ps from the SS mean.
-  The closing ECO corrects paths from the inputs where the offset flatters
-  them, but not paths to the outputs, nor hold at FF (record G3).
-* The closing ECO's clock-buffer step drives its new buffer from the net
-  above the slow pin's, which on a trunk's branch buffer put 114.9 ps on
-  that net (GT4). The grade top's bound was raised to 58 ps to leave that
-  pin (57.9 ps at TT, limit 60 ps) as it is.
-* DRC with further seeds ran on the layouts of release 1.0 and of the
-  grade (DRC2 to DRC4). No marker was found, but the seeds cover only 70
-  and 76 of the two banks' 144 windows and 393 to 395 of each top's 703
-  (record DRC2).
 
 Release 1.0:
 
