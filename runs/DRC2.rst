@@ -144,8 +144,82 @@ grade top   703                 default, 2-6  395               56%
 Each further seed of a top adds about 43 windows, fewer with each seed, so
 full coverage by the sample would take many more runs of some 16 minutes.
 
-4. Not run
+4. Seeds up to 21 on the layouts of release 1.1 (DRC5)
+======================================================
+
+DRC5 ran the ``drc`` check alone on the grade's layouts that release run
+MS6 built in the clone of commit dd76aa7 (record MS6), with the default-seed
+clips of MS6's own sign-off runs W48 and W49, after MS6 had ended. The
+grade bank's seeds 2 to 12 ran again there, since DRC3's clips were not
+kept; seeds 2 to 5 gave DRC3's stock markers. The grade top's seeds 2 to 6
+are DRC4's clips of MG1's GDS (SHA-256 4fa2aa3b), whose cells and shapes
+``scripts/gds_compare.py`` found the same as MS6's (0f51a820). The tops ran
+four at a time at three jobs each, the banks three at a time at one or two
+jobs, beside one another::
+
+    signoff run signoff/LEVEL.toml --only drc --seed N -j 3 --out build/drc_seeds/LEVEL_sN
+
+New windows are counted by ``scripts/drc_windows.py`` over the runs in the
+order of the table.
+
+=============  ==========  =======  =======  ===========  =======  =============  ========
+Level          GDS         Seed     Windows  New windows  Markers  Stock markers  Time (s)
+=============  ==========  =======  =======  ===========  =======  =============  ========
+grade bank     037a961c    default  36       36           0        14,515         W48
+grade bank     037a961c    2        36       20           0        15,909         1,475
+grade bank     037a961c    3        36       11           0        16,976         1,515
+grade bank     037a961c    4        36       4            0        17,388         1,581
+grade bank     037a961c    5        36       5            0        15,607         1,421
+grade bank     037a961c    6        36       3            0        16,251         748
+grade bank     037a961c    7        36       7            0        15,634         699
+grade bank     037a961c    8        36       3            0        16,182         1,482
+grade bank     037a961c    9        36       2            0        16,985         1,481
+grade bank     037a961c    10       36       1            0        15,921         1,528
+grade bank     037a961c    11       36       1            0        16,071         1,495
+grade bank     037a961c    12       36       2            0        16,277         1,501
+grade top      0f51a820    default  141      141          0        99,035         W49
+grade top      4fa2aa3b    2        141      73           0        98,698         DRC4
+grade top      4fa2aa3b    3        141      52           0        100,159        DRC4
+grade top      4fa2aa3b    4        141      44           0        100,432        DRC4
+grade top      4fa2aa3b    5        141      42           0        101,297        DRC4
+grade top      4fa2aa3b    6        141      43           0        97,843         DRC4
+grade top      0f51a820    7        141      34           0        100,815        1,459
+grade top      0f51a820    8        141      30           0        100,787        1,450
+grade top      0f51a820    9        141      21           0        98,982         1,459
+grade top      0f51a820    10       141      24           0        102,710        1,636
+grade top      0f51a820    11       141      20           0        100,597        1,550
+grade top      0f51a820    12       141      22           0        101,188        1,572
+grade top      0f51a820    13       141      25           0        100,539        1,576
+grade top      0f51a820    14       141      12           0        101,813        1,526
+grade top      0f51a820    15       141      12           0        99,287         1,468
+grade top      0f51a820    16       141      14           0        98,925         1,488
+grade top      0f51a820    17       141      12           0        99,062         1,467
+grade top      0f51a820    18       141      5            0        100,624        1,540
+grade top      0f51a820    19       141      8            0        100,009        1,531
+grade top      0f51a820    20       141      4            0        99,009         1,428
+grade top      0f51a820    21       141      7            0        99,124         1,506
+=============  ==========  =======  =======  ===========  =======  =============  ========
+
+In every run the GDS matched the database (``gds/wires`` and ``gds/cells``
+pass), and no marker was found. The windows covered in all:
+
+==========  ==================  ==============  ================  =====
+Level       Windows on the die  Seeds           Distinct windows  Share
+==========  ==================  ==============  ================  =====
+grade bank  144                 default, 2-12   95                66%
+grade top   703                 default, 2-21   645               92%
+==========  ==================  ==============  ================  =====
+
+The top's new windows fell from about 43 a seed at seeds 2 to 6 to 4 to 8
+at seeds 18 to 21, and the bank's to 1 or 2 from seed 8, so the draw
+returns to windows already checked: the bank's 49 and the top's 58 windows
+that remain were not reached, and more seeds would add few of them.
+
+5. Not run
 ==========
 
-* No seed was run on any die beyond those listed, so about half of each
-  die's windows have never been checked.
+* The layouts of release 1.0 have only the seeds of DRC4 (default and 2 to
+  5 or 6), so about half of each of their dies' windows have never been
+  checked.
+* 49 of the grade bank's 144 windows and 58 of the grade top's 703 have
+  never been checked.

@@ -118,12 +118,21 @@ SDC             ``LEVEL.func.sdc``,               Equal to the working folder's 
                 ``LEVEL.shift.sdc``
 SPEF            ``LEVEL_ss.spef`` (TT and FF      Equal but for the ``*DATE`` line
                 link to it)
-GDS             ``LEVEL.gds``                     Same cells and shapes (KLayout's ``LayoutDiff``);
+GDS             ``LEVEL.gds``                     Same cells and shapes (``scripts/gds_compare.py``);
                                                   the file differs in the date it carries
 ==============  ================================  ==================================================
 
 The final DEF and netlist of each grade level are byte-identical to those of
 the working folder, that is to GB7 and GT6.
+
+``scripts/gds_compare.py`` compares two GDS files with KLayout's
+``LayoutDiff`` (cells, instances, layers and shapes), since each file
+carries the date it was written. It found MS6's GDS of both levels, and
+the top's ``final.gds``, the same as the working folder's and as MG1's
+(SHA-256 0f51a820 against 4fa2aa3b for the top). It failed, as it must, on
+MS6's bank GDS against a copy with one shape of layer 50/0 erased, and on
+the grade top against MS7's ECO top (exit 1), and on a file that is no GDS
+(exit 2).
 
 3. Release 1.0 at the same commit: run MS7
 ==========================================
@@ -205,4 +214,5 @@ Top         9     153     545     44    2,772   370     36      40
   compared by geometry, not by bytes; the SPEF likewise by every line but
   its date.
 * The open items of the README stand at release 1.1 unchanged; none of them
-  was worked on in these runs.
+  was worked on in these runs. After them, DRC5 ran further DRC seeds on
+  MS6's grade layouts (record DRC2), which changes no layout.

@@ -316,4 +316,6 @@ O28  Own checks of the base in MS7                All pass: flat +6.5 ps at SS, 
 O29  Own checks of the ECO in MS7                 All pass: flat +6.3 ps at SS, +4.1 ps at FF, freeze path 48.2 ps
 V17  ``make check-views``, base views, in MS7     PASS at SS, TT and FF, 236 arcs
 V18  ``make check-views``, ECO views, in MS7      PASS at SS, TT and FF, 252 arcs
+DRC5 ``--only drc``, seeds 2 to 12 on MS6's grade No marker; 95 of the bank's 144 windows, 645 of the top's 703 in
+     bank, 7 to 21 on its grade top               all, with DRC4's seeds 2 to 6 of the top (record DRC2)
 ==== ============================================ ============================================================

@@ -166,7 +166,7 @@ W52, O28, O29, V17 and V18 ran on commit dd76aa7.
 | Port skew at SS, top | 5% of the period | 46.8 ps of 50 | W32 | 47.5 ps of 50 | W33 | 28.2 ps of 45.5 | W49 |
 | Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps, top 57.9 ps | O27 |
 | Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0, top 0 | W48, W49 |
-| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703); with further seeds no marker on 70 and 394 windows | W31, W32, DRC4 | clean, on the same sampling; with further seeds no marker on 393 windows | W33, DRC4 | both clean; with further seeds no marker on 76 of the bank's windows (DRC3) and 395 of the top's (DRC4) | W48, W49, DRC3, DRC4 |
+| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703); with further seeds no marker on 70 and 394 windows | W31, W32, DRC4 | clean, on the same sampling; with further seeds no marker on 393 windows | W33, DRC4 | both clean; with further seeds no marker on 95 of the bank's 144 windows and 645 of the top's 703 (DRC5) | W48, W49, DRC5 |
 | Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76%, top 1.21% | W48, W49 |
 | Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW, top with banks 211.0 mW (macros 208.9 mW) | W48, W49 |
 | SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.64%, top 3.74% | O27 |
@@ -208,7 +208,7 @@ section 2.1).
 | Netlist | `LEVEL.v` | The routed netlist | Equal byte for byte to the working folder's, built from GB7 and GT6 |
 | SDC | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | The sign-off constraints of each mode | Equal byte for byte to the working folder's |
 | SPEF | `LEVEL_ss.spef`, with TT and FF linked to it | The extraction of the routed level (one rule set for every corner) | Equal to the working folder's but for the `*DATE` line |
-| GDS | `LEVEL.gds` | The layout | Same cells and shapes as the working folder's (KLayout `LayoutDiff`); the file carries the date it was written |
+| GDS | `LEVEL.gds` | The layout | Same cells and shapes as the working folder's (`scripts/gds_compare.py`, KLayout's `LayoutDiff`); the file carries the date it was written |
 
 ## Build and test
 
@@ -326,9 +326,12 @@ figure and the run that gave it:
   MS6) stay as they are; a merge needs a new release run after it.
 * Partial DRC window coverage: sign-off's DRC checks a sample of each
   die's 10 um windows (36 of the bank's 144 and 141 of the top's 703 at
-  the default seed, W48 and W49). With further seeds no marker was found
-  on 76 of the grade bank's windows (DRC3) and 395 of the grade top's
-  (DRC4); the rest of the windows are unchecked (record DRC2).
+  the default seed, W48 and W49). With further seeds on MS6's layouts no
+  marker was found on 95 of the grade bank's windows (66%, seeds up to 12)
+  and 645 of the grade top's (92%, seeds up to 21); the other 49 and 58
+  windows are unchecked, and the draw now returns to checked windows
+  (DRC5, record DRC2). Release 1.0's layouts have about half their windows
+  checked (DRC4).
 * The corrected bench places the ABORT and the VALID clear by the clock
   periods that it measures, and has been run from 0.40 to 2.5 ns (IE1). A
   placement clear of the clock edges by 50 ps is found within 2,500 `xclk`
