@@ -156,7 +156,7 @@ build/%/repair.odb: build/%/route.odb flow/repair.tcl $$(LAYOUT_SCRIPTS) FORCE
 # two clock gates moved up their tree, and the hold that this costs
 # (record MS3).
 ifneq ($(wildcard flow/nxu_top.fix.tcl),)
-build/nxu_top/fixed.odb: build/nxu_top/repair.odb flow/fix.tcl flow/fix_slew.tcl flow/extract.tcl flow/nxu_top.fix.tcl \
+build/nxu_top/fixed.odb: build/nxu_top/repair.odb flow/fix.tcl flow/edit.tcl flow/fix_slew.tcl flow/extract.tcl flow/nxu_top.fix.tcl \
     flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_top.tcl constraints/nxu_top.func.sdc constraints/nxu_top.sdc \
     $(BANK_VIEWS) FORCE
 	$(call content_stage,nxu_top,fix,$(OPENROAD) -no_init -exit flow/fix.tcl)

@@ -49,7 +49,7 @@ ECO_SCRIPTS := flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_top.t
 # (route.odb is its routed database before the last repair); the top's own
 # repair stage never runs on the ECO layout.
 build/nxu_top_eco/repair.odb: build/nxu_top/final.odb build/nxu_top/synth.v build/nxu_top_eco/synth.v \
-                              flow/eco.tcl flow/eco_patch.py flow/extract.tcl $(ECO_SCRIPTS) FORCE
+                              flow/eco.tcl flow/edit.tcl flow/eco_patch.py flow/extract.tcl $(ECO_SCRIPTS) FORCE
 	$(call content_stage,nxu_top_eco,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 
 build/nxu_top_eco/route.odb: build/nxu_top_eco/repair.odb ;

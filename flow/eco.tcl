@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/stage_report.tcl
+source flow/edit.tcl
 
 # ============================================================================
 # Cells of the patch
@@ -49,19 +50,9 @@ global_route -start_incremental
 # Netlist edits
 # ============================================================================
 
-# Names in the database carry escaped brackets, as the netlist's do
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
 # Every net whose pins change loses its wires and is routed again
 set touched {}
 set new_insts {}
-
-proc touch_net {net} {
-  global touched
-  dict set touched [$net getName] $net
-}
 
 # A base net that loses a base pin is routed again; the nets of new cells
 # are added to the list once the cells are placed
@@ -556,48 +547,10 @@ report_stage_timing eco_groute
 # Extraction runs in a session of its own, as in the repair stage, because
 # in this one it would drop the router's patches from the database (run E5:
 # 7,543 minimum-area markers on M2 at sign-off)
-# Detailed routing of the changed nets can stop on a pin of a net that was
-# not changed, which has no access point left (DRT-1231; on the base of
-# layout T13, the scan input of a link entry register whose neighbours are
-# all base cells). The wires of every signal net of that pin's cell are then
-# taken up as well and routed again with the changed nets, at most three
-# times.
+# Detailed routing of the changed nets retries past DRT-1231 (flow/edit.tcl)
 proc route_and_extract {stage} {
   global build_dir block
-  for {set round 0} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$round >= 3 || [llength $pins] == 0} {
-      error "$stage: $message"
-    }
-    global_route -start_incremental
-    foreach {match pin} $pins {
-      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-        error "$stage: cannot split $pin"
-      }
-      # The router prints the database's name, brackets escaped as they are
-      # kept there
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "$stage: no instance $inst_name"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} continue
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        puts "$stage: [$net getName] of $inst_name routed again for $pin"
-      }
-    }
-    global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_retry_congestion.rpt
-  }
+  detailed_route_changed $stage
   write_db $build_dir/route.odb
   exec openroad -no_init -exit flow/extract.tcl > $build_dir/logs/${stage}_extract.log 2>@1
   file rename -force $build_dir/route.spef $build_dir/$stage.spef

@@ -32,6 +32,7 @@
 source flow/common.tcl
 source flow/$::env(DESIGN).fix.tcl
 source flow/stage_report.tcl
+source flow/edit.tcl
 
 read_db $build_dir/repair.odb
 read_timing_views
@@ -51,15 +52,6 @@ set new_insts {}
 set round_start 0
 set touched [dict create]
 set fix_index 0
-
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc touch_net {net} {
-  global touched
-  dict set touched [$net getName] $net
-}
 
 proc new_inst {prefix master_name} {
   global block db new_insts fix_index
@@ -113,42 +105,7 @@ proc place_and_route {stage} {
   }
   global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
 
-  # Detailed routing can stop on a pin of an unchanged net that has no
-  # access point left (DRT-1231, on the grade top's first fix). The wires of
-  # every signal net of that pin's cell are taken up and routed again with
-  # the changed nets, at most three times, as the ECO stage does.
-  for {set round 0} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$round >= 3 || [llength $pins] == 0} {
-      error "$stage: $message"
-    }
-    global_route -start_incremental
-    foreach {match pin} $pins {
-      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-        error "$stage: cannot split $pin"
-      }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "$stage: no instance $inst_name"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} continue
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        puts "$stage: [$net getName] of $inst_name routed again for $pin"
-      }
-    }
-    global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_retry_congestion.rpt
-  }
+  detailed_route_changed $stage
   write_db $build_dir/fixed.odb
   exec env EXTRACT_STAGE=fixed openroad -no_init -exit flow/extract.tcl > $build_dir/logs/${stage}_extract.log 2>@1
   foreach corner {ss ff} {

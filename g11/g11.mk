@@ -98,7 +98,7 @@ $(G11_VIEW_CHECKS): check-views-g11-%: handoff-g11
 
 # The same stage on the routed grade bank, for its clock pins over the slew
 # bound and its hold misses
-build/nxu_bank_g11/fixed.odb: build/nxu_bank_g11/repair.odb flow/fix.tcl flow/fix_slew.tcl flow/extract.tcl \
+build/nxu_bank_g11/fixed.odb: build/nxu_bank_g11/repair.odb flow/fix.tcl flow/edit.tcl flow/fix_slew.tcl flow/extract.tcl \
     flow/nxu_bank_g11.fix.tcl flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_bank_g11.tcl \
     constraints/nxu_bank_g11.func.sdc constraints/nxu_bank_g11.sdc $(G11_BANK_BASE) FORCE
 	$(call content_stage,nxu_bank_g11,fix,$(OPENROAD) -no_init -exit flow/fix.tcl)
@@ -109,7 +109,7 @@ build/nxu_bank_g11/final.odb: build/nxu_bank_g11/fixed.odb
 # The fix stage's generic steps (open nets, clock pins over the slew bound,
 # setup into the banks, hold chains) on the routed grade top, with settings
 # that name no cell
-build/nxu_top_g11/fixed.odb: build/nxu_top_g11/repair.odb flow/fix.tcl flow/fix_slew.tcl flow/extract.tcl \
+build/nxu_top_g11/fixed.odb: build/nxu_top_g11/repair.odb flow/fix.tcl flow/edit.tcl flow/fix_slew.tcl flow/extract.tcl \
     flow/nxu_top_g11.fix.tcl flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_top_g11.tcl \
     constraints/nxu_top_g11.func.sdc constraints/nxu_top_g11.sdc $(G11_TOP_BASE) $(G11_BANK_VIEWS) FORCE
 	$(call content_stage,nxu_top_g11,fix,$(OPENROAD) -no_init -exit flow/fix.tcl)
