@@ -8,7 +8,7 @@ CI_JOBS  ?= 7
 
 # Two streams run side by side, each a list of checks run one after the
 # other, so that CI stays near 20 minutes on 15 cores
-CI_STREAM_1 := bank-function top-eco-function top-g11-function
+CI_STREAM_1 := bank-function top-eco-function top-g11-function access-bound
 CI_STREAM_2 := top-function bank-flow bank-early top-early bank-targets bank-g11-function invalid-edges
 CI_CHECKS   := $(CI_STREAM_1) $(CI_STREAM_2)
 
@@ -79,6 +79,17 @@ ci-top-early:
 # Floorplan and scan targets of the placed partition
 ci-bank-targets: ci-bank-flow
 	$(MAKE) --no-print-directory check-floorplan-nxu_bank
+
+# The access time of every xclk access against its bound of 7 cycles, in the
+# short bench run of each revision (the bench through sign-off with the
+# probe of tests/faults/access_bound.sh), which must also fail at a bound
+# of 2; make checks runs every bench run
+ci-access-bound:
+	ACCESS_BOUND_DIR=$(CI_OUT)/access_bound_base tests/faults/access_bound.sh short base
+	$(MAKE) --no-print-directory eco-sources
+	ACCESS_BOUND_DIR=$(CI_OUT)/access_bound_eco tests/faults/access_bound.sh short eco
+	$(MAKE) --no-print-directory g11-sources
+	ACCESS_BOUND_DIR=$(CI_OUT)/access_bound_g11 tests/faults/access_bound.sh short g11
 
 # invalid_edges of the ECO's and the grade's bench at eleven xclk periods
 ci-invalid-edges:
