@@ -318,4 +318,23 @@ V17  ``make check-views``, base views, in MS7     PASS at SS, TT and FF, 236 arc
 V18  ``make check-views``, ECO views, in MS7      PASS at SS, TT and FF, 252 arcs
 DRC5 ``--only drc``, seeds 2 to 12 on MS6's grade No marker; 95 of the bank's 144 windows, 645 of the top's 703 in
      bank, 7 to 21 on its grade top               all, with DRC4's seeds 2 to 6 of the top (record DRC2)
+FX1  Fix stages of three levels and the ECO stage same DEF as before from all four (record MS8)
+     rerun with ``flow/edit.tcl``, working folder
+CI20 ``.ci/run`` on a clean clone of 6ce602f,     11 of 11 checks pass in 1,504 s, ``ci-access-bound``
+     three jobs a stream                          included, beside MS8 and MS9
+MS8  ``make -j3 signoff-g11``, ``--release``,     Grade rebuilt: exit 0 in 2 h 10 min; W53, W54 PASS, O30, V19
+     fresh clone of 6ce602f, eight threads        pass; figures, layouts and hand-off set as MS6 (record MS8)
+W53  Grade bank release run in MS8                SIGNOFF PASS, 30 checks; every figure as W48
+W54  Grade top release run in MS8                 SIGNOFF PASS, 31 checks, levels included; figures as W49
+O30  ``make -k checks-g11`` in MS8                All pass, access bound included; same lines as O27
+V19  ``make check-views-g11`` in MS8              PASS at SS, TT and FF, 252 arcs
+MS9  ``make -j3 signoff``, ``--release``, fresh   Release 1.0 rebuilt: exit 0 in 1 h 51 min beside MS8; W55
+     clone of 6ce602f, eight threads              to W57 PASS, O31, O32, V20, V21 pass; as MS7 (record MS8)
+W55  Bank release run in MS9                      SIGNOFF PASS, 30 checks; every figure as W50
+W56  Top release run in MS9                       SIGNOFF PASS, 31 checks; every figure as W51
+W57  ECO top release run in MS9                   SIGNOFF PASS, 32 checks; every figure as W52
+O31  Own checks of the base in MS9                All pass; same lines as O28
+O32  Own checks of the ECO in MS9                 All pass; same lines as O29
+V20  ``make check-views``, base views, in MS9     PASS at SS, TT and FF, 236 arcs
+V21  ``make check-views``, ECO views, in MS9      PASS at SS, TT and FF, 252 arcs
 ==== ============================================ ============================================================

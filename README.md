@@ -62,6 +62,25 @@ committed ones, and every figure equals MS4's. Record MS6 gives both runs;
 `runs/excerpts/release_ms6_ms7.txt` holds their sign-off and own-check
 lines.
 
+**After release 1.1: commit 6ce602f, runs MS8 and MS9.** The fix and ECO
+stages now source one file of shared helpers, `flow/edit.tcl` (database
+names, the list of changed nets, and detailed routing with its DRT-1231
+retries), in place of a copy in each, and CI runs the access-time check's
+short bench run of each revision (CI20). Both release commands ran again on
+fresh clones of commit 6ce602f, in the same way (2026-12-28): MS8
+(`make -j3 signoff-g11 ...`, 20:03:54 to 22:13:52, exit 0) gave SIGNOFF
+PASS for `nxu_bank_g11` (W53, 30 checks) and `nxu_top_g11` (W54, 31
+checks), O30 and V19 passed; MS9 (`make -j3 signoff ...`, 20:03:54 to
+21:54:55, exit 0) gave SIGNOFF PASS for `nxu_bank`, `nxu_top` and
+`nxu_top_eco` (W55 to W57; 30, 31 and 32 checks), O31, O32, V20 and V21
+passed. Every sign-off figure equals MS6's and MS7's, and
+`scripts/compare_builds.sh` found the final DEF and netlist and every file
+of the hand-off sets the same as MS6's and MS7's (26 and 52 files; SPEF but
+for its date, GDS by cells and shapes). Record MS8 gives the runs and
+`runs/excerpts/release_ms8_ms9.txt` their lines. Release 1.1 remains
+commit dd76aa7 and release 1.0 commit f8fc6bb; MS8 and MS9 show that both
+rebuild unchanged at commit 6ce602f.
+
 ![Routed grade top, release 1.1](doc/img/top_g11_routed.png)
 
 The routed grade top of release 1.1, with the routed grade bank drawn into
@@ -210,6 +229,10 @@ section 2.1).
 | SPEF | `LEVEL_ss.spef`, with TT and FF linked to it | The extraction of the routed level (one rule set for every corner) | Equal to the working folder's but for the `*DATE` line |
 | GDS | `LEVEL.gds` | The layout | Same cells and shapes as the working folder's (`scripts/gds_compare.py`, KLayout's `LayoutDiff`); the file carries the date it was written |
 
+Run MS8 built the whole set again at commit 6ce602f, and
+`scripts/compare_builds.sh` found every file of it the same as MS6's, in
+the ways the last column gives (record MS8).
+
 ## Build and test
 
 The flow needs the tools of the machine image: Yosys (with `read_slang`),
@@ -235,8 +258,12 @@ stream, it passed in 17 minutes on a clean clone of 3452e2b alongside a
 layout run (CI17), and in 18 minutes on 7b049a2 alone (CI18). Since the
 corrected bench, CI also runs the grade's mutants and coverage and
 `make check-invalid-edges`, and it passed 10 of 10 checks in 27 minutes on
-a clean clone of 40ec60e alongside the grade's sign-off runs (CI19). Other
-targets are listed below.
+a clean clone of 40ec60e alongside the grade's sign-off runs (CI19). Since
+commit 6ce602f it also runs the access-time check's short bench run of the
+base, the ECO revision and the grade (`ci-access-bound`), and it passed 11
+of 11 checks in 25 minutes on a clean clone of 6ce602f at three jobs a
+stream, beside the release runs MS8 and MS9 (CI20). Other targets are
+listed below.
 
 | Target | What it builds or checks |
 |---|---|
@@ -295,7 +322,8 @@ the grade's `g11/rtl.patch` changes only `rtl/top/nxu_seq.sv` and
 ## Open items
 
 Release 1.1 is made. These items stay open at release 1.1, each with its
-figure and the run that gave it:
+figure and the run that gave it; the one on helper code was closed after
+it, as its entry says:
 
 * The top's clock slew: 57.9 ps at TT against the limit of 60 ps, at
   `clkbuf_branch_25/A` (own check in MS6, O27). The closing ECO's
@@ -319,11 +347,13 @@ figure and the run that gave it:
   registers (63 ps early at SS in GT5); the closing ECO's port skew step
   delays their clock pins by BUFx2 cells (GT6), and only then does sign-off
   read 28.2 ps against 45.5 ps (W49).
-* Helper code shared by copy: `flow/fix.tcl` repeats helper procedures and
-  the delay-chain logic of `flow/eco.tcl`, and the grade's closing ECO
-  stages use `flow/fix.tcl` too. They were not merged into one file that
-  both source, so that the routes of the layouts on record (release 1.0 and
-  MS6) stay as they are; a merge needs a new release run after it.
+* Helper code shared by copy: closed after release 1.1. The helper
+  procedures and the routing retries of `flow/fix.tcl` and `flow/eco.tcl`
+  are one file, `flow/edit.tcl`, since commit 9aa31ed, and MS8 and MS9
+  rebuilt both releases unchanged with it (record MS8). The two stages'
+  hold-chain rules stay apart, because they differ (four times the chain's
+  delay in setup kept by the fix stage, twice by the ECO stage); merging
+  them would change the layouts.
 * Partial DRC window coverage: sign-off's DRC checks a sample of each
   die's 10 um windows (36 of the bank's 144 and 141 of the top's 703 at
   the default seed, W48 and W49). With further seeds on MS6's layouts no
@@ -348,10 +378,6 @@ Release 1.0:
   by the ECO's two SLVT inverters, both found by reading flat paths (record
   MS3); a next base revision should carry those terms into the views, so
   that the flow repairs against them.
-* The fix stage (`flow/fix.tcl`) repeats helper procedures and the
-  delay-chain logic of `flow/eco.tcl`, which should move to one shared
-  file; they were not merged, so that the ECO stage's routes stay those of
-  the layouts on record.
 * The bank's timing views were written with the SDC's 5 fF on every output
   and a BUFx2 at every input. `make check-views` allows for both arc by arc
   (V1), and for 2.0 ps more on arcs through a bank pin, where the views lump
@@ -359,8 +385,10 @@ Release 1.0:
   without them would move the top, so it waits for the next base revision.
 * The access-time check runs the bench through `signoff run --only bench`
   with a probe bound into the register block, because the bench itself may
-  not reach inside the design. It runs in `make checks` and
-  `make checks-eco` on both revisions (O18, O19), not in CI.
+  not reach inside the design. Every bench run is checked in
+  `make checks` and `make checks-eco` (O18, O19). Since commit 6ce602f CI
+  runs the short run of each revision, the base, the ECO and the grade
+  (`ci-access-bound`, CI20), and not the longer ones.
 * The ECO stage mends slew on the nets it changed only by moving their
   drivers to SLVT in place; a net still over 300 ps at SS after that stops
   the stage, since a stronger drive would need a new route. The margins of
