@@ -215,11 +215,42 @@ at seeds 18 to 21, and the bank's to 1 or 2 from seed 8, so the draw
 returns to windows already checked: the bank's 49 and the top's 58 windows
 that remain were not reached, and more seeds would add few of them.
 
-5. Not run
+5. Seeds up to 12 on the layouts of release 1.0 rebuilt (DRC6)
+==============================================================
+
+DRC6 ran the ``drc`` check alone at three jobs on the layouts that run MS9
+built in the clone of commit 6ce602f (record MS8), whose final DEF, netlist
+and hand-off sets equal MS7's, with the default-seed clips of MS9's own
+sign-off runs, up to five runs at a time, beside MS8 at first::
+
+    signoff run signoff/LEVEL.toml --only drc --seed N -j 3 --out build/drc_seeds/LEVEL_sN
+
+DRC4's clips were not kept, so seeds 2 to 6 ran again; they gave DRC4's
+stock markers and new windows on all three layouts. Two queues of runs
+overlapped: a second start of seeds 7 and 8 was
+refused by sign-off as the folder was in use, and it left the first run's
+result in place; the second starts of the base top's seed 11 and the ECO
+top's seed 10 were stopped part way, so those two seeds are not counted.
+Every counted run passed ``drc`` with no marker; the GDS matched the
+database.
+
+==========  ==================  =====================  ================  =====
+Level       Windows on the die  Seeds                  Distinct windows  Share
+==========  ==================  =====================  ================  =====
+bank        144                 default, 2-10          90                62%
+base top    703                 default, 2-10, 12      526               75%
+ECO top     703                 default, 2-9, 11, 12   516               73%
+==========  ==================  =====================  ================  =====
+
+New windows a seed fell to 2 or 3 on the bank from seed 8 and to about 20
+on the tops from seed 9. Stock markers per top seed lay between 96,205 and
+101,178.
+
+6. Not run
 ==========
 
-* The layouts of release 1.0 have only the seeds of DRC4 (default and 2 to
-  5 or 6), so about half of each of their dies' windows have never been
-  checked.
+* On the layouts of release 1.0, 54 of the bank's 144 windows, 177 of the
+  base top's 703 and 187 of the ECO top's 703 have never been checked
+  (DRC6).
 * 49 of the grade bank's 144 windows and 58 of the grade top's 703 have
   never been checked.

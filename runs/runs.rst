@@ -337,4 +337,6 @@ O31  Own checks of the base in MS9                All pass; same lines as O28
 O32  Own checks of the ECO in MS9                 All pass; same lines as O29
 V20  ``make check-views``, base views, in MS9     PASS at SS, TT and FF, 236 arcs
 V21  ``make check-views``, ECO views, in MS9      PASS at SS, TT and FF, 252 arcs
+DRC6 ``--only drc``, seeds 2 to 12 on MS9's bank, No marker; 90 of the bank's 144 windows, 526 and 516 of the
+     base top and ECO top                         tops' 703 (record DRC2)
 ==== ============================================ ============================================================

@@ -360,8 +360,9 @@ it, as its entry says:
   marker was found on 95 of the grade bank's windows (66%, seeds up to 12)
   and 645 of the grade top's (92%, seeds up to 21); the other 49 and 58
   windows are unchecked, and the draw now returns to checked windows
-  (DRC5, record DRC2). Release 1.0's layouts have about half their windows
-  checked (DRC4).
+  (DRC5, record DRC2). On release 1.0's layouts as MS9 rebuilt them, 90 of
+  the bank's 144 windows, 526 of the base top's 703 and 516 of the ECO
+  top's 703 were checked with no marker (DRC6, seeds up to 12).
 * The corrected bench places the ABORT and the VALID clear by the clock
   periods that it measures, and has been run from 0.40 to 2.5 ns (IE1). A
   placement clear of the clock edges by 50 ps is found within 2,500 `xclk`
