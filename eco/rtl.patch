@@ -58,16 +58,16 @@
    logic        sequence_clk;
  
    // Ack rises one cycle after the answer is registered, to have the answer
-@@ -387,7 +398,7 @@
-   );
+@@ -388,7 +399,7 @@
  
    always_ff @(posedge answer_clk) begin
--    resp_rdata_q <= answer_data & {32{rst_n}};
-+    resp_rdata_q <= (answer_data & {32{rst_n}}) | {18'b0, inv_cause_rdata, 4'b0, inv_rdata};
+     resp_error_q <= exec & refused;
+-    resp_rdata_q <= answer_data;
++    resp_rdata_q <= answer_data | {18'b0, inv_cause_rdata, 4'b0, inv_rdata};
    end
  
    // ==========================================================================
-@@ -413,6 +424,7 @@
+@@ -414,6 +425,7 @@
      if (reset) begin
        trig_en   <= 1'b0;
        bp_en     <= 1'b0;
@@ -75,7 +75,7 @@
        rx_wait   <= '0;
        break_ptr <= '0;
        irq_en_q  <= '0;
-@@ -420,6 +432,7 @@
+@@ -421,6 +433,7 @@
        if (write_ctrl) begin
          trig_en <= wdata_q[0];
          bp_en   <= wdata_q[1];
@@ -83,7 +83,7 @@
          rx_wait <= wdata_q[11:8];
        end
        if (write_break) begin
-@@ -490,6 +503,11 @@
+@@ -491,6 +504,11 @@
    logic [DIMS-1:0] missing_q;
    logic            done_q;
    logic            irq_next;
@@ -95,7 +95,7 @@
    logic            status_en;
    logic            status_clk;
  
-@@ -497,8 +515,14 @@
+@@ -498,8 +516,14 @@
                    | (irq_en_q[1] & done_q)
                    | (irq_en_q[2] & ((overflow_q != '0) | (missing_q != '0)));
  
@@ -112,7 +112,7 @@
  
    nxu_clock_gate #(.DRIVE(3)) u_gate_status (
      .clk     (xclk),
-@@ -514,11 +538,19 @@
+@@ -515,11 +539,19 @@
        missing_q  <= '0;
        done_q     <= 1'b0;
        irq_q      <= 1'b0;
@@ -132,7 +132,7 @@
      end
    end
  
-@@ -556,4 +588,17 @@
+@@ -557,4 +589,17 @@
  
    assign register_rdata = (offset[5:4] == 2'b00) ? register_value[offset[3:0]] : '0;
  

@@ -95,12 +95,12 @@ reason = "request and acknowledge of the four-phase handshake, the busy and inte
 [[crossing]]
 scheme = "qualified"
 from   = ["req_write_reg", "req_addr[*]_reg", "req_wdata[*]_reg"]
-reason = "the request's direction, address and data are held from before the request rises until the acknowledge is seen, and xclk samples them only when the synchronised request allows it (spec 6.1)"
+reason = "the request's direction and address are loaded only when a transfer is accepted, and its data only in that transfer's first data-phase cycle, both before the request rises; no reset loads them, and the next transfer cannot be accepted before xclk has taken them at the edge that its synchronised request allows (spec 6.1)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["resp_error_reg", "resp_rdata[*]_reg"]
-reason = "the response is held by the xclk side from before the acknowledge rises until the request falls, and hclk samples it only when the synchronised acknowledge allows it (spec 6.1)"
+reason = "the response is loaded one xclk cycle before the acknowledge rises and held, through an xclk reset too, until the next request is taken, which hclk raises only after the acknowledge has fallen; hclk samples it only when the synchronised acknowledge allows it (spec 6.1)"
 
 [[crossing]]
 scheme = "reset"

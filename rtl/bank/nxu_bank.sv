@@ -198,10 +198,13 @@ module nxu_bank
   logic [MACRO_BITS-1:0]   port_wdata;
   logic [MACRO_BITS-1:0]   port_wmask;
 
+  // A cluster word that the top's ports took at the last edge before the
+  // reset acts is still written at the reset edge. No other word is pending
+  // in reset, since the ports stay closed until after it.
   assign port_read      = cfg_value_read | clu_value_read;
   assign port_write     = cfg_value_write | clu_value_write;
   assign port_ren       = (cfg_value_ren | clu_value_ren) & {VALUE_MACROS{xrst_n}};
-  assign port_wen       = (cfg_value_wen | clu_value_wen) & {VALUE_MACROS{xrst_n}};
+  assign port_wen       = (cfg_value_wen & {VALUE_MACROS{xrst_n}}) | clu_value_wen;
   assign port_read_row  = cfg_value_read ? cfg_value_row : clu_read_row;
   assign port_write_row = cfg_value_write ? cfg_value_row : clu_write_row;
   assign port_wdata     = cfg_value_write ? cfg_value_wdata : clu_write_data;

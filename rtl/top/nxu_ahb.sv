@@ -98,12 +98,13 @@ module nxu_ahb (
 
   assign hold_reset = reset & ~accept & ~fresh_q;
 
-  // Request address, held through the reset cycles that follow a transfer
-  // taken during reset
+  // Request address, loaded only by an accepted transfer. The xclk side can
+  // still be taking a request that a reset of this side abandoned, so the
+  // reset must leave the request registers alone.
   logic address_en;
   logic address_clk;
 
-  assign address_en = hold_reset | accept;
+  assign address_en = accept;
 
   nxu_clock_gate #(.DRIVE(2)) u_gate_address (
     .clk     (hclk),
@@ -121,7 +122,7 @@ module nxu_ahb (
   logic wdata_en;
   logic wdata_clk;
 
-  assign wdata_en = reset | ((state_q == AHB_DATA) & req_write_q);
+  assign wdata_en = (state_q == AHB_DATA) & req_write_q;
 
   nxu_clock_gate #(.DRIVE(4)) u_gate_wdata (
     .clk     (hclk),

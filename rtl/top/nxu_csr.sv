@@ -310,7 +310,6 @@ module nxu_csr
       seen_low_q        <= 1'b0;
       ack_q             <= 1'b0;
       busy_q            <= 1'b0;
-      resp_error_q      <= 1'b0;
       cmd_open          <= 1'b0;
       cmd_abort         <= 1'b0;
       clu_reset         <= 1'b0;
@@ -344,7 +343,6 @@ module nxu_csr
           state_q           <= CSR_EXEC;
         end
         CSR_EXEC: begin
-          resp_error_q <= refused;
           if (answer) begin
             state_q <= CSR_RESP;
           end else if (region_list_q) begin
@@ -373,11 +371,13 @@ module nxu_csr
     end
   end
 
-  // Answer data, held until the next request
+  // Answer, held until the next request takes its place. The reset leaves
+  // it alone, because the AHB side can still see the acknowledge of the
+  // last answer for two hclk edges after the reset has cleared it.
   logic answer_en;
   logic answer_clk;
 
-  assign answer_en = reset | answer;
+  assign answer_en = ~reset & answer;
 
   nxu_clock_gate #(.DRIVE(4)) u_gate_answer (
     .clk     (xclk),
@@ -387,7 +387,8 @@ module nxu_csr
   );
 
   always_ff @(posedge answer_clk) begin
-    resp_rdata_q <= answer_data & {32{rst_n}};
+    resp_error_q <= exec & refused;
+    resp_rdata_q <= answer_data;
   end
 
   // ==========================================================================
