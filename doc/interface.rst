@@ -39,8 +39,8 @@ Port                     Dir   Width  Function
 ``lnk_start``            in    1      Starts the schedule of every board in one cycle.
 =======================  ====  =====  ==================================================
 
-A word sampled with ``lnk{d}_rx_vld`` high while the link is open (from the
-edge after the start edge ``S`` until completion or abort) enters the link's
+A word sampled with ``lnk{d}_rx_vld`` high while the link is open (from edge
+``S + 2`` until completion or abort) enters the link's
 input register at that edge. Word ``k`` of a schedule is on
 ``lnk{d(k)}_tx_data`` in the cycle after edge ``t0 + k + 4``, where
 ``t0 = S + 1`` and ``S`` is the edge at which ``lnk_start`` is sampled high in
@@ -75,7 +75,8 @@ The ports move words only in the idle state. ``ld_rdy`` and ``ul_vld`` follow
 a registered copy of the state, so they fall one edge after the unit leaves
 the idle state and rise no earlier than one edge after it returns. A
 handshake at that first edge completes, and its word is written before any
-schedule access. Both are low while the ``xclk`` side is in reset.
+schedule access. Both are low while the ``xclk`` side is in reset (spec 6.2
+gives the edges), and a load word taken at the last edge before is written.
 
 Once ``ul_vld`` is high it stays high with the same data until the word
 moves, unless the unit leaves the idle state or ``CLU_RESET`` is written. The
@@ -113,11 +114,15 @@ and completes with wait states (``ahb_hreadyout`` low) until the ``xclk``
 side answers. An ERROR is given in two cycles as AHB-Lite requires. A
 transfer gets ERROR when its size or alignment is wrong, its address is not
 mapped, it is not allowed in the present state (section 4), or the ``xclk``
-side is in reset. While the synchronised ``hclk`` reset is active (from at most two ``hclk``
-edges after ``hrst_n`` falls until two edges after it rises),
-``ahb_hreadyout`` is high, ``ahb_hresp`` low and no transfer is accepted. A
-transfer accepted in the two edges before it is carried out or ended by the
-reset, and the master must not count on its outcome.
+side is in reset. Write data are sampled at the end of the first
+data-phase cycle.
+
+From the third ``hclk`` edge after ``hrst_n`` falls, ``ahb_hreadyout`` is
+high and ``ahb_hresp`` low until a transfer is accepted. A transfer whose
+address phase ends at any ``hclk`` edge after ``hrst_n`` rises is served. A
+transfer in progress when ``hrst_n`` falls is carried out with its own
+address and data, or not at all, and the master must not count on its
+outcome.
 
 2.4 Clocks, resets and test
 ---------------------------
@@ -151,7 +156,7 @@ addresses give ERROR.
 ===============  ==========================  ===========================================
 Address          Region                      Word address
 ===============  ==========================  ===========================================
-0x0000 - 0x00FF  Registers (section 3.2)     offset
+0x0000 - 0x0043  Registers (section 3.2)     offset
 0x0400 - 0x07FF  Send lists                  ``0x0400 + 256 d + 4 s``, bits 27:0
 0x0800 - 0x0BFF  Receive lists               ``0x0800 + 256 d + 4 s``, bits 27:0
 0x4000 - 0x7FFF  Value memory                ``0x4000 + 4096 b + 32 r + 4 w``
@@ -183,7 +188,7 @@ Offset  Name         Bits    Field          Access  Function
 \                    2       INV_EN         RW      Freeze on an invalid word (ECO revision;
                                                     reads 0 in the base revision)
 \                    11:8    RX_WAIT        RW      Read delay ``RD = 6 + RX_WAIT``
-0x08    CMD          0       OPEN           WO      Idle to ready; opens the link inputs
+0x08    CMD          0       OPEN           WO      Idle to ready
 \                    1       ABORT          WO      Any state to idle
 \                    2       CLU_RESET      WO      Clears both cluster pointers of every bank
 0x0C    STATUS       1:0     STATE          RO      0 idle, 1 ready, 2 running, 3 frozen
@@ -226,8 +231,8 @@ Offset  Name         Bits    Field          Access  Function
 \                    8:0     \-             RO      Base revision: reserved, reads 0
 ======  ===========  ======  =============  ======  =============================================
 
-All fields not listed read as zero and ignore writes. The reset value of
-every RW and W1C field is zero. A write of a step count above 64 gives ERROR and changes nothing. The
+All fields not listed read as zero and ignore writes. After ``xrst_n``
+every field except ID reads zero. A write of a step count above 64 gives ERROR and changes nothing. The
 registers have no side effect on read.
 
 4. Access rules
@@ -254,7 +259,8 @@ Read of a list or the value memory            OKAY     OKAY     ERROR    OKAY
 Write of a list or the value memory           OKAY     ERROR    ERROR    ERROR
 ============================================  =======  =======  =======  =======
 
-Writes to read-only registers are ignored with OKAY. Every access while the
+OPEN with CLU_RESET and no ABORT does both. Writes to read-only registers
+are ignored with OKAY. Every access while the
 ``xclk`` side is in reset gives ERROR. A write that meets the start of an
 ``xclk`` reset can have been performed although it ends with ERROR.
 
@@ -278,15 +284,16 @@ Cluster load and unload of one word                    The order is free.
 Cluster handshake at the edge after leaving idle       The transfer completes.
 Word arriving at a full buffer with no read            The word is dropped and ``RX_OVERFLOW`` is set.
 AHB access in the cycles after ``xrst_n`` rises        ERROR for at most five ``hclk`` cycles, then OKAY.
-Transfer in flight when ``xrst_n`` falls               ERROR. A write may still have been performed.
+Transfer in flight when ``xrst_n`` falls               ERROR, unless the ``xclk`` side answered it before
+                                                       its reset acted; it then ends with that answer. A
+                                                       write may have been performed in either case.
 =====================================================  ======================================================
 
 4.3 Timing of commands and status
 ---------------------------------
 
-A command or register write takes effect at the first ``xclk`` edge after
-the ``xclk`` side performs the access, and the access rules of section 4.1 use
-the state in that cycle. A sticky status bit is set at the edge after its
+The access rules of section 4.1 use the state in the cycle before edge
+x + 4 (below), for a command as for a register write. A sticky status bit is set at the edge after its
 event, except ``DONE``, which is set at the completion edge, and ``VALID`` of
 ``INV_STATUS``, which is set at the freeze edge. ``CAUSE_TRIG`` and
 ``CAUSE_BP`` read as the frozen flag ANDed with the enable and the flag that
@@ -376,4 +383,5 @@ The bank's ``clu_ld_rdy`` and ``clu_ul_vld`` come from its registers alone and
 are not closed by ``xrst_n``. The top closes both with the synchronised reset
 at its cluster ports, so that no path runs from the bank's reset pin across
 the bank to its cluster pins. A transfer that the bank sees at the edge where
-the reset acts is cleared by that reset.
+the reset acts is cleared by that reset, and a word that it took at the edge
+before is written at that edge.

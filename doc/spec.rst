@@ -125,7 +125,8 @@ unit loses nothing, and a stray word that arrives while it waits for
 ``lnk_start`` never becomes word 0. The word in a link's input register is written into that link's
 buffer at the next edge, unless it is read at that edge. When the buffer holds
 four words and no word is read at that edge, the arriving word is dropped and
-the sticky bit ``RX_OVERFLOW[d]`` is set.
+the sticky bit ``RX_OVERFLOW[d]`` is set. This holds at a completion or abort
+edge too.
 
 The receive side reads word ``k`` at edge ``t0 + RD + k``, where the read
 delay ``RD = 6 + RX_WAIT`` and ``RX_WAIT`` is a field of the control register
@@ -134,7 +135,8 @@ buffer is empty, the word in the link's input register (fall-through). The
 word is loaded into the aligned-word register ``aw_data`` with ``aw_vld`` set,
 and the receive pointer loads ``(d(k), s(k))`` at the same edge. If neither
 holds a word, ``aw_vld`` is cleared, nothing is written for that step, and the
-sticky bit ``RX_MISSING[d(k)]`` is set.
+sticky bit ``RX_MISSING[d(k)]`` is set. ``aw_vld`` is loaded at every edge that
+is not frozen, and is set only when a word enters ``aw_data``.
 
 The receive path has a fixed latency of 3 cycles from the aligned-word
 register to the value write.
@@ -247,7 +249,9 @@ the receive side would never complete.
 state, ``frozen_q``, both pointers, the pipeline valid bits, the flags and
 ``aw_vld``, and empties and closes the alignment buffers. It keeps the lists,
 the value memory, the configuration registers, ``aw_data`` and the sticky
-status bits. After an abort, software waits until every peer has stopped
+status bits. A value write of the schedule due at the abort edge is made
+unless the unit is frozen. One due at the edge at which the ``xclk`` reset
+acts is not made. After an abort, software waits until every peer has stopped
 sending, then writes ``OPEN`` on every board. Words that arrive before the
 next start edge are discarded and never taken as words of the next schedule.
 Because a word still in a cable arrives after its sender has stopped, the
@@ -285,9 +289,14 @@ hclk    2.500 ns   AHB-Lite slave, asynchronous to xclk
 Data from ``hclk`` enter ``xclk`` only through a four-phase
 request/acknowledge handshake, with two-stage synchronisers on the request,
 the acknowledge, the interrupt and the reset status. The request's address and
-data are held stable from before the request rises until the acknowledge is
-seen, so they are sampled in ``xclk`` only when the synchronised request
-allows it.
+direction are loaded when the transfer is accepted and its write data in the
+first data-phase cycle, both before the request rises, and no reset loads
+them. They are therefore stable when ``xclk`` takes them at the edge that the
+synchronised request allows, also when an ``hclk`` reset abandons the
+request. The answer is loaded one ``xclk`` cycle before the acknowledge rises
+and held, through an ``xclk`` reset too, until the next request is taken, so
+an acknowledge that the ``hclk`` side still sees after the ``xclk`` reset
+comes with its own answer.
 
 6.2 Resets
 ----------
@@ -298,8 +307,14 @@ then used synchronously, because the kit's scan flip-flops have no
 asynchronous reset. The ``xclk`` reset passes one more register after its
 synchroniser, so that the register which closes the cluster ports can be
 loaded from the synchroniser and placed beside the ports, at the same edge as
-the rest of the ``xclk`` side. The ``xclk`` side therefore enters and leaves
-reset three edges after ``xrst_n`` changes. While the synchronised ``xclk`` reset is active every
+the rest of the ``xclk`` side. The synchronised reset is active from the
+third ``xclk`` edge after ``xrst_n`` falls to the third edge after it rises, so
+registers take their reset values at the fourth edge after the fall and run
+again from the fourth edge after the rise. The cluster ports close at the
+third edge after the fall, so that edge is the last at which a word moves
+and an unload word offered after it is withdrawn. A load word taken at that
+edge is written at the fourth. The ports open again after the fourth edge
+after the rise. While the synchronised ``xclk`` reset is active every
 clock gate in the top and the banks is open and ``frz`` is forced low, so a
 reset always clears a freeze.
 
@@ -317,8 +332,11 @@ Reset                        Outcome
                              link registers, configuration and status registers
                              and cluster ports return to their reset values. Lists
                              and value memory keep their contents. AHB transfers
-                             end with ERROR while the ``xclk`` side is in reset,
-                             and a transfer in flight ends with ERROR. Cluster
+                             end with ERROR while the ``xclk`` side is in reset.
+                             A transfer in flight ends with ERROR, unless the
+                             ``xclk`` side answered it before its reset acted;
+                             it then ends with that answer. A write may have
+                             been performed in either case. Cluster
                              ports hold ``ld_rdy`` and ``ul_vld`` low and link
                              words are ignored.
 ``hrst_n`` alone             The AHB slave and the ``hclk`` half of the crossing
@@ -330,8 +348,6 @@ Both                         Both of the above.
 
 After ``xrst_n`` rises, an AHB transfer can still end with ERROR for up to
 five ``hclk`` cycles, until the AHB side sees the ``xclk`` side out of reset.
-A transfer that ends with ERROR because of an ``xclk`` reset may still have
-been performed, since the access and the reset can meet at one edge.
 
 The minimum reset length holds only because every access is bounded in
 ``xclk``. The ``xclk`` side acknowledges an access within 7 ``xclk`` cycles
