@@ -155,6 +155,16 @@ build/%/repair.odb: build/%/route.odb flow/repair.tcl $$(LAYOUT_SCRIPTS) FORCE
 # (flow/fix.tcl), and its finish stage reads fixed.odb. The top has them:
 # two clock gates moved up their tree, and the hold that this costs
 # (record MS3).
+# The bank has them too: clock pins over the slew bound, setup from its
+# inputs against sign-off's reference, and hold chains.
+ifneq ($(wildcard flow/nxu_bank.fix.tcl),)
+build/nxu_bank/fixed.odb: build/nxu_bank/repair.odb flow/fix.tcl flow/edit.tcl flow/fix_slew.tcl flow/extract.tcl flow/nxu_bank.fix.tcl \
+    flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_bank.tcl constraints/nxu_bank.func.sdc constraints/nxu_bank.sdc FORCE
+	$(call content_stage,nxu_bank,fix,$(OPENROAD) -no_init -exit flow/fix.tcl)
+
+build/nxu_bank/final.odb: build/nxu_bank/fixed.odb
+endif
+
 ifneq ($(wildcard flow/nxu_top.fix.tcl),)
 build/nxu_top/fixed.odb: build/nxu_top/repair.odb flow/fix.tcl flow/edit.tcl flow/fix_slew.tcl flow/extract.tcl flow/nxu_top.fix.tcl \
     flow/common.tcl flow/kit.tcl flow/stage_report.tcl flow/nxu_top.tcl constraints/nxu_top.func.sdc constraints/nxu_top.sdc \
