@@ -639,11 +639,14 @@ Total before timing and hold repair            about 113
 11. RTL freeze
 ==============
 
-The RTL of the base revision is frozen at commit a8a1b85. It is the RTL that
-the layouts and sign-off runs of the run table from R4 and T6 onwards were
-built from. A later change to ``rtl/`` needs a reason from a report, a
-review finding or a failing test, named in its commit, and the ECO changes
-the frozen RTL only through the patch in ``eco/``.
+The RTL of the base revision was frozen at commit a8a1b85, from which the
+layouts and sign-off runs of the run table from R4 and T6 to MS9 were
+built, releases 1.0 and 1.1 included. Commit f76d878 changed it once, to
+mend three faults of the reset and crossing logic that tests of the bench
+showed (``nxu_ahb``, ``nxu_csr`` and ``nxu_bank``), and the layouts from run
+MS10 onwards are built from it. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, named in its commit,
+and the ECO changes the frozen RTL only through the patch in ``eco/``.
 
 The frozen floorplan is given in the next table.
 

@@ -38,6 +38,12 @@ set utilization       0.48
 set tap_fraction      0.0035
 set tap_distance      25
 
+# Since the RTL change after the freeze (commit f76d878) the outline is kept
+# at that of releases 1.0 and 1.1, 1,574 sites of 0.054 um: the area rule
+# gave 1,572 sites for the changed netlist, and the top, the ECO and the
+# chip's floorplan take the partition at its frozen size.
+set fixed_core_width  84.996
+
 # Pins in the order of the strip above, with xclk at the centre
 set north_pin_pitch   0.240
 set north_west_ports  {scan_en scan_in* scan_out* cfg_req cfg_wr cfg_space* cfg_index* cfg_word* cfg_wdata* cfg_ack cfg_rdata* clu_reset tx_vld tx_ptr* tx_row* gth_bits*}
