@@ -7,11 +7,13 @@
 # timing and slew reports. No clock pin is named.
 set fix_clock_advance {}
 
-# Clock pins over 55 ps at TT get a buffer of their own (the limit is 60 ps
-# at TT). Hold misses under 5 ps at FF or SS get delay cells, since flat
+# Only clock pins over the limit of 60 ps at TT get a buffer of their own,
+# since the new buffer loads the net above it: on the first bank of run
+# MS11 a BUFx8 took two pins of 55 to 60 ps and left its own input at
+# 85.7 ps. Hold misses under 5 ps at FF or SS get delay cells, since flat
 # timing reads hold inside a bank 4 to 6 ps worse than alone.
-set fix_clock_slew    55
-set fix_clock_buffer  BUFx8_ASAP7_75t_L
+set fix_clock_slew    60
+set fix_clock_buffer  BUFx4_ASAP7_75t_L
 set fix_hold_target   5
 
 # Paths from the inputs keep 5 ps at SS against sign-off's reference, and
