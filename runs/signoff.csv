@@ -21,18 +21,18 @@ nxu_bank_g11,bench_rx_bits_per_cycle,64
 nxu_bank_g11,bench_tx_bits_per_cycle,64
 nxu_bank_g11,bench_workload_from_ns,179958
 nxu_bank_g11,bench_workload_to_ns,182173
-nxu_bank_g11,cell_area_um2,2631.59
+nxu_bank_g11,cell_area_um2,2630
 nxu_bank_g11,core_area_um2,13103.8
 nxu_bank_g11,die_area_um2,13625.1
 nxu_bank_g11,excepted_endpoints,0
 nxu_bank_g11,exceptions,2
-nxu_bank_g11,hold_slack_ns,0.002501
+nxu_bank_g11,hold_slack_ns,0.006046
 nxu_bank_g11,period_ns,0.909
-nxu_bank_g11,power_mw,45.0609
-nxu_bank_g11,setup_slack_ns,0.009182
-nxu_bank_g11,synth_cells,21022
+nxu_bank_g11,power_mw,45.0755
+nxu_bank_g11,setup_slack_ns,0.011595
+nxu_bank_g11,synth_cells,20885
 nxu_bank_g11,timed_endpoints,5048
-nxu_bank_g11,wire_length_um,312313
+nxu_bank_g11,wire_length_um,315477
 nxu_top,bench_cycles,228539
 nxu_top,bench_rx_bits_per_cycle,64
 nxu_top,bench_tx_bits_per_cycle,64
