@@ -457,7 +457,7 @@
        end
 --- a/tb/nxu_tb.sv
 +++ b/tb/nxu_tb.sv
-@@ -339,10 +339,15 @@
+@@ -345,10 +345,15 @@
    typedef struct {
      longint    arrive;
      bit [63:0] data;
@@ -473,7 +473,7 @@
    int         cable      [4] = '{default: 0};
    int         peer_steps [4] = '{default: 0};
    bit         peers_follow   = 1'b1;
-@@ -372,6 +377,7 @@
+@@ -378,6 +383,7 @@
        for (int s = 0; s < peer_steps[d]; s++) begin
          entry.arrive = start_edge + 6 + k + cable[d];
          entry.data   = peer_words[k];
@@ -481,7 +481,7 @@
          peer_queue[d].push_back(entry);
          k++;
        end
-@@ -551,8 +557,9 @@
+@@ -557,8 +563,9 @@
      if (start_cycles > 0) begin
        drive_start = 1'b1;
        if (!start_seen) begin
@@ -493,7 +493,7 @@
          if (peers_follow) begin
            peers_schedule(next_edge);
          end
-@@ -563,14 +570,17 @@
+@@ -569,14 +576,17 @@
      end
      lnk_start = drive_start;
  
@@ -512,7 +512,7 @@
          void'(peer_queue[d].pop_front());
          if (measure_on && model.state != IDLE) begin
            rx_words++;
-@@ -579,6 +589,10 @@
+@@ -585,6 +595,10 @@
            end
            rx_last = next_edge;
          end
@@ -523,7 +523,7 @@
        end else begin
          drive_rx_valid[d] = 1'b0;
          if (model.state != IDLE) begin
-@@ -588,6 +602,15 @@
+@@ -594,6 +608,15 @@
        if (model.state != IDLE) begin
          drive_rx_inv[d] = random64() & 1;
        end
@@ -539,7 +539,7 @@
      end
  
      // Cluster
-@@ -672,6 +695,7 @@
+@@ -678,6 +701,7 @@
        for (int d = 0; d < DIMS; d++) begin
          model.in_rx_valid[d] = drive_rx_valid[d];
          model.in_rx_data[d]  = drive_rx_data[d];
@@ -547,7 +547,7 @@
        end
        for (int b = 0; b < BANKS; b++) begin
          model.in_load[b]      = take_load[b];
-@@ -767,10 +791,11 @@
+@@ -773,10 +797,11 @@
      if (!window_active) begin
        return;
      end
@@ -561,7 +561,7 @@
      end
      window_sample();
    endfunction
-@@ -821,11 +846,21 @@
+@@ -827,11 +852,21 @@
      end
      if (response == OKAY) begin
        if (is_register(request.addr, REG_CMD) && request.wdata[1]) begin
@@ -584,7 +584,7 @@
        end else begin
          if (model.window_open) begin
            model.close_window();
-@@ -912,6 +947,10 @@
+@@ -918,6 +953,10 @@
        if (is_register(request.addr, REG_STATUS)) begin
          model.settle_status(rdata, window_start_edge);
        end
@@ -595,7 +595,7 @@
      end
      window_active  = 1'b0;
      command_window = 1'b0;
-@@ -1320,9 +1359,9 @@
+@@ -1326,9 +1365,9 @@
  
    task automatic program_unit(input int s0, input int s1, input int s2, input int s3, input int wait_cycles,
                                input bit trig_on, input bit bp_on, input int break_dim = 0, input int break_step = 0,
@@ -607,7 +607,7 @@
      post_write(16'(REG_BREAK), {22'h0, 2'(break_dim), 2'h0, 6'(break_step)});
      post_write(16'(REG_TRIG_LO), trig[31:0]);
      post_write(16'(REG_TRIG_HI), trig[63:32]);
-@@ -1349,6 +1388,7 @@
+@@ -1355,6 +1394,7 @@
      post_read(16'(REG_AW_LO));
      post_read(16'(REG_AW_HI));
      post_read(16'(REG_FLAGS));
@@ -615,7 +615,7 @@
      ahb_drain();
    endtask
  
-@@ -1391,8 +1431,8 @@
+@@ -1397,8 +1437,8 @@
      reg_write(16'(REG_STEPS), {1'b0, 7'(s3), 1'b0, 7'(s2), 1'b0, 7'(s1), 1'b0, 7'(s0)});
    endtask
  
@@ -626,7 +626,7 @@
    endtask
  
    task automatic set_break(input int break_dim, input int break_step);
-@@ -1448,6 +1488,7 @@
+@@ -1454,6 +1494,7 @@
    task automatic new_peer_words();
      for (int k = 0; k < MAX_SCHEDULE; k++) begin
        peer_words[k] = random64();
@@ -634,7 +634,7 @@
      end
    endtask
  
-@@ -2618,6 +2659,536 @@
+@@ -2624,6 +2665,536 @@
    endtask
  
    // ==========================================================================
@@ -1168,13 +1168,13 @@
 +  endtask
 +
 +  // ==========================================================================
-   // Main
+   // Resets against the crossing and the cluster ports
    // ==========================================================================
  
-@@ -2676,6 +3247,8 @@
-         "cluster":       test_cluster();
-         "resets":        test_resets();
-         "reset_phases":  test_reset_phases();
+@@ -3153,6 +3724,8 @@
+         "hreset_data_phase":  test_hreset_data_phase();
+         "xreset_in_flight":   test_xreset_in_flight();
+         "cluster_reset_load": test_cluster_reset_load();
 +        "invalid":       test_invalid();
 +        "invalid_edges": test_invalid_edges();
          default:         fail($sformatf("unknown test %s", test_name));

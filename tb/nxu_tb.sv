@@ -19,6 +19,7 @@ module nxu_tb;
   localparam int  RING         = 1024;
 
   real    xclk_period = 1.0;
+  real    xclk_slip   = 0.0;
   string  test_name   = "workload";
   int     seed        = 1;
   bit     trace       = 1'b0;
@@ -28,10 +29,15 @@ module nxu_tb;
   logic   xrst_n = 1'b0;
   logic   hrst_n = 1'b0;
 
+  // A test can move xclk against hclk by stretching one half period
   initial begin
     void'($value$plusargs("period_ns=%f", xclk_period));
     forever begin
       #(xclk_period / 2.0) xclk = ~xclk;
+      if (xclk_slip > 0.0) begin
+        #(xclk_slip);
+        xclk_slip = 0.0;
+      end
     end
   end
 
@@ -2618,6 +2624,474 @@ module nxu_tb;
   endtask
 
   // ==========================================================================
+  // Resets against the crossing and the cluster ports
+  // ==========================================================================
+
+  localparam real EDGE_CLEARANCE = 0.05;
+  localparam real PHASE_NUDGE    = 0.06;
+  localparam int  ANSWER_LIMIT   = 400;
+  localparam int  ID_TRIES       = 12;
+
+  real xclk_last_rise = 0.0;
+
+  always @(posedge xclk) begin
+    xclk_last_rise = $realtime;
+  end
+
+  // True when `at` lies clear of the rising xclk edges of the grid through `rise`
+  function automatic bit clear_of_grid(input real at, input real rise);
+    real phase;
+    phase = at - rise;
+    phase = phase - xclk_period * $floor(phase / xclk_period);
+    return phase >= EDGE_CLEARANCE && phase <= xclk_period - EDGE_CLEARANCE;
+  endfunction
+
+  // At a 1.0 ns period hclk meets xclk at two phases only, so the tests move
+  // xclk to the phase they want. The rising edges of the two clocks are kept
+  // apart, because a synchroniser that samples at the edge of its source
+  // would make the order of the two edges a matter of simulator scheduling.
+  function automatic real clear_phase(input real at, input real wanted);
+    real phase;
+    bit  clear;
+    phase = wanted;
+    for (int tries = 0; tries < 20; tries++) begin
+      clear = 1'b1;
+      for (int k = -2; k <= 8; k++) begin
+        clear &= clear_of_grid(at + k * HCLK_PERIOD, at + phase);
+      end
+      if (clear) begin
+        break;
+      end
+      phase += PHASE_NUDGE;
+      if (phase > xclk_period - EDGE_CLEARANCE) begin
+        phase = EDGE_CLEARANCE;
+      end
+    end
+    return phase;
+  endfunction
+
+  // One half period of xclk stretched, so that its rising edges fall `phase`
+  // after the hclk edge at `at`, a multiple of the period apart
+  function automatic void place_xclk(input real at, input real phase);
+    real shift;
+    shift     = at + phase - xclk_last_rise;
+    xclk_slip = shift - xclk_period * $floor(shift / xclk_period);
+  endfunction
+
+  // Phase number m of `count`, visited in a scattered order
+  function automatic real swept_phase(input int m, input int count);
+    return EDGE_CLEARANCE + (xclk_period - 2.0 * EDGE_CLEARANCE) * ((m * 37) % count) / (count - 1);
+  endfunction
+
+  function automatic string access_name(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic string answer_name(input bit response);
+    return response ? "ERROR" : "OKAY";
+  endfunction
+
+  task automatic drain_within(input int limit, input string label, output bit answered);
+    int cycles;
+    cycles   = 0;
+    answered = 1'b1;
+    while (ahb_finished < ahb_posted) begin
+      @(negedge hclk);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("%s: no answer within %0d hclk cycles (hreadyout %b)", label, limit, ahb_hreadyout));
+        answered = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  // Only an xclk reset ends an access that the xclk side never answers
+  task automatic release_hung_access();
+    xreset_low();
+    #(RESET_LENGTH);
+    xreset_high();
+    ahb_drain();
+  endtask
+
+  // ID read until the xclk side answers, as software does after xrst_n
+  task automatic wait_xclk_side();
+    int        id;
+    int        tries;
+    bit        response;
+    bit [31:0] rdata;
+    tries = 0;
+    do begin
+      ahb_post(16'(REG_ID), 1'b0, 32'h0, id);
+      ahb_wait(id, response, rdata);
+      tries++;
+    end while (response == ERROR && tries < ID_TRIES);
+    if (response == ERROR) begin
+      fail($sformatf("ID read still ERROR %0d transfers after xrst_n rose", ID_TRIES));
+    end
+  endtask
+
+  // hrst_n falls in the first data-phase cycle of an isolated TRIG_LO access
+  // (address phase ending at hclk edge A), and the master, itself in reset,
+  // leaves the bus IDLE at another address. Each access puts the first
+  // rising xclk edge after A + 2, where the request rises, at another phase.
+  //
+  // The fall sweeps the second half of the cycle. The synchroniser takes
+  // every fall between A and A + 1 at edge A + 1, but one before the falling
+  // hclk edge would have the master's reset check read hreadyout at A + 2.5,
+  // before the slave raises it at A + 3.
+  task automatic test_hreset_data_phase();
+    localparam int FALLS = 60;
+    bit [15:0] idle_addr;
+    bit        idle_write;
+    bit [31:0] idle_wdata;
+    bit [31:0] old_low;
+    bit [31:0] old_high;
+    bit [31:0] new_low;
+    bit [31:0] seen_low;
+    bit [31:0] seen_high;
+    bit        response_low;
+    bit        response_high;
+    bit        as_write;
+    bit        answered;
+    int        id_low;
+    int        id_high;
+    int        guard;
+    int        kept;
+    int        written;
+    real       hold;
+    real       offset;
+    real       fall;
+    string     label;
+    kept    = 0;
+    written = 0;
+    for (int m = 0; m < FALLS; m++) begin
+      as_write = (m % 2 == 0);
+      hold     = ((m / 4) % 2 == 0) ? RESET_LENGTH : 100.0;
+      if ((m / 2) % 2 == 0) begin
+        idle_addr  = 16'h0C00;
+        idle_write = random64() & 1;
+        idle_wdata = 32'(random64());
+      end else begin
+        idle_addr  = 16'(REG_TRIG_HI);
+        idle_write = 1'b1;
+        idle_wdata = 32'hDEAD_BEEF;
+      end
+      offset = HCLK_PERIOD / 2.0 + 0.05 + (HCLK_PERIOD / 2.0 - 0.1) * m / (FALLS - 1);
+      label  = $sformatf("%s of TRIG_LO with hrst_n %0.2f ns into its data phase, bus IDLE at %h (%s) for %0.0f ns",
+                         access_name(as_write), offset, idle_addr, access_name(idle_write), hold);
+
+      // Known trigger
+      old_low  = 32'(random64());
+      old_high = 32'(random64());
+      new_low  = 32'(random64());
+      post_write(16'(REG_TRIG_LO), old_low);
+      post_write(16'(REG_TRIG_HI), old_high);
+      ahb_drain();
+      wait_hclk(2);
+
+      // The write data are on the bus before the address phase, so that they
+      // stay there through the data phase even when the master is reset
+      // before it would drive them.
+      ahb_hwdata = new_low;
+      ahb_post(16'(REG_TRIG_LO), as_write, new_low, id_low);
+      guard = 0;
+      do begin
+        @(posedge hclk);
+        guard++;
+      end while (!(ahb_htrans == 2'b10 && ahb_haddr == 16'(REG_TRIG_LO)) && guard < 50);
+      if (guard >= 50) begin
+        fail("bench: the TRIG_LO access never reached its address phase");
+        return;
+      end
+
+      // xclk phase, then the reset in the first data-phase cycle
+      place_xclk($realtime + 2.0 * HCLK_PERIOD,
+                 clear_phase($realtime + 2.0 * HCLK_PERIOD, swept_phase(m, FALLS)));
+      fall = $realtime + offset;
+      #(fall - $realtime);
+      hreset_low();
+      ahb_htrans = 2'b00;
+      ahb_haddr  = idle_addr;
+      ahb_hwrite = idle_write;
+      @(posedge hclk);
+      #(HCLK_PERIOD / 4.0);
+      ahb_hwdata = idle_wdata;
+      #(fall + hold - $realtime);
+      hreset_high();
+
+      // Trigger read back, then ordinary accesses
+      ahb_post(16'(REG_TRIG_LO), 1'b0, 32'h0, id_low, 3'd2, 2'b10, 1'b1, 1'b0);
+      ahb_post(16'(REG_TRIG_HI), 1'b0, 32'h0, id_high, 3'd2, 2'b10, 1'b1, 1'b0);
+      post_read(16'(REG_STATUS));
+      post_write(16'(REG_MASK_LO), 32'(random64()));
+      post_read(16'(REG_MASK_LO));
+      drain_within(ANSWER_LIMIT, $sformatf("AHB transfers after a %s", label), answered);
+      if (!answered) begin
+        release_hung_access();
+        continue;
+      end
+      ahb_wait(id_low, response_low, seen_low);
+      ahb_wait(id_high, response_high, seen_high);
+      if (response_low != OKAY || response_high != OKAY) begin
+        fail($sformatf("TRIG_LO and TRIG_HI reads answered %s and %s after a %s",
+                       answer_name(response_low), answer_name(response_high), label));
+        continue;
+      end
+      if (seen_high != old_high) begin
+        fail($sformatf("TRIG_HI reads %h, written %h, after a %s", seen_high, old_high, label));
+      end
+      if (seen_low != old_low && !(as_write && seen_low == new_low)) begin
+        fail($sformatf("TRIG_LO reads %h, neither its value %h nor the data %h of the access, after a %s",
+                       seen_low, old_low, new_low, label));
+      end
+      if (seen_low == old_low) begin
+        kept++;
+      end else begin
+        written++;
+      end
+      model.apply_write(16'(REG_TRIG_LO), seen_low);
+      model.apply_write(16'(REG_TRIG_HI), seen_high);
+    end
+    note($sformatf("TRIG_LO kept its value after %0d accesses and took the interrupted write after %0d", kept, written));
+    read_state();
+  endtask
+
+  // Configuration of a short schedule after the xclk reset cleared it
+  task automatic program_short(input bit break_on);
+    post_write(16'(REG_STEPS), 32'h0101_0101);
+    post_write(16'(REG_CTRL), break_on ? 32'h0000_0202 : 32'h0000_0F00);
+    post_write(16'(REG_BREAK), 32'h0000_0100);
+    ahb_drain();
+    wait_peers_quiet();
+    new_peer_words();
+    open_unit();
+    start_schedule();
+    wait_state(break_on ? FROZEN : RUN, 200, "short schedule before an xrst_n");
+  endtask
+
+  // One access in flight while xrst_n falls 8 to 16 ns after its address
+  // phase. Reads end with ERROR or with the data the target held before the
+  // reset, and refused accesses end with ERROR.
+  task automatic test_xreset_in_flight();
+    localparam int OFFSETS = 33;
+    localparam int KINDS   = 6;
+    bit [15:0] value_word;
+    bit [15:0] list_word;
+    bit [31:0] value_data;
+    bit [31:0] list_data;
+    bit [15:0] target;
+    bit [31:0] expected;
+    bit [31:0] wdata;
+    bit [31:0] rdata;
+    bit        as_write;
+    bit        response;
+    int        id;
+    int        okay_reads;
+    int        error_reads;
+    real       accepted;
+    real       phase;
+    real       offset;
+    real       fall;
+    string     label;
+    write_lists(1, 1, 1, 1);
+    cable       = '{2, 2, 2, 2};
+    okay_reads  = 0;
+    error_reads = 0;
+
+    // Words that the reset keeps
+    value_word = value_address(random_below(BANKS), random_below(ROWS), random_below(8));
+    list_word  = gather_address(random_below(BANKS), random_below(MAX_SCHEDULE), random_below(4));
+    value_data = 32'(random64()) | 32'h0100_0000;
+    list_data  = 32'(random64()) | 32'h0100_0000;
+    post_write(value_word, value_data);
+    post_write(list_word, list_data);
+    ahb_drain();
+
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int m = 0; m < OFFSETS; m++) begin
+        wdata    = 32'(random64());
+        expected = 32'h0;
+        as_write = 1'b0;
+        case (kind)
+          0: begin
+            target   = 16'(REG_TRIG_LO);
+            expected = 32'hA500_0000 | (32'(random64()) & 32'h00FF_FFFF);
+            reg_write(target, expected);
+            label = "TRIG_LO read";
+          end
+          1: begin
+            target   = value_word;
+            expected = value_data;
+            label    = "value-memory read";
+          end
+          2: begin
+            target   = list_word;
+            expected = list_data;
+            label    = "gather-list read";
+          end
+          3: begin
+            program_short(1'b1);
+            target   = value_address(random_below(BANKS), random_below(ROWS), random_below(8));
+            as_write = 1'b1;
+            label    = "value-memory write while frozen";
+          end
+          4: begin
+            program_short(1'b1);
+            target   = 16'(REG_CTRL);
+            as_write = 1'b1;
+            label    = "CTRL write while frozen";
+          end
+          default: begin
+            program_short(1'b0);
+            target = value_word;
+            label  = "value-memory read while running";
+          end
+        endcase
+        ahb_post(target, as_write, wdata, id);
+        while (ahb_accepted <= id && ahb_finished <= id) begin
+          @(negedge hclk);
+        end
+        accepted = ahb_accept_ring[id % RING];
+        phase    = clear_phase(accepted, swept_phase(m + 5 * kind, OFFSETS));
+        place_xclk(accepted, phase);
+        wait_xclk(2);
+        offset = 8.0 + 8.0 * m / (OFFSETS - 1);
+        fall   = accepted + offset;
+        if (!clear_of_grid(fall, accepted + phase)) begin
+          fall += 0.1;
+        end
+        #(fall - $realtime);
+        if (kind >= 3 && model.state != ((kind == 5) ? RUN : FROZEN)) begin
+          fail($sformatf("bench: the unit left its state before the xrst_n of a %s (state %0d)", label, model.state));
+        end
+        xreset_low();
+        #(RESET_LENGTH);
+        xreset_high();
+        ahb_wait(id, response, rdata);
+
+        // Judge the answer
+        if (kind < 3) begin
+          if (response == OKAY && rdata != expected) begin
+            fail($sformatf("%s of %h with xrst_n %0.2f ns after its address phase: OKAY with %h, the word held %h",
+                           label, target, fall - accepted, rdata, expected));
+          end
+          if (response == OKAY) begin
+            okay_reads++;
+          end else begin
+            error_reads++;
+          end
+        end else if (response == OKAY) begin
+          fail($sformatf("%s (%h) with xrst_n %0.2f ns after its address phase: OKAY, the access is refused",
+                         label, target, fall - accepted));
+        end
+        ahb_drain();
+        wait_xclk_side();
+      end
+    end
+    note($sformatf("reads across xrst_n: %0d OKAY, %0d ERROR", okay_reads, error_reads));
+    if (okay_reads == 0 || error_reads == 0) begin
+      fail("bench: the xrst_n sweep did not cross the answer of the reads");
+    end
+    read_state();
+  endtask
+
+  // Loads on every cluster port while xrst_n falls at a swept point of an
+  // xclk cycle. Each word that a handshake moved must be in the value memory.
+  task automatic test_cluster_reset_load();
+    localparam int FALLS   = 12;
+    localparam int OFFERED = 24;
+    bit [63:0] offered     [4][$];
+    int        after_fall  [4][$];
+    int        taken       [4];
+    int        read_low    [4][$];
+    int        read_high   [4][$];
+    int        first_after;
+    int        late_words [3];
+    int        id;
+    bit        response_low;
+    bit        response_high;
+    bit [31:0] data_low;
+    bit [31:0] data_high;
+    real       point;
+    real       fall;
+    string     when;
+    late_words = '{0, 0, 0};
+    reg_write(16'(REG_CMD), CMD_CLU_RESET);
+    for (int m = 0; m < FALLS; m++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        offered[b].delete();
+        after_fall[b].delete();
+        for (int n = 0; n < OFFERED; n++) begin
+          offered[b].push_back(random64());
+          load_queue[b].push_back(offered[b][n]);
+        end
+      end
+      wait_xclk(3 + m % 4);
+
+      // Fall at a swept point of the cycle, then the handshakes edge by edge
+      @(posedge xclk);
+      point = xclk_period * (0.06 + 0.88 * m / (FALLS - 1));
+      fall  = $realtime + point;
+      #(fall - $realtime);
+      xreset_low();
+      for (int k = 1; k <= 8; k++) begin
+        @(posedge xclk);
+        for (int b = 0; b < BANKS; b++) begin
+          if (take_load[b]) begin
+            after_fall[b].push_back(k);
+            late_words[(k < 3) ? k - 1 : 2]++;
+          end
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        taken[b] = OFFERED - load_queue[b].size();
+        load_queue[b].delete();
+        if (taken[b] == 0 || taken[b] == OFFERED) begin
+          fail($sformatf("bench: cluster %0d took %0d of %0d words before xrst_n", b, taken[b], OFFERED));
+        end
+      end
+      #(fall + RESET_LENGTH - $realtime);
+      xreset_high();
+      wait_xclk_side();
+
+      // Read back every word taken since the last reset cleared the pointer.
+      // Each word is compared here as a whole, so the reads skip the model's check.
+      for (int b = 0; b < BANKS; b++) begin
+        read_low[b].delete();
+        read_high[b].delete();
+        for (int n = 0; n < taken[b]; n++) begin
+          ahb_post(value_address(b, n / 4, 2 * (n % 4)), 1'b0, 32'h0, id, 3'd2, 2'b10, 1'b1, 1'b0);
+          read_low[b].push_back(id);
+          ahb_post(value_address(b, n / 4, 2 * (n % 4) + 1), 1'b0, 32'h0, id, 3'd2, 2'b10, 1'b1, 1'b0);
+          read_high[b].push_back(id);
+        end
+      end
+      ahb_drain();
+      for (int b = 0; b < BANKS; b++) begin
+        first_after = taken[b] - after_fall[b].size();
+        for (int n = 0; n < taken[b]; n++) begin
+          ahb_wait(read_low[b][n], response_low, data_low);
+          ahb_wait(read_high[b][n], response_high, data_high);
+          if (response_low == OKAY && response_high == OKAY && {data_high, data_low} == offered[b][n]) begin
+            continue;
+          end
+          when = (n < first_after) ? "before xrst_n fell" :
+                 $sformatf("at xclk edge %0d after xrst_n fell", after_fall[b][n - first_after]);
+          fail($sformatf("cluster %0d: load word %0d, taken %s %0.2f ns into a cycle, reads back %s %h, loaded %h",
+                         b, n, when, point, answer_name(response_low | response_high), {data_high, data_low},
+                         offered[b][n]));
+        end
+      end
+    end
+    note($sformatf("words taken after xrst_n fell: %0d at the first xclk edge, %0d at the second, %0d later",
+                   late_words[0], late_words[1], late_words[2]));
+    if (late_words[0] == 0) begin
+      fail("bench: no cluster word was taken after xrst_n fell");
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2676,6 +3150,9 @@ module nxu_tb;
         "cluster":       test_cluster();
         "resets":        test_resets();
         "reset_phases":  test_reset_phases();
+        "hreset_data_phase":  test_hreset_data_phase();
+        "xreset_in_flight":   test_xreset_in_flight();
+        "cluster_reset_load": test_cluster_reset_load();
         default:         fail($sformatf("unknown test %s", test_name));
       endcase
     end
