@@ -60,16 +60,6 @@ set freeze_path_margin 20
 set rebalance_blocks  1
 
 # ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# M4 is held back by 5% rather than 10%. With 10%, the grade top of run MS12
-# left 154 gcells over by one track in global routing (151 on M4), at the
-# receive lists' outputs in the strip centre and in the port band, which the
-# router's own advice (GRT-0704) answers.
-set layer_adjustments {M2 0.30 M3 0.20 M4 0.05}
-
-# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
