@@ -339,4 +339,25 @@ V20  ``make check-views``, base views, in MS9     PASS at SS, TT and FF, 236 arc
 V21  ``make check-views``, ECO views, in MS9      PASS at SS, TT and FF, 252 arcs
 DRC6 ``--only drc``, seeds 2 to 12 on MS9's bank, No marker; 90 of the bank's 144 windows, 526 and 516 of the
      base top and ECO top                         tops' 703 (record DRC2)
+F4   ``make formal`` on the mended RTL (f76d878)  Bank hold proved (abc pdr), freeze flags proved by
+                                                  k-induction, covers reached (record MS10)
+B4   Bench with the three reset tests, old and    Each test fails on the old RTL of base, ECO and grade;
+     mended RTL, ``--only design,bench``          all five configurations pass on the mended RTL
+MS10 ``make -j3 signoff-g11``, fresh clone of     Stopped at the grade bank's clock slew check: 66.0 ps
+     f76d878, eight threads                       at TT at clkbuf_branch_10/A (record MS10)
+MS11 ``make -j3 signoff``, fresh clone of         Bank built at 87.048 um, W58; stopped by hand in the
+     f76d878, eight threads                       top's route
+W58  Bank sign-off in MS11                        FAIL: setup -2.3 ps at SS from clu_ld_vld, rebuilt,
+                                                  record (wire length)
+MS12 MS10's clone at c24ee5e, grade again         Bank closes (+11.6 ps, +6.0 ps, 47.1 ps slew); top
+                                                  stops in global route, 154 gcells over (twice)
+W59  Grade bank sign-off in MS12                  FAIL on rebuilt alone, 29 checks pass
+W60  Grade bank sign-off in MS12, new views       SIGNOFF PASS, 30 checks, ``--release``; +11.6 ps at SS,
+                                                  +6.0 ps at FF, IR 0.76%, 45.1 mW
+MS13 MS11's clone at bffa486, release 1.0 again   Bank at the frozen width: +3.7 ps, +6.5 ps, 51.2 ps
+                                                  slew; top not finished in the session
+W61  Bank sign-off in MS13                        FAIL: port skew 50.1 ps of 50 at SS, rebuilt; slack,
+                                                  IR, LVS, gatesim, bench, coverage pass
+CI21 ``.ci/run`` on a clean clone of b6a2a9c,     RESULT_CI21
+     three jobs a stream
 ==== ============================================ ============================================================

@@ -28,6 +28,31 @@ databases of both levels.
 
 ## Status
 
+**Crossing and reset mend: from commit f76d878 on, not yet signed
+off.** After release 1.1, bench runs showed three faults of the reset and
+crossing logic, shared by every revision: an `hrst_n` fall in the first
+data-phase cycle could hang the AHB slave or perform a write nobody made,
+an `xrst_n` fall could end a read OKAY with wrong data, and a cluster load
+word taken at the last open edge before the `xclk` reset was lost. Commit
+f76d878 mends them in `nxu_ahb`, `nxu_csr` and `nxu_bank` (specification,
+sections 6.1, 6.2 and 11), and commit b6a2a9c adds three bench tests that
+fail on the old RTL of the base, the ECO revision and the grade and pass on
+the mended RTL (section Testbench). Rebuilding both releases from the
+mended RTL has begun (record MS10):
+
+| Level | State | Run and commit |
+|---|---|---|
+| `nxu_bank_g11` | SIGNOFF PASS, 30 checks, `--release`: setup +11.6 ps at SS, hold +6.0 ps at FF, IR drop 0.76%, 45.1 mW; views committed in `views/g11` | W60, c24ee5e with the views of 5d9cfdd |
+| `nxu_top_g11` | Stops in the first global route with 154 gcells over by one track (151 on M4), beside the address lists and in the port band; cause not found | MS12, c24ee5e |
+| `nxu_bank` | SIGNOFF FAIL on port skew, 50.1 ps against 50 ps at SS (four cluster load-data registers behind the fix stage's clock buffers), and on `rebuilt`, since its views are not committed; slack, IR drop, LVS, gatesim, bench and coverage pass | W61, bffa486 |
+| `nxu_top`, `nxu_top_eco` | Not laid out to the end in the run | MS13, bffa486 |
+
+The release runs on a fresh clone of one commit, the own checks and the
+views checks of the mended RTL are still to be made. The sections on
+releases 1.0 and 1.1 below, and the table of targets, give the figures of
+those releases, whose layouts were built from the RTL before the mend.
+`signoff/pending` lists the open items of the mended RTL.
+
 **Release 1.1: commit dd76aa7, run MS6.** Release 1.1 is the 1.1 GHz
 grade, `nxu_bank_g11` and `nxu_top_g11`. Run MS6 rebuilt both grade levels
 from a fresh clone of commit dd76aa7, with an empty build folder and an
@@ -109,10 +134,10 @@ changes to the shared flow scripts: every view it built equals the
 committed one, and the release runs W43 to W45 passed with MS4's figures
 (record MS5). The bench of the ECO revision and of the grade is `tb/nxu_tb.sv` and
 `tb/nxu_model.sv` with `eco/tb.patch` and then `eco/tb_crossing.patch`
-applied (section Testbench below); all four files are locked. The second
-patch places the `invalid_edges` requests by the phase of both clocks
-(record IE1), so `make signoff` at this commit runs a bench that differs
-from release 1.0's in that placement only. With it, the ECO top's bench,
+applied (section Testbench below); all four files were locked until
+commit b6a2a9c. The second patch places the `invalid_edges` requests by the
+phase of both clocks (record IE1), so `make signoff` at commit dd76aa7 ran a
+bench that differs from release 1.0's in that placement only. With it, the ECO top's bench,
 gatesim on both netlists, coverage and mutants reach release 1.0's figures
 at 1.0 ns (run IE2). The base and bank benches are unchanged.
 
@@ -285,10 +310,10 @@ listed below.
 
 ### Testbench
 
-The base and the partition run the locked `tb/nxu_tb.sv` with its reference
-model `tb/nxu_model.sv`. The ECO revision and the 1.1 GHz grade run the same
-two files after `eco/eco.mk` has applied every `eco/*.patch` in sorted order
-to a copy in `build/eco/src`:
+The base and the partition run `tb/nxu_tb.sv` with its reference model
+`tb/nxu_model.sv`. The ECO revision and the 1.1 GHz grade run the same two
+files after `eco/eco.mk` has applied every `eco/*.patch` in sorted order to
+a copy in `build/eco/src`:
 
 | Order | Patch | What it changes |
 |---|---|---|
@@ -296,10 +321,27 @@ to a copy in `build/eco/src`:
 | 2 | `eco/tb.patch` | The ECO's tests and model terms in `tb/nxu_tb.sv` and `tb/nxu_model.sv` |
 | 3 | `eco/tb_crossing.patch` | The placement of the `invalid_edges` requests by the phase of both clocks, in `tb/nxu_tb.sv` (record IE1) |
 
-All four bench files are locked, and `signoff lock` fails if any of them
-differs from its locked copy. No patch outside the lock changes the bench:
-the grade's `g11/rtl.patch` changes only `rtl/top/nxu_seq.sv` and
-`rtl/top/nxu_top.sv`.
+The grade's `g11/rtl.patch` changes only `rtl/top/nxu_seq.sv` and
+`rtl/top/nxu_top.sv`. Since commit b6a2a9c the bench files are the
+project's own, and `signoff lock` compares only the limits and the pending
+list. Each configuration has five bench runs (`designs/*.json`); the fifth,
+`+test=hreset_data_phase,xreset_in_flight,cluster_reset_load`, holds the
+tests of resets against the crossing and the cluster ports:
+
+| Test | Sweep | Judged |
+|---|---|---|
+| `hreset_data_phase` | `hrst_n` falls in the first data-phase cycle of a TRIG_LO read or write (second half of the cycle), 16 or 100 ns long, bus IDLE at 0x0C00 or at TRIG_HI with 0xDEADBEEF, 60 `xclk` phases | Later transfers answered within 400 `hclk` cycles, TRIG_HI unchanged, TRIG_LO old or the write's own data |
+| `xreset_in_flight` | `xrst_n` falls 8 to 16 ns after the address phase, in 0.25 ns steps, of reads of TRIG_LO, a value word and a gather-list word, and of three accesses that the state refuses | ERROR, or OKAY with the data held before the reset; never OKAY for a refused access |
+| `cluster_reset_load` | All four ports load a word every cycle into an `xrst_n` fall at 12 points of the cycle | Every word taken by a handshake read back from the value memory |
+
+Each of the three fails on the RTL before commit f76d878 in the base, the
+ECO revision and the grade, and passes on the mended RTL (record MS10,
+section 3). The fall of `hreset_data_phase` is not swept over the first
+half of the cycle: there the bench's existing master check, which expects
+`ahb_hreadyout` high while `hrst_n` is low, fires on the mended RTL too,
+because the slave raises it only at the third `hclk` edge after the fall
+(interface, section 2.3). The RTL takes every fall in that cycle at the
+same edge, so the design sees the same cases.
 
 ## Layout of the repository
 
@@ -310,7 +352,7 @@ the grade's `g11/rtl.patch` changes only `rtl/top/nxu_seq.sv` and
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings per level |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
-| `eco/` | The ECO revision's RTL and testbench patches (the locked `tb.patch`, and `tb_crossing.patch` on top of it) and its make rules |
+| `eco/` | The ECO revision's RTL and testbench patches (`tb.patch`, and `tb_crossing.patch` on top of it) and its make rules |
 | `g11/` | The 1.1 GHz grade's RTL patch, make rules and own checks |
 | `views/` | Hand-off abstracts and timing views, compared at each sign-off run |
 | `designs/` | Design descriptions for sign-off |
@@ -320,6 +362,13 @@ the grade's `g11/rtl.patch` changes only `rtl/top/nxu_seq.sv` and
 | `runs/` | Run table, run records and sign-off figures |
 
 ## Open items
+
+The mended RTL (record MS10): the bank's port skew of 50.1 ps against
+50 ps (W61) and its views, the grade top's global routing (MS12), the base
+and ECO tops, the own checks and views checks, and the release runs on a
+fresh clone, as the status section gives. The grade bank's sign-off run
+W60 ran the bench before the three reset tests; those ran on the RTL in
+all five configurations (B4) and run in CI.
 
 Release 1.1 is made. These items stay open at release 1.1, each with its
 figure and the run that gave it; the one on helper code was closed after
