@@ -21,7 +21,10 @@ foreach {layer adjustment} $layer_adjustments {
 # Global route
 # ============================================================================
 
-global_route -congestion_iterations 50 -verbose \
+if {![info exists congestion_iterations]} {
+  set congestion_iterations 50
+}
+global_route -congestion_iterations $congestion_iterations -verbose \
   -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing groute_first

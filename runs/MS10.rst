@@ -138,7 +138,14 @@ the strip, and at (105.5, 2.9) um in the port band. Held back by 5% rather
 than 10% on M4 (commit c5a7c7e, in the clone as a cherry-pick), the route
 stopped with the same 154 gcells at the same places, so the setting was
 taken back (commit 192bdcb). The overflow does not follow the layer
-adjustment; its cause is not yet found. W60 ran the bench of commit
+adjustment. Four of the five gcells lie on one column, x = 170.4 to
+171.6 um: three over the east end of ``u_alist.g_dim[1].u_recv_list``
+(160.78 to 175.41 um, y = 170.83 to 176.83 um, mirrored so that its M4
+pins face the centre) and one at y = 160.2 um under the list row, where
+the placed clock-tree database has the ``aw_data`` registers and the
+trigger compare's XNOR and AO cells packed about 2 um apart. The column
+carries the receive lists' read data to the register block and the
+compare's nets across the macro's pin edge. The cause is not yet settled. W60 ran the bench of commit
 f76d878, without the tests of section 2.
 
 3.3 MS13, release 1.0, in MS11's clone
