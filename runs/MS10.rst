@@ -162,10 +162,12 @@ Bank, flow        Repair: setup +10.8 ps; fix stage: two clock buffers for three
                   over 60 ps, three cells sized for the cluster input (the reference
                   register was 0.0 ps from the SS mean), setup +3.7 ps at SS, hold
                   +6.5 ps at FF, 22,234 cells, clock slew 51.2 ps at TT
-W61               SIGNOFF FAIL on ``rebuilt`` (views are release 1.0's) and
+W61               SIGNOFF FAIL on ``rebuilt`` and ``record`` (views and figures are
+                  release 1.0's; wire length 290,160 um against 300,040 um) and
                   ``clocks``: port skew 50.1 ps against 50 ps at SS, four port
                   registers over, ``clu_write_data[3]_reg`` at 398.6 ps against a mean
-                  of 348.5 ps; slack, IR drop, LVS, gatesim, bench and coverage passed
+                  of 348.5 ps; slack, IR drop, LVS, DRC, gatesim, bench, coverage
+                  and mutants passed
 ================  =====================================================================
 
 The late port registers are those that the fix stage's clock buffers took

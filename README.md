@@ -44,7 +44,7 @@ mended RTL has begun (record MS10):
 |---|---|---|
 | `nxu_bank_g11` | SIGNOFF PASS, 30 checks, `--release`: setup +11.6 ps at SS, hold +6.0 ps at FF, IR drop 0.76%, 45.1 mW; views committed in `views/g11` | W60, c24ee5e with the views of 5d9cfdd |
 | `nxu_top_g11` | Stops in the first global route with 154 gcells over by one track (151 on M4), beside the address lists and in the port band; cause not found | MS12, c24ee5e |
-| `nxu_bank` | SIGNOFF FAIL on port skew, 50.1 ps against 50 ps at SS (four cluster load-data registers behind the fix stage's clock buffers), and on `rebuilt`, since its views are not committed; slack, IR drop, LVS, gatesim, bench and coverage pass | W61, bffa486 |
+| `nxu_bank` | SIGNOFF FAIL on port skew, 50.1 ps against 50 ps at SS (four cluster load-data registers behind the fix stage's clock buffers), and on `rebuilt` and `record`, since its views and figures are not committed; slack, IR drop, LVS, gatesim, bench and coverage pass | W61, bffa486 |
 | `nxu_top`, `nxu_top_eco` | Not laid out to the end in the run | MS13, bffa486 |
 
 The release runs on a fresh clone of one commit, the own checks and the
