@@ -145,7 +145,18 @@ pins face the centre) and one at y = 160.2 um under the list row, where
 the placed clock-tree database has the ``aw_data`` registers and the
 trigger compare's XNOR and AO cells packed about 2 um apart. The column
 carries the receive lists' read data to the register block and the
-compare's nets across the macro's pin edge. The cause is not yet settled. W60 ran the bench of commit
+compare's nets across the macro's pin edge.
+
+With 100 rounds for the first global route (commit 5a4d1aa; in the clone
+the stamps of the grade bank's route and the top's clock-tree stage were
+brought to the new scripts' sums by hand, since neither stage reads the
+setting), the first global route ended without overflow. The timing at
+global route then read -1,742.7 ps of setup at SS after the repair, from
+``u_xrst_sync.g_retime.stage3_n_reg`` to ``lnk1_tx_data[43]_reg``, with
+slews up to 3,735 ps against 320 ps on nets of that path, and -714.3 ps
+of hold. The run was stopped there at the session's end, and the cause is
+not settled. W62, the grade bank's sign-off in the same make run, gave
+SIGNOFF PASS again with 30 checks. W60 ran the bench of commit
 f76d878, without the tests of section 2.
 
 3.3 MS13, release 1.0, in MS11's clone
@@ -172,15 +183,20 @@ W61               SIGNOFF FAIL on ``rebuilt`` and ``record`` (views and figures 
 
 The late port registers are those that the fix stage's clock buffers took
 over, so the buffer that mends their slew also moves them away from the
-mean. The top was in its clock-tree stage when the session's time ran out,
-and neither top nor the ECO revision of the mended RTL was signed off.
+mean. The base top then stopped in its first global route with two gcells
+over by one track, at x = 165.9 um, y = 170.4 to 172.1 um, over the same
+dimension-1 receive list as the grade top, and its timing before repair
+read -1,864.8 ps. Neither top nor the ECO revision of the mended RTL was
+signed off.
 
 4. What stays open
 ==================
 
 * The bank's port skew (W61) and its views: the bank of the mended RTL has
   not closed, so ``views/bank`` are still release 1.0's.
-* The grade top's global routing (MS12).
+* The grade top's global routing and its timing at global route (MS12),
+  and the base top's global routing (MS13), both beside the dimension-1
+  receive list.
 * The base and ECO tops, their own checks and views checks, on the mended
   RTL.
 * The release runs on a fresh clone of one commit for both releases.

@@ -350,14 +350,17 @@ MS11 ``make -j3 signoff``, fresh clone of         Bank built at 87.048 um, W58; 
 W58  Bank sign-off in MS11                        FAIL: setup -2.3 ps at SS from clu_ld_vld, rebuilt,
                                                   record (wire length)
 MS12 MS10's clone at c24ee5e, grade again         Bank closes (+11.6 ps, +6.0 ps, 47.1 ps slew); top
-                                                  stops in global route, 154 gcells over (twice)
+                                                  stops in global route, 154 gcells over (twice);
+                                                  with 100 rounds no overflow, setup -1,742.7 ps
 W59  Grade bank sign-off in MS12                  FAIL on rebuilt alone, 29 checks pass
 W60  Grade bank sign-off in MS12, new views       SIGNOFF PASS, 30 checks, ``--release``; +11.6 ps at SS,
                                                   +6.0 ps at FF, IR 0.76%, 45.1 mW
+W62  Grade bank sign-off in MS12, third run       SIGNOFF PASS, 30 checks, as W60
 MS13 MS11's clone at bffa486, release 1.0 again   Bank at the frozen width: +3.7 ps, +6.5 ps, 51.2 ps
-                                                  slew; top not finished in the session
-W61  Bank sign-off in MS13                        FAIL: port skew 50.1 ps of 50 at SS, rebuilt; slack,
-                                                  IR, LVS, gatesim, bench, coverage pass
-CI21 ``.ci/run`` on a clean clone of b6a2a9c,     RESULT_CI21
+                                                  slew; top stops in global route, 2 gcells over
+W61  Bank sign-off in MS13                        FAIL: port skew 50.1 ps of 50 at SS, rebuilt,
+                                                  record; slack, IR, LVS, DRC, bench, mutants pass
+CI21 ``.ci/run`` on a clean clone of b6a2a9c,     11 of 11 checks pass in 57 min (01:21:36 to
+                                                  02:18:39), beside MS12 and MS13
      three jobs a stream
 ==== ============================================ ============================================================

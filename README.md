@@ -43,9 +43,9 @@ mended RTL has begun (record MS10):
 | Level | State | Run and commit |
 |---|---|---|
 | `nxu_bank_g11` | SIGNOFF PASS, 30 checks, `--release`: setup +11.6 ps at SS, hold +6.0 ps at FF, IR drop 0.76%, 45.1 mW; views committed in `views/g11` | W60, c24ee5e with the views of 5d9cfdd |
-| `nxu_top_g11` | Stops in the first global route with 154 gcells over by one track (151 on M4), beside the address lists and in the port band; cause not found | MS12, c24ee5e |
+| `nxu_top_g11` | With 50 rounds the first global route ends with 154 gcells over by one track (151 on M4), beside the dimension-1 receive list and in the port band; with 100 rounds no overflow, but setup at global route reads -1,742.7 ps at SS from the reset's retiming register, with slews up to 3.7 ns; cause not found | MS12, c24ee5e and the route settings of 5a4d1aa |
 | `nxu_bank` | SIGNOFF FAIL on port skew, 50.1 ps against 50 ps at SS (four cluster load-data registers behind the fix stage's clock buffers), and on `rebuilt` and `record`, since its views and figures are not committed; slack, IR drop, LVS, gatesim, bench and coverage pass | W61, bffa486 |
-| `nxu_top`, `nxu_top_eco` | Not laid out to the end in the run | MS13, bffa486 |
+| `nxu_top`, `nxu_top_eco` | The base top stops in its first global route with two gcells over by one track, over the same receive list; not signed off | MS13, bffa486 |
 
 The release runs on a fresh clone of one commit, the own checks and the
 views checks of the mended RTL are still to be made. The sections on
@@ -287,7 +287,9 @@ a clean clone of 40ec60e alongside the grade's sign-off runs (CI19). Since
 commit 6ce602f it also runs the access-time check's short bench run of the
 base, the ECO revision and the grade (`ci-access-bound`), and it passed 11
 of 11 checks in 25 minutes on a clean clone of 6ce602f at three jobs a
-stream, beside the release runs MS8 and MS9 (CI20). Other targets are
+stream, beside the release runs MS8 and MS9 (CI20). With the three reset
+tests, it passed 11 of 11 checks in 57 minutes on a clean clone of b6a2a9c
+at three jobs a stream, beside two layout runs (CI21). Other targets are
 listed below.
 
 | Target | What it builds or checks |
@@ -364,8 +366,9 @@ same edge, so the design sees the same cases.
 ## Open items
 
 The mended RTL (record MS10): the bank's port skew of 50.1 ps against
-50 ps (W61) and its views, the grade top's global routing (MS12), the base
-and ECO tops, the own checks and views checks, and the release runs on a
+50 ps (W61) and its views and figures, the grade top's global routing and
+its timing at global route (MS12), the base top's global routing (MS13), the
+base and ECO tops' sign-off, the own checks and views checks, and the release runs on a
 fresh clone, as the status section gives. The grade bank's sign-off run
 W60 ran the bench before the three reset tests; those ran on the RTL in
 all five configurations (B4) and run in CI.
