@@ -203,5 +203,6 @@ signed off.
 * The grade bank passed with the bench before the new tests; the function
   checks with them ran only on RTL (section 2) and in CI.
 
-Releases 1.0 (f8fc6bb) and 1.1 (dd76aa7) are unchanged; their layouts were
+``runs/excerpts/mend_ms10_ms13.txt`` holds the verdict and flow lines of
+these runs. Releases 1.0 (f8fc6bb) and 1.1 (dd76aa7) are unchanged; their layouts were
 built from the RTL before the mend.
