@@ -362,5 +362,7 @@ W61  Bank sign-off in MS13                        FAIL: port skew 50.1 ps of 50 
                                                   record; slack, IR, LVS, DRC, bench, mutants pass
 CI21 ``.ci/run`` on a clean clone of b6a2a9c,     11 of 11 checks pass in 57 min (01:21:36 to
                                                   02:18:39), beside MS12 and MS13
+CI22 ``.ci/run`` on a clean clone of 6b020ac      11 of 11 checks pass in 30 min (02:42:52 to
+                                                  03:13:07), seven jobs a stream, machine idle
      three jobs a stream
 ==== ============================================ ============================================================
