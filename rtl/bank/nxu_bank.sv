@@ -156,6 +156,13 @@ module nxu_bank
     .scatter_rdata  (scatter_selects)
   );
 
+  // A configuration write still pending when the reset acts is dropped, so
+  // it neither holds back the cluster word written at the reset edge nor
+  // takes the value port's row, data and mask from it.
+  logic                    cfg_port_write;
+
+  assign cfg_port_write = cfg_value_write & xrst_n;
+
   logic                    clu_value_read;
   logic                    clu_value_write;
   logic [VALUE_MACROS-1:0] clu_value_ren;
@@ -177,7 +184,7 @@ module nxu_bank
     .clu_ul_vld    (clu_ul_vld),
     .clu_ul_rdy    (clu_ul_rdy),
     .read_blocked  (cfg_value_read),
-    .write_blocked (cfg_value_write),
+    .write_blocked (cfg_port_write),
     .value_read    (clu_value_read),
     .value_write   (clu_value_write),
     .value_ren     (clu_value_ren),
@@ -202,13 +209,13 @@ module nxu_bank
   // reset acts is still written at the reset edge. No other word is pending
   // in reset, since the ports stay closed until after it.
   assign port_read      = cfg_value_read | clu_value_read;
-  assign port_write     = cfg_value_write | clu_value_write;
+  assign port_write     = cfg_port_write | clu_value_write;
   assign port_ren       = (cfg_value_ren | clu_value_ren) & {VALUE_MACROS{xrst_n}};
-  assign port_wen       = (cfg_value_wen & {VALUE_MACROS{xrst_n}}) | clu_value_wen;
+  assign port_wen       = (cfg_value_wen & {VALUE_MACROS{cfg_port_write}}) | clu_value_wen;
   assign port_read_row  = cfg_value_read ? cfg_value_row : clu_read_row;
-  assign port_write_row = cfg_value_write ? cfg_value_row : clu_write_row;
-  assign port_wdata     = cfg_value_write ? cfg_value_wdata : clu_write_data;
-  assign port_wmask     = cfg_value_write ? cfg_value_wmask : {MACRO_BITS{1'b1}};
+  assign port_write_row = cfg_port_write ? cfg_value_row : clu_write_row;
+  assign port_wdata     = cfg_port_write ? cfg_value_wdata : clu_write_data;
+  assign port_wmask     = cfg_port_write ? cfg_value_wmask : {MACRO_BITS{1'b1}};
 
   // --------------------------------------------------------------------------
   // Send path

@@ -87,7 +87,8 @@ module nxu_bank_cluster
   logic                    load_target_gclk;
 
   // An accepted word waits one cycle when a configuration write holds the
-  // port, so the port stops accepting for that cycle. The top closes both
+  // port, so the port stops accepting for that cycle. No configuration write
+  // holds the port while the reset is asserted. The top closes both
   // handshakes at its cluster ports during reset, so that no path runs from
   // the reset pin to a cluster pin; a transfer seen here at the reset edge is
   // cleared by the reset.
