@@ -361,8 +361,16 @@ MS13 MS11's clone at bffa486, release 1.0 again   Bank at the frozen width: +3.7
 W61  Bank sign-off in MS13                        FAIL: port skew 50.1 ps of 50 at SS, rebuilt,
                                                   record; slack, IR, LVS, DRC, bench, mutants pass
 CI21 ``.ci/run`` on a clean clone of b6a2a9c,     11 of 11 checks pass in 57 min (01:21:36 to
-                                                  02:18:39), beside MS12 and MS13
+     three jobs a stream                          02:18:39), beside MS12 and MS13
 CI22 ``.ci/run`` on a clean clone of 6b020ac      11 of 11 checks pass in 30 min (02:42:52 to
                                                   03:13:07), seven jobs a stream, machine idle
-     three jobs a stream
+MS14 ``make -j3 signoff``, fresh clone of         Bank W63; top: no overflow, route -30.5 ps, repair
+     a7967c7, eight threads                       +10.9 ps at SS, +2.9 ps hold at FF; cut off in the
+                                                  top's fix stage, build folder lost
+W63  Bank sign-off in MS14                        FAIL on clocks (stale pending row), rebuilt, record;
+                                                  port skew 41.0 ps, +3.8 ps, +6.5 ps; views taken
+MS15 ``make -j3 signoff-g11``, fresh clone of     Grade bank W64; top: +10.1 ps after the tree, no
+     a7967c7, eight threads                       overflow, -51.7 ps at SS at global route; cut off
+                                                  in routing, build folder lost
+W64  Grade bank sign-off in MS15                  SIGNOFF PASS, 30 checks, ``--release``
 ==== ============================================ ============================================================
