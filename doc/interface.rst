@@ -384,4 +384,6 @@ are not closed by ``xrst_n``. The top closes both with the synchronised reset
 at its cluster ports, so that no path runs from the bank's reset pin across
 the bank to its cluster pins. A transfer that the bank sees at the edge where
 the reset acts is cleared by that reset, and a word that it took at the edge
-before is written at that edge.
+before is written at that edge. A configuration write of the value memory
+that is still pending at that edge is dropped, so it never holds that word
+back.

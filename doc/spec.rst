@@ -313,7 +313,9 @@ registers take their reset values at the fourth edge after the fall and run
 again from the fourth edge after the rise. The cluster ports close at the
 third edge after the fall, so that edge is the last at which a word moves
 and an unload word offered after it is withdrawn. A load word taken at that
-edge is written at the fourth. The ports open again after the fourth edge
+edge is written at the fourth, also when a configuration write of the same
+bank's value memory reaches the bank in that cycle. That write is dropped,
+and its AHB transfer ends with ERROR. The ports open again after the fourth edge
 after the rise. While the synchronised ``xclk`` reset is active every
 clock gate in the top and the banks is open and ``frz`` is forced low, so a
 reset always clears a freeze.
@@ -649,8 +651,10 @@ The RTL of the base revision was frozen at commit a8a1b85, from which the
 layouts and sign-off runs of the run table from R4 and T6 to MS9 were
 built, releases 1.0 and 1.1 included. Commit f76d878 changed it once, to
 mend three faults of the reset and crossing logic that tests of the bench
-showed (``nxu_ahb``, ``nxu_csr`` and ``nxu_bank``), and the layouts from run
-MS10 onwards are built from it. A later change to ``rtl/`` needs a reason
+showed (``nxu_ahb``, ``nxu_csr`` and ``nxu_bank``). Commit 75985cd changed
+``nxu_bank`` once more, so that a configuration write pending when the
+``xclk`` reset acts no longer holds back the cluster load word of that edge.
+The layouts from runs MS16 and MS17 onwards are built from it. A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, named in its commit,
 and the ECO changes the frozen RTL only through the patch in ``eco/``.
 
@@ -693,10 +697,10 @@ to a copy in ``build/g11/src``. A patch in ``g11/`` changes timing only and
 keeps every port and readback value cycle-identical.
 
 The bench of the ECO revision and of the grade is ``tb/nxu_tb.sv`` and
-``tb/nxu_model.sv`` with ``eco/tb.patch`` and then ``eco/tb_crossing.patch``,
-all four files locked. ``eco/eco.mk`` applies every ``eco/*.patch`` in sorted
-order (``rtl.patch``, ``tb.patch``, ``tb_crossing.patch``), and no patch in
-``g11/`` touches the bench. The second bench patch places the requests of
+``tb/nxu_model.sv`` with ``eco/tb.patch`` and then ``eco/tb_crossing.patch``.
+``eco/eco.mk`` applies every ``eco/*.patch`` in sorted order (``rtl.patch``,
+``tb.patch``, ``tb_crossing.patch``), and no patch in ``g11/`` touches the
+bench. The second bench patch places the requests of
 ``invalid_edges`` by the phase of both clocks, so the same bench runs at
 909 ps and at 1.0 ns.
 
