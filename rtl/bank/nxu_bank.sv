@@ -156,13 +156,6 @@ module nxu_bank
     .scatter_rdata  (scatter_selects)
   );
 
-  // A configuration write still pending when the reset acts is dropped, so
-  // it neither holds back the cluster word written at the reset edge nor
-  // takes the value port's row, data and mask from it.
-  logic                    cfg_port_write;
-
-  assign cfg_port_write = cfg_value_write & xrst_n;
-
   logic                    clu_value_read;
   logic                    clu_value_write;
   logic [VALUE_MACROS-1:0] clu_value_ren;
@@ -184,7 +177,7 @@ module nxu_bank
     .clu_ul_vld    (clu_ul_vld),
     .clu_ul_rdy    (clu_ul_rdy),
     .read_blocked  (cfg_value_read),
-    .write_blocked (cfg_port_write),
+    .write_blocked (cfg_value_write),
     .value_read    (clu_value_read),
     .value_write   (clu_value_write),
     .value_ren     (clu_value_ren),
@@ -207,7 +200,12 @@ module nxu_bank
 
   // A cluster word that the top's ports took at the last edge before the
   // reset acts is still written at the reset edge. No other word is pending
-  // in reset, since the ports stay closed until after it.
+  // in reset, since the ports stay closed until after it. A configuration
+  // write still pending then is dropped and leaves the port to that word.
+  logic                    cfg_port_write;
+
+  assign cfg_port_write = cfg_value_write & xrst_n;
+
   assign port_read      = cfg_value_read | clu_value_read;
   assign port_write     = cfg_port_write | clu_value_write;
   assign port_ren       = (cfg_value_ren | clu_value_ren) & {VALUE_MACROS{xrst_n}};

@@ -87,14 +87,14 @@ module nxu_bank_cluster
   logic                    load_target_gclk;
 
   // An accepted word waits one cycle when a configuration write holds the
-  // port, so the port stops accepting for that cycle. No configuration write
-  // holds the port while the reset is asserted. The top closes both
+  // port, so the port stops accepting for that cycle. The top closes both
   // handshakes at its cluster ports during reset, so that no path runs from
   // the reset pin to a cluster pin; a transfer seen here at the reset edge is
-  // cleared by the reset.
+  // cleared by the reset. For the same reason only the write, not the ready,
+  // sees that a configuration write no longer holds the port in reset.
   assign clu_ld_rdy  = port_open & ~(load_pending & write_blocked);
   assign load_move   = clu_ld_vld & clu_ld_rdy;
-  assign value_write = load_pending & ~write_blocked;
+  assign value_write = load_pending & ~(write_blocked & xrst_n);
   assign write_row   = load_target[POINTER_BITS-1:2];
   assign write_data  = {load_high, load_low};
 
