@@ -653,8 +653,9 @@ built, releases 1.0 and 1.1 included. Commit f76d878 changed it once, to
 mend three faults of the reset and crossing logic that tests of the bench
 showed (``nxu_ahb``, ``nxu_csr`` and ``nxu_bank``). Commit 75985cd changed
 ``nxu_bank`` once more, so that a configuration write pending when the
-``xclk`` reset acts no longer holds back the cluster load word of that edge.
-The layouts from runs MS16 and MS17 onwards are built from it. A later change to ``rtl/`` needs a reason
+``xclk`` reset acts no longer holds back the cluster load word of that edge,
+and commit 3eadb03 kept ``xrst_n`` out of the cluster ready in that mend.
+The layouts from runs MS18 and MS19 onwards are built from it. A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, named in its commit,
 and the ECO changes the frozen RTL only through the patch in ``eco/``.
 
