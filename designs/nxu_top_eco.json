@@ -45,7 +45,7 @@
       "+test=start_stale,access,cluster,resets +seed=6",
       "+test=reset_phases +seed=9",
       "+test=invalid,invalid_edges +seed=3",
-      "+test=hreset_data_phase,xreset_in_flight,cluster_reset_load +seed=10"
+      "+test=hreset_data_phase,xreset_in_flight,cluster_reset_load,cluster_reset_value_write +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -481,7 +481,7 @@
          peer_queue[d].push_back(entry);
          k++;
        end
-@@ -557,8 +563,9 @@
+@@ -561,8 +567,9 @@
      if (start_cycles > 0) begin
        drive_start = 1'b1;
        if (!start_seen) begin
@@ -493,7 +493,7 @@
          if (peers_follow) begin
            peers_schedule(next_edge);
          end
-@@ -569,14 +576,17 @@
+@@ -573,14 +580,17 @@
      end
      lnk_start = drive_start;
  
@@ -512,7 +512,7 @@
          void'(peer_queue[d].pop_front());
          if (measure_on && model.state != IDLE) begin
            rx_words++;
-@@ -585,6 +595,10 @@
+@@ -589,6 +599,10 @@
            end
            rx_last = next_edge;
          end
@@ -523,7 +523,7 @@
        end else begin
          drive_rx_valid[d] = 1'b0;
          if (model.state != IDLE) begin
-@@ -594,6 +608,15 @@
+@@ -598,6 +612,15 @@
        if (model.state != IDLE) begin
          drive_rx_inv[d] = random64() & 1;
        end
@@ -539,7 +539,7 @@
      end
  
      // Cluster
-@@ -678,6 +701,7 @@
+@@ -682,6 +705,7 @@
        for (int d = 0; d < DIMS; d++) begin
          model.in_rx_valid[d] = drive_rx_valid[d];
          model.in_rx_data[d]  = drive_rx_data[d];
@@ -547,7 +547,7 @@
        end
        for (int b = 0; b < BANKS; b++) begin
          model.in_load[b]      = take_load[b];
-@@ -773,10 +797,11 @@
+@@ -777,10 +801,11 @@
      if (!window_active) begin
        return;
      end
@@ -561,7 +561,7 @@
      end
      window_sample();
    endfunction
-@@ -827,11 +852,21 @@
+@@ -831,11 +856,21 @@
      end
      if (response == OKAY) begin
        if (is_register(request.addr, REG_CMD) && request.wdata[1]) begin
@@ -584,7 +584,7 @@
        end else begin
          if (model.window_open) begin
            model.close_window();
-@@ -918,6 +953,10 @@
+@@ -922,6 +957,10 @@
        if (is_register(request.addr, REG_STATUS)) begin
          model.settle_status(rdata, window_start_edge);
        end
@@ -595,7 +595,7 @@
      end
      window_active  = 1'b0;
      command_window = 1'b0;
-@@ -1326,9 +1365,9 @@
+@@ -1330,9 +1369,9 @@
  
    task automatic program_unit(input int s0, input int s1, input int s2, input int s3, input int wait_cycles,
                                input bit trig_on, input bit bp_on, input int break_dim = 0, input int break_step = 0,
@@ -607,7 +607,7 @@
      post_write(16'(REG_BREAK), {22'h0, 2'(break_dim), 2'h0, 6'(break_step)});
      post_write(16'(REG_TRIG_LO), trig[31:0]);
      post_write(16'(REG_TRIG_HI), trig[63:32]);
-@@ -1355,6 +1394,7 @@
+@@ -1359,6 +1398,7 @@
      post_read(16'(REG_AW_LO));
      post_read(16'(REG_AW_HI));
      post_read(16'(REG_FLAGS));
@@ -615,7 +615,7 @@
      ahb_drain();
    endtask
  
-@@ -1397,8 +1437,8 @@
+@@ -1401,8 +1441,8 @@
      reg_write(16'(REG_STEPS), {1'b0, 7'(s3), 1'b0, 7'(s2), 1'b0, 7'(s1), 1'b0, 7'(s0)});
    endtask
  
@@ -626,7 +626,7 @@
    endtask
  
    task automatic set_break(input int break_dim, input int break_step);
-@@ -1454,6 +1494,7 @@
+@@ -1458,6 +1498,7 @@
    task automatic new_peer_words();
      for (int k = 0; k < MAX_SCHEDULE; k++) begin
        peer_words[k] = random64();
@@ -634,7 +634,7 @@
      end
    endtask
  
-@@ -2624,6 +2665,536 @@
+@@ -2628,6 +2669,536 @@
    endtask
  
    // ==========================================================================
@@ -1171,10 +1171,10 @@
    // Resets against the crossing and the cluster ports
    // ==========================================================================
  
-@@ -3153,6 +3724,8 @@
-         "hreset_data_phase":  test_hreset_data_phase();
-         "xreset_in_flight":   test_xreset_in_flight();
-         "cluster_reset_load": test_cluster_reset_load();
+@@ -3402,6 +3973,8 @@
+         "xreset_in_flight":          test_xreset_in_flight();
+         "cluster_reset_load":        test_cluster_reset_load();
+         "cluster_reset_value_write": test_cluster_reset_value_write();
 +        "invalid":       test_invalid();
 +        "invalid_edges": test_invalid_edges();
          default:         fail($sformatf("unknown test %s", test_name));

@@ -373,4 +373,9 @@ MS15 ``make -j3 signoff-g11``, fresh clone of     Grade bank W64; top: +10.1 ps 
      a7967c7, eight threads                       overflow, -51.7 ps at SS at global route; cut off
                                                   in routing, build folder lost
 W64  Grade bank sign-off in MS15                  SIGNOFF PASS, 30 checks, ``--release``
+MS16 ``make -j3 signoff``, fresh clone of         Bank: -29.9 ps at SS, xrst_n to clu_ld_rdy through
+     75985cd, eight threads                       the mend's gated hold (record MS18); stopped by hand
+                                                  in the top's placement
+MS17 ``make -j3 signoff-g11``, fresh clone of     Stopped by hand in the grade bank's fix stage, with
+     75985cd, eight threads                       MS16
 ==== ============================================ ============================================================

@@ -545,8 +545,12 @@ module nxu_tb;
     end
   endfunction
 
+  // A test whose AHB accesses and loads use different words lets the loads
+  // go on beside its value accesses
+  bit loads_beside_access = 1'b0;
+
   function automatic bit cluster_guard();
-    return value_access_open != 0;
+    return value_access_open != 0 && !loads_beside_access;
   endfunction
 
   function automatic void drive_inputs();
@@ -3091,6 +3095,250 @@ module nxu_tb;
     end
   endtask
 
+  // Loaded words of one port read back over AHB and compared as a whole.
+  // The last words moved at the edges after the xrst_n fall in `edges`.
+  task automatic read_back_loads(input int b, input bit [63:0] words [$], input int count, input int edges [$],
+                                 input string label);
+    int        low  [$];
+    int        high [$];
+    int        id;
+    int        first_after;
+    bit        response_low;
+    bit        response_high;
+    bit [31:0] data_low;
+    bit [31:0] data_high;
+    string     when;
+    for (int n = 0; n < count; n++) begin
+      ahb_post(value_address(b, n / 4, 2 * (n % 4)), 1'b0, 32'h0, id, 3'd2, 2'b10, 1'b1, 1'b0);
+      low.push_back(id);
+      ahb_post(value_address(b, n / 4, 2 * (n % 4) + 1), 1'b0, 32'h0, id, 3'd2, 2'b10, 1'b1, 1'b0);
+      high.push_back(id);
+    end
+    ahb_drain();
+    first_after = count - edges.size();
+    for (int n = 0; n < count; n++) begin
+      ahb_wait(low[n], response_low, data_low);
+      ahb_wait(high[n], response_high, data_high);
+      if (response_low == OKAY && response_high == OKAY && {data_high, data_low} == words[n]) begin
+        continue;
+      end
+      when = (n < first_after) ? "" : $sformatf(", taken at xclk edge %0d after xrst_n fell", edges[n - first_after]);
+      fail($sformatf("cluster %0d: load word %0d%s, reads back %s %h, loaded %h (%s)",
+                     b, n, when, answer_name(response_low | response_high), {data_high, data_low}, words[n], label));
+    end
+  endtask
+
+  // Loads on every cluster port while xrst_n falls over an AHB write of a
+  // value word in rows 64 to 127, away from the loaded rows. The fall moves
+  // in 0.1 ns steps from 5.5 to 9.0 ns after the write's address phase, with
+  // xclk at one phase of that edge, so that the bank takes the write's
+  // request at each edge around the third after the fall. The written bank
+  // turns with each fall.
+  //
+  // A write answered OKAY must read back with its data. One that ends with
+  // ERROR may have been performed, so it reads back its old or its new data.
+  task automatic test_cluster_reset_value_write();
+    localparam int  FALLS       = 36;
+    localparam int  OFFERED     = 24;
+    localparam int  LEAD_LIMIT  = 12;
+    localparam real FIRST_FALL  = 5.5;
+    localparam real FALL_STEP   = 0.1;
+    localparam real WRITE_PHASE = 0.25;
+    localparam real ROUNDING    = 0.001;
+    bit [63:0] offered      [4][$];
+    int        after_fall   [4][$];
+    int        taken        [4];
+    int        request_lead [4];
+    int        hits         [4];
+    int        bank;
+    int        id;
+    int        okay_writes;
+    int        kept;
+    int        written;
+    int        request_edge;
+    bit [15:0] target;
+    bit [31:0] old_data;
+    bit [31:0] new_data;
+    bit [31:0] seen;
+    bit [31:0] write_rdata;
+    bit        response;
+    bit        response_read;
+    bit        third_taken;
+    longint    crossing;
+    longint    fall_edge;
+    real       accepted;
+    real       phase;
+    real       fall;
+    real       loads_from;
+    string     label;
+    hits        = '{0, 0, 0, 0};
+    okay_writes = 0;
+    kept        = 0;
+    written     = 0;
+    reg_write(16'(REG_CMD), CMD_CLU_RESET);
+
+    // A value write holds its bank's port for one cycle, so ld_rdy is low at
+    // the edge after the bank takes the request. One write to each bank with
+    // its port loading gives the count of xclk edges from the crossing edge,
+    // the first after hclk edge A + 2, to the bank's request edge, which the
+    // bench cannot see directly.
+    for (int b = 0; b < BANKS; b++) begin
+      target = value_address(b, ROWS / 2 + random_below(ROWS / 2), random_below(8));
+      loads_beside_access = 1'b1;
+      ahb_post(target, 1'b1, 32'(random64()), id);
+      while (ahb_accepted <= id && ahb_finished <= id) begin
+        @(negedge hclk);
+      end
+      accepted = ahb_accept_ring[id % RING];
+      place_xclk(accepted, clear_phase(accepted, WRITE_PHASE * xclk_period));
+      #(accepted + 2.0 * HCLK_PERIOD - $realtime);
+      offered[b].delete();
+      for (int n = 0; n < OFFERED; n++) begin
+        offered[b].push_back(random64());
+        load_queue[b].push_back(offered[b][n]);
+      end
+      request_lead[b] = -1;
+      for (int k = 0; k < LEAD_LIMIT; k++) begin
+        @(posedge xclk);
+        if (drive_load[b] && !take_load[b]) begin
+          request_lead[b] = k - 1;
+          break;
+        end
+      end
+      taken[b] = OFFERED - load_queue[b].size();
+      load_queue[b].delete();
+      loads_beside_access = 1'b0;
+      ahb_drain();
+      if (request_lead[b] < 0 || taken[b] == OFFERED) begin
+        fail($sformatf("bench: cluster %0d kept ld_rdy high through a value write to its bank (%0d words taken)",
+                       b, taken[b]));
+        return;
+      end
+      after_fall[b].delete();
+      read_back_loads(b, offered[b], taken[b], after_fall[b], $sformatf("beside a value write of %h", target));
+    end
+    note($sformatf("banks 0 to 3 take a value write's request %0d, %0d, %0d and %0d xclk edges after its crossing edge",
+                   request_lead[0], request_lead[1], request_lead[2], request_lead[3]));
+    reg_write(16'(REG_CMD), CMD_CLU_RESET);
+
+    for (int m = 0; m < FALLS; m++) begin
+      bank     = m % BANKS;
+      target   = value_address(bank, ROWS / 2 + random_below(ROWS / 2), random_below(8));
+      old_data = 32'(random64());
+      new_data = old_data ^ (32'(random64()) | 32'h1);
+      post_write(target, old_data);
+      ahb_drain();
+      wait_hclk(4);
+
+      // Write in flight
+      loads_beside_access = 1'b1;
+      ahb_post(target, 1'b1, new_data, id);
+      while (ahb_accepted <= id && ahb_finished <= id) begin
+        @(negedge hclk);
+      end
+      accepted = ahb_accept_ring[id % RING];
+      phase    = clear_phase(accepted, WRITE_PHASE * xclk_period);
+      place_xclk(accepted, phase);
+
+      // At 1.0 ns two falls of each cycle lie exactly the clearance away from
+      // an xclk edge. The check allows for rounding, so that neither moves.
+      fall = accepted + FIRST_FALL + FALL_STEP * m;
+      if (!clear_of_grid(fall - ROUNDING, accepted + phase) && !clear_of_grid(fall + ROUNDING, accepted + phase)) begin
+        fall += 2.0 * EDGE_CLEARANCE;
+      end
+
+      // Every port loads from the crossing, or from two cycles before an
+      // earlier fall, so that the loads meet the bank's access and the fall
+      // with few words to read back
+      loads_from = accepted + 2.0 * HCLK_PERIOD;
+      if (fall - 2.0 * xclk_period < loads_from) begin
+        loads_from = fall - 2.0 * xclk_period;
+      end
+      #(loads_from - $realtime);
+      for (int b = 0; b < BANKS; b++) begin
+        offered[b].delete();
+        after_fall[b].delete();
+        for (int n = 0; n < OFFERED; n++) begin
+          offered[b].push_back(random64());
+          load_queue[b].push_back(offered[b][n]);
+        end
+      end
+      #(accepted + 2.0 * HCLK_PERIOD - $realtime);
+      crossing = xedge + 1;
+
+      // Fall, then the handshakes edge by edge
+      #(fall - $realtime);
+      xreset_low();
+      fall_edge   = xedge;
+      third_taken = 1'b0;
+      for (int k = 1; k <= 8; k++) begin
+        @(posedge xclk);
+        for (int b = 0; b < BANKS; b++) begin
+          if (take_load[b]) begin
+            after_fall[b].push_back(k);
+          end
+        end
+        if (k == 3) begin
+          third_taken = take_load[bank];
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        taken[b] = OFFERED - load_queue[b].size();
+        load_queue[b].delete();
+        if (taken[b] == after_fall[b].size() || taken[b] == OFFERED) begin
+          fail($sformatf("bench: cluster %0d took %0d of %0d words, %0d of them after xrst_n fell",
+                         b, taken[b], OFFERED, after_fall[b].size()));
+        end
+      end
+      loads_beside_access = 1'b0;
+      #(fall + RESET_LENGTH - $realtime);
+      xreset_high();
+      ahb_wait(id, response, write_rdata);
+      wait_xclk_side();
+
+      // Third edge on the written bank
+      request_edge = int'(crossing + request_lead[bank] - fall_edge);
+      if (request_edge == 3 && third_taken) begin
+        hits[bank]++;
+      end
+      label = $sformatf("xrst_n %0.2f ns after the address phase of a write of %h to bank %0d, request at xclk edge %0d after the fall, answered %s",
+                        fall - accepted, target, bank, request_edge, answer_name(response));
+
+      // Every word taken since the last reset, then the written word
+      for (int b = 0; b < BANKS; b++) begin
+        read_back_loads(b, offered[b], taken[b], after_fall[b], label);
+      end
+      ahb_post(target, 1'b0, 32'h0, id, 3'd2, 2'b10, 1'b1, 1'b0);
+      ahb_wait(id, response_read, seen);
+      if (response_read != OKAY) begin
+        fail($sformatf("value word %h read back ERROR (%s)", target, label));
+      end else if (response == OKAY && seen != new_data) begin
+        fail($sformatf("value word %h reads %h, written %h (%s)", target, seen, new_data, label));
+      end else if (seen != old_data && seen != new_data) begin
+        fail($sformatf("value word %h reads %h, neither its old data %h nor the data %h of the write (%s)",
+                       target, seen, old_data, new_data, label));
+      end
+      if (response == OKAY) begin
+        okay_writes++;
+      end else if (seen == old_data) begin
+        kept++;
+      end else begin
+        written++;
+      end
+      model.apply_write(target, seen);
+    end
+
+    note($sformatf("value writes across xrst_n: %0d OKAY, %0d ERROR and kept, %0d ERROR and written",
+                   okay_writes, kept, written));
+    note($sformatf("load words taken at the third xclk edge as the bank took the write's request there: %0d, %0d, %0d and %0d on banks 0 to 3",
+                   hits[0], hits[1], hits[2], hits[3]));
+    for (int b = 0; b < BANKS; b++) begin
+      if (hits[b] == 0) begin
+        fail($sformatf("bench: no load word on cluster %0d was taken at the third xclk edge as its bank took the write's request there", b));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3150,9 +3398,10 @@ module nxu_tb;
         "cluster":       test_cluster();
         "resets":        test_resets();
         "reset_phases":  test_reset_phases();
-        "hreset_data_phase":  test_hreset_data_phase();
-        "xreset_in_flight":   test_xreset_in_flight();
-        "cluster_reset_load": test_cluster_reset_load();
+        "hreset_data_phase":         test_hreset_data_phase();
+        "xreset_in_flight":          test_xreset_in_flight();
+        "cluster_reset_load":        test_cluster_reset_load();
+        "cluster_reset_value_write": test_cluster_reset_value_write();
         default:         fail($sformatf("unknown test %s", test_name));
       endcase
     end

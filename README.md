@@ -327,14 +327,15 @@ The grade's `g11/rtl.patch` changes only `rtl/top/nxu_seq.sv` and
 `rtl/top/nxu_top.sv`. Since commit b6a2a9c the bench files are the
 project's own, and `signoff lock` compares only the limits and the pending
 list. Each configuration has five bench runs (`designs/*.json`); the fifth,
-`+test=hreset_data_phase,xreset_in_flight,cluster_reset_load`, holds the
-tests of resets against the crossing and the cluster ports:
+`+test=hreset_data_phase,xreset_in_flight,cluster_reset_load,cluster_reset_value_write`,
+holds the tests of resets against the crossing and the cluster ports:
 
 | Test | Sweep | Judged |
 |---|---|---|
 | `hreset_data_phase` | `hrst_n` falls in the first data-phase cycle of a TRIG_LO read or write (second half of the cycle), 16 or 100 ns long, bus IDLE at 0x0C00 or at TRIG_HI with 0xDEADBEEF, 60 `xclk` phases | Later transfers answered within 400 `hclk` cycles, TRIG_HI unchanged, TRIG_LO old or the write's own data |
 | `xreset_in_flight` | `xrst_n` falls 8 to 16 ns after the address phase, in 0.25 ns steps, of reads of TRIG_LO, a value word and a gather-list word, and of three accesses that the state refuses | ERROR, or OKAY with the data held before the reset; never OKAY for a refused access |
 | `cluster_reset_load` | All four ports load a word every cycle into an `xrst_n` fall at 12 points of the cycle | Every word taken by a handshake read back from the value memory |
+| `cluster_reset_value_write` | All four ports load a word every cycle while `xrst_n` falls 5.5 to 9.0 ns after the address phase of an AHB write of a value word in rows 64 to 127, in 0.1 ns steps, the written bank turning with each fall | Every word taken by a handshake read back; the write's word reads its new data after OKAY, its old or new data after ERROR; at least one load word per bank taken at the third edge after the fall while that bank takes the write's request there |
 
 Each of the three fails on the RTL before commit f76d878 in the base, the
 ECO revision and the grade, and passes on the mended RTL (record MS10,
@@ -344,6 +345,16 @@ half of the cycle: there the bench's existing master check, which expects
 because the slave raises it only at the third `hclk` edge after the fall
 (interface, section 2.3). The RTL takes every fall in that cycle at the
 same edge, so the design sees the same cases.
+
+`cluster_reset_value_write` fails on the bank RTL before commit 75985cd,
+which lost the load word taken at the third edge when the bank took a
+value write's request at that edge, in the base, the ECO revision and the
+grade, and passes on the RTL of commit 3eadb03 (record MS18). The
+bench does not look inside the design, so the test finds the edge at which
+a bank takes a value write's request from the one cycle in which that
+write holds `ld_rdy` low, in one write to each bank before the sweep, and
+counts from the first `xclk` edge after `hclk` edge A + 2 (interface,
+section 4.3).
 
 ## Layout of the repository
 
