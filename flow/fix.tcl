@@ -495,7 +495,22 @@ if {[dict size $setup_pins] > 0} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   report_stage_timing fix_setup_target
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap
+  set unrouted [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} {
+      dict set unrouted [$net getName] 1
+    }
+  }
+
+  # Pin swaps are skipped. A swap rewires two nets of a cell without
+  # changing its master, so this stage would not route them again (two
+  # open nets in the bank of run MS18).
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap -skip_pin_swap -skip_gate_cloning
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && ![dict exists $unrouted [$net getName]]} {
+      error "fix setup: the resizer took up the wire of [$net getName]"
+    }
+  }
   dict for {clock_pin value} $setup_pins {
     if {$clock_pin in $bank_clock_pins} {
       set_clock_uncertainty -setup [dict get $block_pin_uncertainty setup] [get_pins $clock_pin]
