@@ -504,13 +504,9 @@ if {[dict size $setup_pins] > 0} {
 
   # Pin swaps are skipped. A swap rewires two nets of a cell without
   # changing its master, so this stage would not route them again (two
-  # open nets in the bank of run MS18).
+  # open nets in the bank of run MS18). Any other net left without its wire
+  # stops the stage.
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap -skip_pin_swap -skip_gate_cloning
-  foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" && ![dict exists $unrouted [$net getName]]} {
-      error "fix setup: the resizer took up the wire of [$net getName]"
-    }
-  }
   dict for {clock_pin value} $setup_pins {
     if {$clock_pin in $bank_clock_pins} {
       set_clock_uncertainty -setup [dict get $block_pin_uncertainty setup] [get_pins $clock_pin]
@@ -535,6 +531,11 @@ if {[dict size $setup_pins] > 0} {
     }
   }
   puts "fix setup: [llength $sized_cells] cells sized or moved to a faster Vt"
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && ![dict exists $unrouted [$net getName]] && ![dict exists $touched [$net getName]]} {
+      error "fix setup: the resizer took up the wire of [$net getName], which no sized cell drives or loads"
+    }
+  }
   if {[llength $sized_cells] > 0} {
     set new_insts [concat $new_insts $sized_cells]
     place_and_route fix_setup
