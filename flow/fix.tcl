@@ -502,10 +502,12 @@ if {[dict size $setup_pins] > 0} {
     }
   }
 
-  # Pin swaps are skipped. A swap rewires two nets of a cell without
-  # changing its master, so this stage would not route them again (two
-  # open nets in the bank of run MS18). Any other net left without its wire
-  # stops the stage.
+  # Pin swaps are skipped: a swap rewires two nets of a cell without
+  # changing its master (two open nets in the bank of run MS18). A sizing
+  # that the resizer tries and takes back also leaves its cell's master as
+  # it was, but takes up the wires of its nets (net _13267_ of the grade
+  # bank in run MS19). Every net that has lost its wire is therefore routed
+  # again with the nets of the sized cells.
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,vt_swap -skip_pin_swap -skip_gate_cloning
   dict for {clock_pin value} $setup_pins {
     if {$clock_pin in $bank_clock_pins} {
@@ -531,12 +533,16 @@ if {[dict size $setup_pins] > 0} {
     }
   }
   puts "fix setup: [llength $sized_cells] cells sized or moved to a faster Vt"
+  set unwired 0
   foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" && ![dict exists $unrouted [$net getName]] && ![dict exists $touched [$net getName]]} {
-      error "fix setup: the resizer took up the wire of [$net getName], which no sized cell drives or loads"
+      puts "fix setup: [$net getName] lost its wire with no sized cell on it, and is routed again"
+      touch_net $net
+      incr unwired
     }
   }
-  if {[llength $sized_cells] > 0} {
+  puts "fix setup: $unwired further nets routed again"
+  if {[llength $sized_cells] > 0 || $unwired > 0} {
     set new_insts [concat $new_insts $sized_cells]
     place_and_route fix_setup
     global_route -start_incremental

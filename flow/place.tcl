@@ -140,7 +140,8 @@ proc clock_root {flop} {
 # inverter or buffer
 proc second_stage {flop} {
   set nets [list [[$flop findITerm QN] getNet]]
-  foreach net $nets {
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin  [[$iterm getMTerm] getName]
@@ -220,10 +221,11 @@ foreach {domain ports} $scan_chains {
   foreach flop $flops {
     if {[string match $first_stage_pattern [$flop getName]]} {
       set next [second_stage $flop]
-      if {$next ne ""} {
-        dict set followers [$flop getName] $next
-        lappend second_stages [$next getName]
+      if {$next eq ""} {
+        error "synchroniser stage [$flop getName] feeds no flop of its own"
       }
+      dict set followers [$flop getName] $next
+      lappend second_stages [$next getName]
     }
   }
 
