@@ -14,7 +14,8 @@ source flow/edit.tcl
 set patch_file $build_dir/eco_cells.tcl
 set terms {}
 foreach {term target} $eco_targets {
-  lappend terms --term $term
+  lassign $target kind pin_name
+  lappend terms --term $term --$kind $term=$pin_name
 }
 exec python3 flow/eco_patch.py --base $eco_base_synth --eco $build_dir/synth.v \
   --liberty $::env(KIT_LIB_DIR)/*.lib {*}$terms --out $patch_file >@ stdout 2>@ stderr
@@ -350,6 +351,58 @@ foreach {term target} $eco_targets {
       error "unknown target kind $kind"
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Further joins of a root term
+# ----------------------------------------------------------------------------
+
+# Loads that synthesis fed from a root term's inputs rather than from its
+# tree (the address lists' enables, run MS18) take the term, or its
+# complement, through a gate of their own. The loads of one net share a gate.
+set join_index 0
+foreach join $eco_joins {
+  lassign $join term kind source moved
+  set join_net [resolve $term_refs($term)]
+  switch $kind {
+    or      { set master $eco_or_cell }
+    and_not {
+      set master $eco_and_cell
+      set inverter [make_inst eco_join_inv_$join_index $eco_inv_cell]
+      set inverted [make_net eco_join_inv_net_$join_index]
+      eco_connect $inverter A $join_net
+      eco_connect $inverter Y $inverted
+      set join_net $inverted
+    }
+    default { error "unknown join kind $kind" }
+  }
+  set groups [dict create]
+  foreach pin_name $moved {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin
+    set inst [$block findInst [db_name $inst_name]]
+    if {$inst eq "NULL"} {
+      error "the base layout has no instance $inst_name"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "$pin_name has no net"
+    }
+    dict lappend groups [$net getName] [list $inst $pin]
+  }
+  set group_index 0
+  dict for {net_name loads} $groups {
+    set gate [make_inst eco_join_${join_index}_$group_index $master]
+    set output [make_net eco_join_net_${join_index}_$group_index]
+    eco_connect $gate A [$block findNet $net_name]
+    eco_connect $gate B $join_net
+    eco_connect $gate Y $output
+    foreach load $loads {
+      eco_connect {*}$load $output
+    }
+    incr group_index
+  }
+  puts "ECO term $term also joins [llength $moved] loads of [lindex $source 1]/[lindex $source 2] ($kind), through $group_index gates"
+  incr join_index
 }
 
 # ----------------------------------------------------------------------------

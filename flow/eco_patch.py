@@ -343,6 +343,177 @@ def exactly_equal(eco_net, eco, base_net, base, functions, inverted):
     return eco_value == base_value
 
 
+# ----------------------------------------------------------------------------
+# Loads that a root term does not reach
+# ----------------------------------------------------------------------------
+
+def is_endpoint(cell_type, functions):
+    """A pin of a register, macro, partition or clock gate, where a cone ends."""
+    return is_register(cell_type) or cell_type not in functions or cell_type.startswith("ICG")
+
+
+def load_map(cells, outputs):
+    loads = {}
+    for name, (cell_type, pins) in cells.items():
+        for pin, net in pins.items():
+            if not (cell_type in outputs and pin in outputs[cell_type]):
+                loads.setdefault(net, []).append((name, pin))
+    return loads
+
+
+def output_nets(cell_type, pins, outputs):
+    return [net for pin, net in pins.items() if cell_type in outputs and pin in outputs[cell_type]]
+
+
+def fanout_endpoints(net, cells, loads, outputs, functions):
+    """Endpoint pins that a net reaches through gates, and the gates passed."""
+    found = set()
+    gates = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        top = stack.pop()
+        if top in seen:
+            continue
+        seen.add(top)
+        for name, pin in loads.get(top, []):
+            cell_type, pins = cells[name]
+            if is_endpoint(cell_type, functions):
+                found.add((name, pin))
+            else:
+                gates.add(name)
+                stack.extend(output_nets(cell_type, pins, outputs))
+    return found, gates
+
+
+def fanin_cells(net, cells, driver, functions):
+    """Gates in a net's cone, up to registers, ports and macro pins."""
+    found = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        top = stack.pop()
+        if top in seen:
+            continue
+        seen.add(top)
+        if source_key(top, cells, driver, functions):
+            continue
+        name, _ = driver[top]
+        found.add(name)
+        stack.extend(cells[name][1].values())
+    return found
+
+
+def root_net(inst, pin, cells, driver):
+    """The output of the first cell ahead of a pin that is not a buffer."""
+    net = cells[inst][1][pin]
+    while net in driver and cells[driver[net][0]][0].startswith("BUF"):
+        net = cells[driver[net][0]][1]["A"]
+    return net
+
+
+def residual_joins(patch, functions, term, root_inst, root_pin, pin_terms):
+    """A root term is ORed in at the root of a pin's tree. Logic that
+    synthesis built from the same sources without that tree does not see the
+    term (in run MS18 the address lists' enables were taken from the freeze
+    term's inputs, not from its root). Every endpoint that the term reaches
+    in the new netlist is compared, over the random patterns, with the base
+    netlist after the root join. Where some differ, the nearest base net is
+    sought whose loads on the way to them, and off the root's cone, can take
+    the term (ORed in, or its complement ANDed in) so that every endpoint
+    that the net reaches equals the new netlist. The equivalence of the
+    finished layout is left to sign-off. Returns the joins as
+    [term, kind, base driver, [load pins]]."""
+    base_cells, base_driver, base_inputs = patch.base
+    eco_cells, eco_driver, eco_inputs = patch.cells, patch.driver, patch.inputs
+    outputs = patch.outputs
+    eco_memo = {}
+    term_value = simulate(term, eco_cells, eco_driver, eco_inputs, functions, eco_memo)
+    root = root_net(root_inst, root_pin, base_cells, base_driver)
+    base_memo = {}
+    root_value = simulate(root, base_cells, base_driver, base_inputs, functions, base_memo)
+    eco_loads = load_map(eco_cells, outputs)
+    base_loads = load_map(base_cells, outputs)
+    # Synthesis may take the term's function from its sources rather than
+    # from its kept net, so the endpoints are those that the new registers
+    # in the term's cone reach
+    sources = [key[4:].rsplit("/", 1) for key in cone_sources(term, eco_cells, eco_driver, functions, 10 ** 6)
+               if key.startswith("pin:")]
+    reached = set()
+    for name, pin in sources:
+        if name in base_cells or not is_register(eco_cells[name][0]):
+            continue
+        reached |= fanout_endpoints(eco_cells[name][1][pin], eco_cells, eco_loads, outputs, functions)[0]
+    reached = sorted((name, pin) for name, pin in reached
+                     if name in base_cells and pin in base_cells[name][1])
+
+    def eco_value(name, pin):
+        return simulate(eco_cells[name][1][pin], eco_cells, eco_driver, eco_inputs, functions, eco_memo)
+
+    # A pin target takes the OR of its own term
+    pin_values = {tuple(pin_name.rsplit("/", 1)):
+                  simulate(pin_term, eco_cells, eco_driver, eco_inputs, functions, eco_memo)
+                  for pin_name, pin_term in pin_terms.items()}
+
+    def differing(cells, memo, endpoints):
+        return [(name, pin) for name, pin in endpoints
+                if simulate(cells[name][1][pin], cells, base_driver, base_inputs, functions, memo)
+                | pin_values.get((name, pin), 0) != eco_value(name, pin)]
+
+    misses = differing(base_cells, {root: root_value | term_value}, reached)
+    print(f"eco_patch: term {term}: {len(reached)} endpoints reached, {len(misses)} differ after the root join: {misses[:12]}")
+    if not misses:
+        return []
+    root_cone = fanin_cells(root, base_cells, base_driver, functions)
+    miss_cones = set()
+    order = []
+    for name, pin in misses:
+        net = base_cells[name][1][pin]
+        miss_cones |= fanin_cells(net, base_cells, base_driver, functions)
+        order.append(net)
+    # Nearest first: breadth-first from the endpoints that differ
+    candidates = []
+    seen = set()
+    while order:
+        following = []
+        for net in order:
+            if net in seen or net not in base_driver:
+                continue
+            seen.add(net)
+            candidates.append(net)
+            name, _ = base_driver[net]
+            if not is_endpoint(base_cells[name][0], functions):
+                following.extend(base_cells[name][1].values())
+        order = following
+    for net in candidates:
+        moved = [(name, pin) for name, pin in base_loads.get(net, [])
+                 if name not in root_cone and (name in miss_cones or (name, pin) in misses)]
+        if not moved:
+            continue
+        net_value = simulate(net, base_cells, base_driver, base_inputs, functions, base_memo)
+        cells = dict(base_cells)
+        for name, pin in moved:
+            cell_type, pins = cells[name]
+            cells[name] = (cell_type, dict(pins, **{pin: net + "#eco"}))
+        checked = set(reached)
+        for name, pin in moved:
+            cell_type, pins = cells[name]
+            if is_endpoint(cell_type, functions):
+                checked.add((name, pin))
+            else:
+                for output in output_nets(cell_type, pins, outputs):
+                    checked |= fanout_endpoints(output, cells, base_loads, outputs, functions)[0]
+        checked = sorted((name, pin) for name, pin in checked if name in eco_cells)
+        for kind, value in (("or", net_value | term_value), ("and_not", net_value & ~term_value & MASK)):
+            memo = {root: root_value | term_value, net + "#eco": value}
+            if not differing(cells, memo, checked):
+                driver_name, driver_pin = base_driver[net]
+                return [[term, kind, ["base", driver_name, driver_pin],
+                         [f"{name}/{pin}" for name, pin in sorted(moved)]]]
+    raise SystemExit(f"ECO term {term}: {len(misses)} endpoints differ after the root join, "
+                     f"and no base net takes the term for them: {misses[:4]}")
+
+
 def tcl(value):
     if isinstance(value, list):
         return "{" + " ".join(tcl(item) for item in value) + "}"
@@ -358,6 +529,10 @@ def main():
     parser.add_argument("--eco", required=True, help="synthesised netlist of the patched RTL")
     parser.add_argument("--liberty", required=True, nargs="+", help="Liberty files or patterns")
     parser.add_argument("--term", action="append", default=[], help="kept net of an ECO term")
+    parser.add_argument("--root", action="append", default=[],
+                        help="TERM=INST/PIN: a term ORed in at the root of that pin's tree")
+    parser.add_argument("--pin", action="append", default=[],
+                        help="TERM=INST/PIN: a term ORed in at that pin")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -368,7 +543,8 @@ def main():
         raise SystemExit("no Liberty files")
     outputs = read_directions(liberty)
     patch = Patch(base_cells, eco_cells, eco_inputs, outputs)
-    patch.match_base(base_cells, base_inputs, read_functions(liberty))
+    functions = read_functions(liberty)
+    patch.match_base(base_cells, base_inputs, functions)
 
     # Registers of the base must be the same registers in the new netlist
     lost = sorted(name for name, (cell_type, _) in base_cells.items()
@@ -388,6 +564,20 @@ def main():
             raise SystemExit(f"ECO term {net} is not driven in the new netlist")
         terms.append([net, patch.reference(net)])
 
+    pin_terms = {}
+    for target in args.pin:
+        term, pin_name = target.split("=", 1)
+        pin_terms[pin_name] = term
+    joins = []
+    for root in args.root:
+        term, pin_name = root.split("=", 1)
+        if term not in args.term:
+            raise SystemExit(f"root term {term} is not a --term")
+        inst, pin = pin_name.rsplit("/", 1)
+        if inst not in base_cells or pin not in base_cells[inst][1]:
+            raise SystemExit(f"the base netlist has no pin {pin_name}")
+        joins.extend(residual_joins(patch, functions, term, inst, pin, pin_terms))
+
     with open(args.out, "w") as handle:
         handle.write("# Generated by flow/eco_patch.py from\n")
         handle.write(f"#   {args.base}\n#   {args.eco}\n")
@@ -403,7 +593,14 @@ def main():
         for term in terms:
             handle.write(f"  {tcl(term)}\n")
         handle.write("}\n")
-    print(f"eco_patch: {len(registers)} registers, {len(patch.new_cells)} gates, {len(terms)} terms")
+        handle.write("set eco_joins {\n")
+        for join in joins:
+            handle.write(f"  {tcl(join)}\n")
+        handle.write("}\n")
+    for term, kind, source, moved in joins:
+        print(f"eco_patch: term {term} also joins at {source[1]}/{source[2]} ({kind}) for {len(moved)} loads")
+    print(f"eco_patch: {len(registers)} registers, {len(patch.new_cells)} gates, {len(terms)} terms, "
+          f"{len(joins)} further joins")
     return 0
 
 

@@ -27,6 +27,11 @@ set eco_base_synth    build/nxu_top/synth.v
 # first cell ahead of the pin that is not a buffer, so that the pin's whole
 # buffer tree takes the new function.
 set eco_or_cell       OR2x2_ASAP7_75t_SL
+
+# A further join of a root term ANDs in the term's complement where
+# synthesis took the term's inputs instead of its tree
+set eco_and_cell      AND2x2_ASAP7_75t_SL
+set eco_inv_cell      INVx1_ASAP7_75t_SL
 set eco_targets       [list \
   u_seq.inv_stop        {root u_bank0/frz} \
   u_csr.inv_status_en   {pin u_csr.u_gate_status.g_x3.u_icg/ENA}]
