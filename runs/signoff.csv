@@ -4,35 +4,35 @@ nxu_bank,bench_rx_bits_per_cycle,64
 nxu_bank,bench_tx_bits_per_cycle,64
 nxu_bank,bench_workload_from_ns,215848
 nxu_bank,bench_workload_to_ns,218283
-nxu_bank,cell_area_um2,2511.38
+nxu_bank,cell_area_um2,2450.13
 nxu_bank,core_area_um2,13103.8
 nxu_bank,die_area_um2,13625.1
 nxu_bank,excepted_endpoints,0
 nxu_bank,exceptions,2
-nxu_bank,hold_slack_ns,0.006512
+nxu_bank,hold_slack_ns,0.007318
 nxu_bank,period_ns,1
-nxu_bank,power_mw,42.2761
-nxu_bank,setup_slack_ns,0.003847
-nxu_bank,synth_cells,20885
+nxu_bank,power_mw,42.2872
+nxu_bank,setup_slack_ns,0.012956
+nxu_bank,synth_cells,20733
 nxu_bank,timed_endpoints,5048
-nxu_bank,wire_length_um,290147
+nxu_bank,wire_length_um,287325
 nxu_bank_g11,bench_cycles,210588
 nxu_bank_g11,bench_rx_bits_per_cycle,64
 nxu_bank_g11,bench_tx_bits_per_cycle,64
 nxu_bank_g11,bench_workload_from_ns,179958
 nxu_bank_g11,bench_workload_to_ns,182173
-nxu_bank_g11,cell_area_um2,2630
+nxu_bank_g11,cell_area_um2,2651.36
 nxu_bank_g11,core_area_um2,13103.8
 nxu_bank_g11,die_area_um2,13625.1
 nxu_bank_g11,excepted_endpoints,0
 nxu_bank_g11,exceptions,2
-nxu_bank_g11,hold_slack_ns,0.006046
+nxu_bank_g11,hold_slack_ns,0.011727
 nxu_bank_g11,period_ns,0.909
-nxu_bank_g11,power_mw,45.0755
-nxu_bank_g11,setup_slack_ns,0.011595
-nxu_bank_g11,synth_cells,20885
+nxu_bank_g11,power_mw,45.0739
+nxu_bank_g11,setup_slack_ns,0.005941
+nxu_bank_g11,synth_cells,20733
 nxu_bank_g11,timed_endpoints,5048
-nxu_bank_g11,wire_length_um,315477
+nxu_bank_g11,wire_length_um,320986
 nxu_top,bench_cycles,228539
 nxu_top,bench_rx_bits_per_cycle,64
 nxu_top,bench_tx_bits_per_cycle,64
