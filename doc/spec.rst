@@ -608,7 +608,11 @@ The status gate's enable gains the set and clear of ``INV_STATUS``, which are
 ORed into it. The freeze gate gains ``inv_en & inv_hit_q & run_q``, ORed
 into its output, and each response flop that an ECO field reaches gains an
 OR gate at its input, in place of the buffer that drove the input where
-there was one. Each new flip-flop is a scan flip-flop and is stitched
+there was one. Logic that the base netlist builds from the freeze term's
+inputs rather than from the freeze gate's output (the address lists' read
+enables, ``~freeze & tx_vld`` and ``~freeze & rx_vld``) takes the new term
+through an AND gate with its complement, ahead of those loads only, so that
+the freeze gate's own path is unchanged. Each new flip-flop is a scan flip-flop and is stitched
 into the chain of a flip-flop on the same clock gate, directly after it, so
 chain count, scan ports and clock domains are unchanged. The longest chain of
 the base revision holds 286 flip-flops, well under the limit of 400. The flag
@@ -629,7 +633,8 @@ footprint, place and wires, and then counts as neither added nor moved.
 After the last route the ECO stage moves to SLVT each base driver whose own
 net a gate of the freeze path taps, and the driver of each net that the ECO
 changed or made whose slew at SS exceeds 300 ps, 20 ps under the limit of
-320 ps. The ECO stage lists these cells with the counts.
+320 ps, and then the gates of each path that still misses setup at SS. The
+ECO stage lists these cells with the counts.
 
 =============================================  =====
 Item                                           Cells

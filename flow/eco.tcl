@@ -836,6 +836,82 @@ puts "ECO slew: [llength $slew_drivers] drivers of changed nets moved to SLVT, [
 report_check_types -max_slew -max_capacitance -violators
 
 # ============================================================================
+# Setup at the slow corner
+# ============================================================================
+
+# A new load on a base net slows the base paths through it. On a trial of
+# the ECO on the routed base of run MS18, the path from u_csr.state_q[2]_reg
+# to resp_rdata[20]_reg read -3.4 ps at SS after the last route. Each path
+# that then misses setup at SS has its gates moved to the SLVT cell of their
+# footprint, as the freeze path's drivers are: place, pins and wires stay.
+# Registers and clock cells keep their cells. Hold at both corners is read
+# again afterwards, and a miss there fails the stage.
+proc setup_miss_cells {} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 50 -endpoint_path_count 1 -format full
+  set report [sta::redirect_string_end]
+  set cells {}
+  set in_data 0
+  set start ""
+  foreach line [split $report \n] {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+      set in_data 0
+      continue
+    }
+    if {[string match "*data arrival time*" $line]} {
+      set in_data 0
+      set start ""
+      continue
+    }
+    if {![regexp {^\s*-?[0-9.]+\s+-?[0-9.]+ [\^v] (\S+)/(\w+) \((\S+)\)} $line -> inst pin master]} continue
+    if {$start ne "" && $inst eq $start} {
+      set in_data 1
+      continue
+    }
+    if {$in_data && ![regexp {^(S?DFF|SDF|ICG)} $master]} {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+set setup_swaps {}
+for {set round 0} {$round < 5} {incr round} {
+  set names [setup_miss_cells]
+  if {![llength $names]} break
+  set swapped 0
+  foreach name $names {
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO setup: no instance $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fastest] || [$db findMaster $fastest] eq "NULL"} continue
+    $inst swapMaster [$db findMaster $fastest]
+    lappend setup_swaps "[string map {\\ {}} [$inst getName]] $master $fastest"
+    puts "ECO setup: [string map {\\ {}} [$inst getName]] $master to $fastest"
+    incr swapped
+  }
+  if {!$swapped} break
+}
+set setup_left [llength [setup_miss_cells]]
+puts "ECO setup: [llength $setup_swaps] cells on paths that missed setup at SS moved to SLVT, paths left with cells: $setup_left"
+report_checks -path_delay max -corner ss -group_path_count 3 -endpoint_path_count 1 -format end
+set hold_left {}
+foreach corner {ff ss} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -corner $corner -slack_max 0 -group_path_count 20 -endpoint_path_count 1 -format end
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \(VIOLATED\)} $line -> end_name slack]} {
+      lappend hold_left "$end_name $slack ps at $corner"
+    }
+  }
+}
+
+# ============================================================================
 # Count
 # ============================================================================
 
@@ -844,6 +920,7 @@ puts $channel [format "ECO cells added: %d, limit 150. Base cells moved: none, a
 puts $channel "Base buffers replaced by the OR gates of the ECO terms: [lsort $replaced_buffers]"
 puts $channel "Base drivers moved to SLVT, tapped by the freeze path: [join $faster_drivers {; }]"
 puts $channel "Drivers moved to SLVT for slew at SS over $eco_slew_limit ps: [join $slew_drivers {; }]"
+puts $channel "Cells moved to SLVT on paths that missed setup at SS: [join $setup_swaps {; }]"
 foreach inst $new_insts {
   puts $channel [format "%-60s %s" [$inst getName] [[$inst getMaster] getName]]
 }
@@ -851,6 +928,9 @@ close $channel
 puts "ECO cells added: [llength $new_insts]"
 
 write_db $build_dir/repair.odb
+if {[llength $hold_left]} {
+  error "ECO setup: hold misses after the SLVT moves: [join $hold_left {; }]"
+}
 if {[llength $slew_left]} {
   error "ECO slew: [llength $slew_left] changed nets over $eco_slew_limit ps at SS: [join $slew_left {; }]"
 }

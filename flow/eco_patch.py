@@ -485,7 +485,13 @@ def residual_joins(patch, functions, term, root_inst, root_pin, pin_terms):
             if not is_endpoint(base_cells[name][0], functions):
                 following.extend(base_cells[name][1].values())
         order = following
-    for net in candidates:
+    # Of the nets that serve, the one whose moved loads reach the fewest
+    # endpoints beyond those that differ, so that the gate stays off paths
+    # that do not need the term (in a first trial of MS18 the nearest net
+    # also fed the response flops, from a late-clocked flag, -84.7 ps at SS);
+    # then the nearest
+    best = None
+    for distance, net in enumerate(candidates):
         moved = [(name, pin) for name, pin in base_loads.get(net, [])
                  if name not in root_cone and (name in miss_cones or (name, pin) in misses)]
         if not moved:
@@ -495,21 +501,28 @@ def residual_joins(patch, functions, term, root_inst, root_pin, pin_terms):
         for name, pin in moved:
             cell_type, pins = cells[name]
             cells[name] = (cell_type, dict(pins, **{pin: net + "#eco"}))
-        checked = set(reached)
+        beyond = set()
         for name, pin in moved:
             cell_type, pins = cells[name]
             if is_endpoint(cell_type, functions):
-                checked.add((name, pin))
+                beyond.add((name, pin))
             else:
                 for output in output_nets(cell_type, pins, outputs):
-                    checked |= fanout_endpoints(output, cells, base_loads, outputs, functions)[0]
-        checked = sorted((name, pin) for name, pin in checked if name in eco_cells)
+                    beyond |= fanout_endpoints(output, cells, base_loads, outputs, functions)[0]
+        checked = sorted((name, pin) for name, pin in set(reached) | beyond if name in eco_cells)
+        extra = len(beyond - set(misses))
+        if best is not None and (extra, distance) >= best[0]:
+            continue
         for kind, value in (("or", net_value | term_value), ("and_not", net_value & ~term_value & MASK)):
             memo = {root: root_value | term_value, net + "#eco": value}
             if not differing(cells, memo, checked):
                 driver_name, driver_pin = base_driver[net]
-                return [[term, kind, ["base", driver_name, driver_pin],
-                         [f"{name}/{pin}" for name, pin in sorted(moved)]]]
+                best = ((extra, distance), [term, kind, ["base", driver_name, driver_pin],
+                                            [f"{name}/{pin}" for name, pin in sorted(moved)]])
+                break
+    if best is not None:
+        print(f"eco_patch: term {term}: the join reaches {best[0][0]} endpoints beyond those that differ")
+        return [best[1]]
     raise SystemExit(f"ECO term {term}: {len(misses)} endpoints differ after the root join, "
                      f"and no base net takes the term for them: {misses[:4]}")
 

@@ -485,8 +485,15 @@ if {[info exists fix_block_setup_uncertainty]} {
 # The resizer sizes the cells of the paths that miss up or moves them to a
 # faster Vt, and adds no buffer. A cell that changes its footprint is placed
 # again and its nets are routed again.
+# It also runs where a register-to-register path misses setup at SS after
+# the route, as the base top's read_select[2]_reg to trig_hit_reg did in
+# run MS20 (-4.0 ps), with no pin uncertainty of its own.
 set sized_cells {}
-if {[dict size $setup_pins] > 0} {
+set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+if {$setup_worst < 0} {
+  puts [format "fix setup: %.1f ps at SS before the repair" $setup_worst]
+}
+if {[dict size $setup_pins] > 0 || $setup_worst < 0} {
   dict for {clock_pin value} $setup_pins {
     set_clock_uncertainty -setup $value [get_pins $clock_pin]
   }
