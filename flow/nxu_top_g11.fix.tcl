@@ -27,3 +27,11 @@ set fix_port_skew         35
 set fix_port_skew_target  20
 set fix_port_delay_step   15
 set fix_port_delay_buffer BUFx2_ASAP7_75t_L
+
+# Paths from the link and cluster inputs are timed against sign-off's SS
+# reference, as the banks' are, and held 5 ps above it: in run MS21 the
+# flow read +10.6 ps at SS after this stage and sign-off -1.5 ps, from
+# lnk3_rx_vld to the link's input gate (W69).
+set fix_input_clock       xclk
+set fix_input_uncertainty 30
+set fix_input_setup       {lnk* 5 clu* 5}
