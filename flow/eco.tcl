@@ -844,11 +844,14 @@ report_check_types -max_slew -max_capacitance -violators
 # to resp_rdata[20]_reg read -3.4 ps at SS after the last route. Each path
 # that then misses setup at SS has its gates moved to the SLVT cell of their
 # footprint, as the freeze path's drivers are: place, pins and wires stay.
-# Registers and clock cells keep their cells. Hold at both corners is read
-# again afterwards, and a miss there fails the stage.
-proc setup_miss_cells {} {
+# Registers, clock cells and the hold buffers of the base and the ECO keep
+# their cells: on MS20's ECO layout, two base hold buffers in SLVT left
+# aw_data[6]_reg/D 2.5 ps short of hold at SS. Hold at both corners is read
+# again afterwards; a moved cell on a path that then misses hold returns to
+# its cell, and a miss that is left fails the stage.
+proc path_cells {side corner} {
   sta::redirect_string_begin
-  report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 50 -endpoint_path_count 1 -format full
+  report_checks -path_delay $side -corner $corner -slack_max 0 -group_path_count 50 -endpoint_path_count 1 -format full
   set report [sta::redirect_string_end]
   set cells {}
   set in_data 0
@@ -868,33 +871,59 @@ proc setup_miss_cells {} {
       set in_data 1
       continue
     }
-    if {$in_data && ![regexp {^(S?DFF|SDF|ICG)} $master]} {
+    if {$in_data && ![regexp {^(S?DFF|SDF|ICG|HB)} $master] && ![regexp {^(eco_)?hold} $inst]} {
       lappend cells $inst
     }
   }
   return [lsort -unique $cells]
 }
-set setup_swaps {}
+proc setup_miss_cells {} {
+  return [path_cells max ss]
+}
+proc find_named {name} {
+  global block
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO setup: no instance $name"
+  }
+  return $inst
+}
+set setup_moved [dict create]
+set setup_kept [dict create]
 for {set round 0} {$round < 5} {incr round} {
   set names [setup_miss_cells]
   if {![llength $names]} break
   set swapped 0
   foreach name $names {
-    set inst [$block findInst [db_name $name]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $name]
-    }
-    if {$inst eq "NULL"} {
-      error "ECO setup: no instance $name"
-    }
+    set inst [find_named $name]
     set master [[$inst getMaster] getName]
+    if {[dict exists $setup_kept $name]} continue
     if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fastest] || [$db findMaster $fastest] eq "NULL"} continue
     $inst swapMaster [$db findMaster $fastest]
-    lappend setup_swaps "[string map {\\ {}} [$inst getName]] $master $fastest"
+    dict set setup_moved $name $master
     puts "ECO setup: [string map {\\ {}} [$inst getName]] $master to $fastest"
     incr swapped
   }
   if {!$swapped} break
+  # A moved cell on a path that now misses hold returns to its cell
+  foreach corner {ff ss} {
+    foreach name [path_cells min $corner] {
+      if {![dict exists $setup_moved $name]} continue
+      set inst [find_named $name]
+      $inst swapMaster [$db findMaster [dict get $setup_moved $name]]
+      puts "ECO setup: $name back to [dict get $setup_moved $name], on a path short of hold at [string toupper $corner]"
+      dict unset setup_moved $name
+      dict set setup_kept $name 1
+    }
+  }
+}
+set setup_swaps {}
+dict for {name master} $setup_moved {
+  set inst [find_named $name]
+  lappend setup_swaps "[string map {\\ {}} $name] $master [[$inst getMaster] getName]"
 }
 set setup_left [llength [setup_miss_cells]]
 puts "ECO setup: [llength $setup_swaps] cells on paths that missed setup at SS moved to SLVT, paths left with cells: $setup_left"
