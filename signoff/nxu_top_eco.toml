@@ -19,8 +19,8 @@ gds   = "build/nxu_top_eco/final.gds"
 start  = "build/nxu_top/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["inv_en_reg", "inv_hit_reg", "u_csr.inv_*", "u_dsw.g_link*inv_q_reg",
-          "wire3311", "wire3315", "wire3316", "wire3317", "wire3318", "wire3319", "wire3320", "wire3321",
-          "wire3322", "wire3323"]
+          "place1564", "place1600", "wire3827", "wire3828", "wire3829", "wire3830", "wire3831", "wire3832",
+          "wire3833", "wire3843"]
 reason = "the ECO's 31 flops join existing clock-gate leaves of the frozen tree as new sinks, and the ten buffers that drove response flops alone give their places to the OR gates that take in the new read terms (spec 10.6)"
 
 [[goal]]
