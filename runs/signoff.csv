@@ -75,16 +75,16 @@ nxu_top_g11,bench_rx_bits_per_cycle,64
 nxu_top_g11,bench_tx_bits_per_cycle,64
 nxu_top_g11,bench_workload_from_ns,179958
 nxu_top_g11,bench_workload_to_ns,182173
-nxu_top_g11,cell_area_um2,1966.64
+nxu_top_g11,cell_area_um2,2088.21
 nxu_top_g11,core_area_um2,65926.1
 nxu_top_g11,die_area_um2,67104.7
 nxu_top_g11,excepted_endpoints,350
 nxu_top_g11,exceptions,11
-nxu_top_g11,hold_slack_ns,0.00374
+nxu_top_g11,hold_slack_ns,0.005139
 nxu_top_g11,max_delays_ns,0.909
 nxu_top_g11,period_ns,0.909
-nxu_top_g11,power_mw,210.96
-nxu_top_g11,setup_slack_ns,0.010634
-nxu_top_g11,synth_cells,6482
+nxu_top_g11,power_mw,211.039
+nxu_top_g11,setup_slack_ns,0.005659
+nxu_top_g11,synth_cells,6471
 nxu_top_g11,timed_endpoints,11768
-nxu_top_g11,wire_length_um,179715
+nxu_top_g11,wire_length_um,195504
