@@ -139,8 +139,13 @@ set max_chain_length  400
 set scan_band_height  5.0
 set first_stage_pattern *.stage1*_reg*
 
-# Freeze path from the match flags to the bank pins and the top's gates
-set freeze_start      {get_cells {trig_hit_reg bp_hit_reg}}
+# Freeze path: every register path into the banks' frz pins. The ECO's OR
+# stage lies behind the freeze gate, so it lengthens the paths from the
+# enables, the run and frozen flags and the reset retime stage as much as
+# those from the two match flags, and the flat check holds all of them to
+# the reserve. Held from the match flags alone, the base top of run MS20
+# kept 5.2 ps of the 40 ps into u_bank1 in flat timing.
+set freeze_start      {all_registers -edge_triggered}
 set freeze_end        {get_pins u_bank*/frz}
 
 # The ECO needs 40 ps of the freeze path in flat timing. In run T7 flat

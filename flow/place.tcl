@@ -351,7 +351,11 @@ set report $build_dir/reports/place_timing.txt
 report_worst_slack -max -digits 1                               >  $report
 report_tns -max -digits 1                                       >> $report
 report_checks -path_delay max -group_path_count 5 -format full  >> $report
-report_checks -path_delay max -from [{*}$freeze_start] -format full_clock_expanded >> $report
+if {[info exists freeze_end]} {
+  report_checks -path_delay max -from [{*}$freeze_start] -to [{*}$freeze_end] -format full_clock_expanded >> $report
+} else {
+  report_checks -path_delay max -from [{*}$freeze_start] -format full_clock_expanded >> $report
+}
 report_design_area                                              >> $report
 
 set cells 0
