@@ -19,8 +19,8 @@ gds   = "build/nxu_top_eco/final.gds"
 start  = "build/nxu_top/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["inv_en_reg", "inv_hit_reg", "u_csr.inv_*", "u_dsw.g_link*inv_q_reg",
-          "place1564", "place1600", "wire3827", "wire3828", "wire3829", "wire3830", "wire3831", "wire3832",
-          "wire3833", "wire3843"]
+          "place1603", "wire3805", "wire3806", "wire3807", "wire3808", "wire3809", "wire3810", "wire3811",
+          "wire3812", "wire3821"]
 reason = "the ECO's 31 flops join existing clock-gate leaves of the frozen tree as new sinks, and the ten buffers that drove response flops alone give their places to the OR gates that take in the new read terms (spec 10.6)"
 
 [[goal]]
