@@ -38,16 +38,16 @@ nxu_top,bench_rx_bits_per_cycle,64
 nxu_top,bench_tx_bits_per_cycle,64
 nxu_top,bench_workload_from_ns,215848
 nxu_top,bench_workload_to_ns,218283
-nxu_top,cell_area_um2,1939.27
+nxu_top,cell_area_um2,1908.27
 nxu_top,core_area_um2,65926.1
 nxu_top,die_area_um2,67104.7
 nxu_top,excepted_endpoints,350
 nxu_top,exceptions,11
-nxu_top,hold_slack_ns,0.005078
+nxu_top,hold_slack_ns,0.0052
 nxu_top,max_delays_ns,1
 nxu_top,period_ns,1
-nxu_top,power_mw,197.51
-nxu_top,setup_slack_ns,0.003607
+nxu_top,power_mw,197.526
+nxu_top,setup_slack_ns,0.010866
 nxu_top,synth_cells,6320
 nxu_top,timed_endpoints,11635
 nxu_top,wire_length_um,185638
