@@ -66,7 +66,7 @@ unless noted.
 =====  =========================  ================================================================
 Run    Bank views                 Result
 =====  =========================  ================================================================
-GT1    GB2, trial at four threads Global routing overflowed at 5 places on M2 and M4 without the
+GT1    GB2, trial, four threads   Global routing overflowed at 5 places on M2 and M4 without the
                                   ECO room of release 1.0; the room was restored
 GT2    GB5                        After the tree: banks' registers balanced within 11 ps of the
                                   mean, but the cluster inputs at -33.4 ps setup and -47.9 ps hold

@@ -58,6 +58,13 @@ E11    top ECO   finish            +4.8       0         +4.1      0           0 
 E12    top ECO   finish            -26.5      -26.5     +4.1      0           0         13352  1920    \-          E11, tapped base drivers in SLVT before routing (MS3)
 E13    top ECO   finish            +4.8       0         +4.1      0           0         13352  1920    \-          E11, tapped base drivers in SLVT after routing (MS3)
 E14    top ECO   finish            +4.8       0         +4.1      0           0         13352  1920    \-          E13, two drivers over 300 ps slew in SLVT (MS4)
+R6     bank      finish            +19.0      0         +6.7      0           0         21244  2450    \-          RTL of 3eadb03, MS18; fix again in MS20
+E15    top ECO   finish            -84.7      -1067.8   +3.4      0           0         13554  1970    \-          Trial on MS18's base, join at _2457_
+E16    top ECO   finish            -3.4       -3.4      +4.4      0           0         13553  1969    \-          Trial, join at _4018_; equiv passes
+T16    top       finish            +3.6       0         +5.1      0           0         13274  1939    \-          MS20: scan order, fix-stage setup
+E17    top ECO   finish            +0.3       0         +5.3      0           0         13396  1960    \-          MS20 on T16; 26 cells in SLVT for setup
+T17    top       finish            +10.9      0         +5.2      0           0         12808  1908    \-          MS22, MS24: freeze paths from every register
+E18    top ECO   finish            +8.3       0         +5.4      0           0         12927  1930    \-          MS24 on T17; 129 cells, one driver in SLVT
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 2. Verification runs
@@ -194,6 +201,11 @@ GB7    bank      finish            +9.2       0         +2.5      0           0 
 GT4    top       clock slew        +8.2       0         -3.4      0           0         13632  1966    \-          GB7 views; ECO buffer 114.9 ps slew (G3)
 GT5    top       finish            +10.6      0         +1.6      0           0         13628  1966    \-          GT4's repair, ECO slew bound 58 ps (G3)
 GT6    top       finish            +10.6      0         +1.6      0           0         13640  1967    \-          GT5's repair, port skew step; rebuilt (G3)
+GB8    bank      finish            +14.6      0         +9.3      0           0         23027  2651    48.0%       RTL of 3eadb03, MS21 (record MS18)
+GT7    top       finish            +10.6      0         -4.6      0           0         14949  2088    \-          GB8 views, MS21; W69 -1.5 ps at SS
+GT8    top       finish            +10.6      0         -4.8      0           0         14951  2088    \-          GT7 with the inputs' SS reference, MS21
+GB9    bank      finish            +14.6      0         +9.3      0           0         23027  2652    48.0%       MS23: cluster inputs held 45 ps (record MS22)
+GT9    top       finish            +2.1       0         -2.9      0           0         14545  2053    \-          GB9 views, MS23; port skew fails (W83)
 =====  ========  ================  =========  ========  ========  ==========  ========  =====  ======  ==========  =========================================
 
 The grade's verification runs are listed in the next table.
@@ -378,4 +390,101 @@ MS16 ``make -j3 signoff``, fresh clone of         Bank: -29.9 ps at SS, xrst_n t
                                                   in the top's placement
 MS17 ``make -j3 signoff-g11``, fresh clone of     Stopped by hand in the grade bank's fix stage, with
      75985cd, eight threads                       MS16
+CI23 ``.ci/run`` on a clean clone of 4c197fe      11 of 11 checks pass in 52 min (21:27:47 to 22:19:30),
+                                                  beside MS18
+MS18 ``make -j3 signoff``, fresh clone of         Bank W65; top W67 fails crossings, the hclk chain ending on
+     3eadb03, with 9bc034d and 4c197fe pulled,    a synchroniser stage; ECO W68 fails equiv and rtl (record
+     eight threads                                MS18)
+W65  Bank sign-off in MS18                        FAIL on rebuilt and record only, 28 checks pass; +13.0 ps at
+                                                  SS, +7.3 ps at FF; views taken
+W67  Top sign-off in MS18                         FAIL: crossings, rebuilt, levels, record; +9.6 ps at SS,
+                                                  +5.3 ps at FF
+W68  ECO sign-off in MS18                         FAIL: equiv and rtl (the address lists' enables), crossings,
+                                                  frozen (stale names), slack -2.4 ps at SS, rebuilt, levels,
+                                                  record
+MS19 ``make -j3 signoff-g11``, fresh clone of     Stopped twice in the grade bank's fix stage, on the check of
+     3eadb03, with 9bc034d, then 3941597, pulled  nets without wires (_05578_, then _13267_; record MS18)
+MS20 MS18's clone, from f6553f8 to 489f3c8; bank  Base top T16 from placement; bank W72, W74; top W70, W75;
+     placement kept (``make -o``), its fix stage  ECO E17, W76, W78; own checks O33, views checks V23 (record
+     run again, byte-identical, then kept         MS18)
+MS21 MS19's clone, from f6553f8 to f502540; grade Grade bank GB8, W66, W73; grade top GT7, W69, then GT8, W71,
+     bank placement kept, its fix stage run       W77; own checks O34, views checks V22 (record MS18)
+     again, then kept
+W66  Grade bank sign-off in MS21                  FAIL on rebuilt only, 29 checks pass; +5.9 ps at SS, +11.7
+                                                  ps at FF; views taken
+W69  Grade top sign-off in MS21, GT7              FAIL: slack -1.5 ps at SS from lnk3_rx_vld to the link's
+                                                  input gate, rebuilt, levels, record
+W70  Base top sign-off in MS20, T16               FAIL on rebuilt and record only, 29 checks pass, crossings
+                                                  among them; +3.6 ps at SS, +5.1 ps at FF; views taken
+W71  Grade top sign-off in MS21, GT8              FAIL on rebuilt and record only, 29 checks pass; +5.7 ps at
+                                                  SS, +5.1 ps at FF; views taken
+W72  Bank sign-off in MS20                        SIGNOFF PASS, 30 checks, ``--release``
+W73  Grade bank sign-off in MS21, committed views SIGNOFF PASS, 30 checks, ``--release``
+W74  Bank sign-off in MS20, again                 SIGNOFF PASS, 30 checks, ``--release``
+W75  Base top sign-off in MS20, committed views   SIGNOFF PASS, 31 checks, levels included, ``--release``
+W76  ECO sign-off in MS20, E17                    FAIL on rebuilt and record only, 30 checks pass, equiv, rtl
+                                                  and frozen among them; +0.26 ps at SS, +5.3 ps at FF, 132
+                                                  cells
+W77  Grade top sign-off in MS21, committed views  Not finished: the machine that held the clones and build
+                                                  folders of MS20 and MS21 was replaced during the run
+W78  ECO sign-off in MS20, committed views        Not run, for the same reason
+O33  Own checks of release 1.0 in MS20 (``make    FAIL: flat freeze path into u_bank1 at SS +5.2 ps of the 40
+     checks``, ``make checks-eco``)               ps kept (base) and -16.2 ps (ECO); every other check passes
+O34  Own checks of the grade in MS21 (``make      FAIL: flat setup into the banks +2.9 ps at SS against 5 ps,
+     checks-g11``)                                clu0_ul_rdy to u_bank0; every other check passes
+V22  Grade top Liberty against flat timing in     PASS, 252 arcs at SS, TT and FF
+     MS21
+V23  Base and ECO top Liberty against flat timing PASS at SS, TT and FF, base and ECO views
+     in MS20
+CI24 ``.ci/run`` on a clean clone of a584794,     Ended unfinished with the session; CI on a clean clone of
+     beside MS20 and MS21                         a584794 at landing passed in 1,764 s
+MS22 ``make -j3 signoff``, fresh clone of         Bank W79; base top stopped by hand in its fix stage at
+     70e7994, eight threads                       00:25, -29.9 ps at SS into u_bank1/xrst_n (record MS22)
+MS23 ``make -j3 signoff-g11``, fresh clone of     Grade bank W80 with its cluster inputs held 45 ps; grade top
+     70e7994, eight threads                       W83; own checks O36, views checks V25 (record MS22)
+W79  Bank sign-off in MS22                        SIGNOFF PASS, 30 checks, ``--release``, rebuilt included;
+                                                  the bank is R6 again
+W80  Grade bank sign-off in MS23                  FAIL on rebuilt only, 29 checks pass
+MS24 MS22's clone at 08f3f83, then bc5e77c, the   Base top from its fix stage (T17), ECO E18; W81, W82, W84;
+     same command                                 own checks O35, views checks V24 (record MS22)
+W81  Bank sign-off in MS24                        SIGNOFF PASS, 30 checks, ``--release``
+W82  Base top sign-off in MS24, T17               FAIL on rebuilt only, 30 checks pass, levels and record
+                                                  among them; +10.9 ps at SS, +5.2 ps at FF
+W83  Grade top sign-off in MS23, GT9              FAIL: port skew 88.9 ps at SS against 45.5 ps (32 of 532
+                                                  port registers over), rebuilt, levels; 28 checks pass, slack
+                                                  among them; +2.1 ps at SS, +4.2 ps at FF
+W84  ECO sign-off in MS24, E18                    FAIL on rebuilt and record (129 cells against 132 recorded),
+                                                  30 checks pass, equiv and frozen among them; +8.3 ps at SS,
+                                                  +5.4 ps at FF
+O35  Own checks of release 1.0 in MS24 (``make    Base: all pass; flat +0.1 ps at SS, +5.2 ps at FF, freeze
+     checks``, ``make checks-eco``)               path at least 108.5 ps. ECO: FAIL, flat setup -8.7 ps at SS
+                                                  into u_bank1's value macro through xrst_n; every other check
+                                                  passes
+O36  Own checks of the grade in MS23              FAIL: flat hold into the banks 4.4 ps at FF (under 5 ps);
+                                                  flat setup into the banks +9.6 ps at SS; every other check
+                                                  passes
+V24  Base and ECO top Liberty against flat timing PASS at SS, TT and FF, 236 and 252 arcs
+     in MS24
+V25  Grade top Liberty against flat timing in     PASS at SS, TT and FF, 252 arcs
+     MS23
+F5   ``make formal formal-eco formal-g11`` on the Bank hold proved (abc pdr); freeze flags of the base, the
+     RTL of 3eadb03, at 745c0ba                   ECO and the grade proved by k-induction, covers reached; 4
+                                                  min 39 s
+CI25 ``.ci/run`` on a clean clone of 70e7994, at  11 of 11 checks pass in 2 h 25 min (23:58:57 to 02:24:25)
+     nice 19 beside MS22 to MS26
+MS25 ``make -j3 signoff-g11``, fresh clone of     Grade bank W85; grade top views equal to GT8's byte for byte;
+     374d3ff, eight threads                       its sign-off W86, begun at 03:58:43, had not ended at the
+                                                  landing (record MS22)
+MS26 ``make -j3 signoff``, fresh clone of         Stopped by hand at 02:41 in the bank's routing: it could not
+     745c0ba, eight threads                       end before this session's landing
+W85  Grade bank sign-off in MS25, GB8 rebuilt     SIGNOFF PASS, 30 checks, ``--release``, rebuilt and record
+                                                  included; +5.9 ps at SS, +11.7 ps at FF
+W87  Base top sign-off of T17 in MS24's clone at  SIGNOFF PASS, 31 checks, ``--release``, rebuilt, levels and
+                                                  record included; +10.9 ps at SS, +5.2 ps at FF (02:41:41 to
+                                                  03:37:54)
+     745c0ba, four jobs
+W88  ECO sign-off of E18 in MS24's clone at       SIGNOFF PASS, 32 checks, ``--release``, rebuilt, levels and
+                                                  record included; +8.3 ps at SS, +5.4 ps at FF, 129 cells
+                                                  (02:41:41 to 03:42:26)
+     745c0ba, four jobs
 ==== ============================================ ============================================================

@@ -18,7 +18,8 @@ latencies, is released as release 1.1 (`g11`, section below).
 
 ![Routed top level](doc/img/top_placed.png)
 
-The picture shows the routed top of run MS3 with the routed bank drawn into
+The picture shows the routed base top of the mended RTL (layout T17, run
+MS24) with the routed bank (R6) drawn into
 each of its four places along the south edge: value macros (orange), list
 macros (brown), gather crossbar (green), scatter crossbar (purple), cluster
 port (yellow), configuration port (pink) and clock gates (red). The top's
@@ -28,235 +29,165 @@ databases of both levels.
 
 ## Status
 
-**Crossing and reset mend: from commit f76d878 on, not yet signed
-off.** After release 1.1, bench runs showed three faults of the reset and
-crossing logic, shared by every revision: an `hrst_n` fall in the first
-data-phase cycle could hang the AHB slave or perform a write nobody made,
-an `xrst_n` fall could end a read OKAY with wrong data, and a cluster load
-word taken at the last open edge before the `xclk` reset was lost. Commit
-f76d878 mends them in `nxu_ahb`, `nxu_csr` and `nxu_bank` (specification,
-sections 6.1, 6.2 and 11), and commit b6a2a9c adds three bench tests that
-fail on the old RTL of the base, the ECO revision and the grade and pass on
-the mended RTL (section Testbench). Rebuilding both releases from the
-mended RTL has begun (record MS10):
+**Mended RTL: not signed off.** The RTL of commit 3eadb03 mends four
+faults of the reset and crossing logic that the base, the ECO revision and
+the grade share (specification, sections 6.1 and 6.2): an `hrst_n` fall in
+the first data-phase cycle of a transfer could hang the AHB slave or make
+the `xclk` side perform an access that no master made; a transfer in flight
+when `xrst_n` fell could end OKAY with wrong data, or OKAY for an access
+that was refused; and a cluster load word taken at the third `xclk` edge
+after `xrst_n` fell was lost, alone or beside an AHB value write to the
+same bank. Each of the bench tests `hreset_data_phase`, `xreset_in_flight`,
+`cluster_reset_load` and `cluster_reset_value_write` fails on the RTL before
+its mend and passes on the mended RTL in the base, the ECO revision and the
+grade (section Testbench).
 
-| Level | State | Run and commit |
-|---|---|---|
-| `nxu_bank_g11` | SIGNOFF PASS, 30 checks, `--release`: setup +11.6 ps at SS, hold +6.0 ps at FF, IR drop 0.76%, 45.1 mW; views committed in `views/g11` | W60, c24ee5e with the views of 5d9cfdd |
-| `nxu_top_g11` | With 50 rounds the first global route ends with 154 gcells over by one track (151 on M4), beside the dimension-1 receive list and in the port band; with 100 rounds no overflow, but setup at global route reads -1,742.7 ps at SS from the reset's retiming register, with slews up to 3.7 ns; cause not found | MS12, c24ee5e and the route settings of 5a4d1aa |
-| `nxu_bank` | SIGNOFF FAIL on port skew, 50.1 ps against 50 ps at SS (four cluster load-data registers behind the fix stage's clock buffers), and on `rebuilt` and `record`, since its views and figures are not committed; slack, IR drop, LVS, gatesim, bench and coverage pass | W61, bffa486 |
-| `nxu_top`, `nxu_top_eco` | The base top stops in its first global route with two gcells over by one track, over the same receive list; not signed off | MS13, bffa486 |
+The layouts of the mended RTL and their sign-off, from commit 745c0ba
+(record MS22):
 
-The release runs on a fresh clone of one commit, the own checks and the
-views checks of the mended RTL are still to be made. The sections on
-releases 1.0 and 1.1 below, and the table of targets, give the figures of
-those releases, whose layouts were built from the RTL before the mend.
-`signoff/pending` lists the open items of the mended RTL.
-
-**Release 1.1: commit dd76aa7, run MS6.** Release 1.1 is the 1.1 GHz
-grade, `nxu_bank_g11` and `nxu_top_g11`. Run MS6 rebuilt both grade levels
-from a fresh clone of commit dd76aa7, with an empty build folder and an
-empty `HOME`, in one command at eight threads, with no stage run by hand,
-and ran `signoff run --release` on both grade configurations and every own
-check of the grade (2026-12-28, 14:57:27 to 17:17:38 UTC, 2 h 20 min,
-exit 0):
-
-    make -j3 signoff-g11 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
-
-| Level | Verdict | Checks | Run |
+| Level | Layout, run | Sign-off | Setup at SS, hold at FF |
 |---|---|---|---|
-| `nxu_bank_g11` | SIGNOFF PASS | 30 passed; not applicable: frozen, antenna, levels, faults | W48 |
-| `nxu_top_g11` | SIGNOFF PASS | 31 passed, levels included; not applicable: frozen, antenna, faults | W49 |
-| Own checks of the grade | pass | all, the access bound included (at most 6 cycles of 7) | O27 |
-| Top Liberty against flat timing | pass | 252 arcs at SS, TT and FF | V16 |
+| `nxu_bank` | R6, built by the release run MS22 on a fresh clone of 70e7994 | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W79) | +13.0 ps, +7.3 ps |
+| `nxu_top` | T17, MS22's clone continued from the top's fix stage at 08f3f83 (MS24) | SIGNOFF PASS, 31 checks, `rebuilt`, `levels` and `record` included (W87) | +10.9 ps, +5.2 ps |
+| `nxu_top_eco` | E18, the ECO stage of MS24 on T17, 129 cells added | SIGNOFF PASS, 32 checks, `rebuilt`, `levels` and `record` included (W88) | +8.3 ps, +5.4 ps |
+| `nxu_bank_g11` | GB8, whose views the release run MS25 built again byte for byte, on a fresh clone of 374d3ff | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W85) | +5.9 ps, +11.7 ps |
+| `nxu_top_g11` | GT8 (run MS21), whose views the release run MS25 built again byte for byte | 29 checks passed; `rebuilt` and `record` failed before its views were committed (W71, MS21); MS25's run with them (W86) had not ended at the landing | +5.7 ps, +5.1 ps |
+| Own checks, release 1.0 | T17 and E18 | every check of the base passes (O35); the ECO's flat setup fails | base +0.1 ps, ECO -8.7 ps flat at SS |
+| Own checks, the grade | GB8 and GT8 | flat setup into the banks fails (O34, run MS21); every other check passes | +2.9 ps flat at SS into the banks |
+| Top Liberty against flat timing | T17, E18, GT8 | PASS at SS, TT and FF (V24; V22 for the grade) | |
 
-Each sign-off run passed `lock` (the locked bench with both ECO bench
-patches), `rebuilt`, `goals` and `record`. The grade's layouts that MS6
-built are those of GB7 and GT6 (final DEF and netlist byte-identical), and
-its hand-off set equals the committed views (section Hand-off of release
-1.1 below). Run MS7 repeated release 1.0's release command on a fresh clone
-of the same commit, beside MS6 (14:57:29 to 16:53:26, 1 h 56 min, exit 0):
+Not met, so the mended RTL is not signed off:
 
-    make -j3 signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+* The ECO revision's flat setup at SS is -8.7 ps (O35, `make
+  checks-eco`), from the reset's retime register
+  `u_xrst_sync.g_retime.stage3_n_reg` through `u_bank1/xrst_n` to the write
+  data of `u_bank1`'s value macro `g_value[2]`. The base keeps +0.1 ps on
+  that path; the ECO's taps on the reset's tree slow its first two gates by
+  5.7 ps and the register's clock by 1.7 ps. Sign-off, which reads the
+  banks through their views, gives +8.3 ps.
+* The grade's flat setup into its banks is +2.9 ps at SS (O34, `make
+  checks-g11`), from `clu0_ul_rdy` to `u_bank0/clu_read_row[4]_reg`, under
+  the 5 ps that the grade keeps on paths into its partitions. With the
+  bank's cluster inputs held 45 ps (run MS23) it rose to +9.6 ps, but flat
+  hold at FF into the banks fell to 4.4 ps and that grade top's port skew
+  failed.
+* No release command has yet run whole on a fresh clone of one commit with
+  these layouts. The base top and the ECO come from MS22's clone, continued
+  at a later commit from the top's fix stage (MS24); the grade top GT8
+  comes from the incremental run MS21. The release run MS25 of the grade,
+  on a fresh clone of 374d3ff, built both grade levels' views again byte
+  for byte and signed off the grade bank (W85), but its grade top sign-off
+  (W86) and own checks had not ended at the landing.
 
-It gave SIGNOFF PASS for `nxu_bank` (W50, 30 checks), `nxu_top` (W51, 31
-checks) and `nxu_top_eco` (W52, 32 checks, with the corrected bench), every
-own check of both revisions passed (O28, O29), both top views passed
-against flat timing (V17, V18), the views that it built equal the
-committed ones, and every figure equals MS4's. Record MS6 gives both runs;
-`runs/excerpts/release_ms6_ms7.txt` holds their sign-off and own-check
-lines.
+The last layouts whose release commands passed are those of releases 1.0
+(commit f8fc6bb) and 1.1 (commit dd76aa7), built from the RTL before the
+mends, which carry the four faults above. `signoff/pending` lists these
+items.
 
-**After release 1.1: commit 6ce602f, runs MS8 and MS9.** The fix and ECO
-stages now source one file of shared helpers, `flow/edit.tcl` (database
-names, the list of changed nets, and detailed routing with its DRT-1231
-retries), in place of a copy in each, and CI runs the access-time check's
-short bench run of each revision (CI20). Both release commands ran again on
-fresh clones of commit 6ce602f, in the same way (2026-12-28): MS8
-(`make -j3 signoff-g11 ...`, 20:03:54 to 22:13:52, exit 0) gave SIGNOFF
-PASS for `nxu_bank_g11` (W53, 30 checks) and `nxu_top_g11` (W54, 31
-checks), O30 and V19 passed; MS9 (`make -j3 signoff ...`, 20:03:54 to
-21:54:55, exit 0) gave SIGNOFF PASS for `nxu_bank`, `nxu_top` and
-`nxu_top_eco` (W55 to W57; 30, 31 and 32 checks), O31, O32, V20 and V21
-passed. Every sign-off figure equals MS6's and MS7's, and
-`scripts/compare_builds.sh` found the final DEF and netlist and every file
-of the hand-off sets the same as MS6's and MS7's (26 and 52 files; SPEF but
-for its date, GDS by cells and shapes). Record MS8 gives the runs and
-`runs/excerpts/release_ms8_ms9.txt` their lines. Release 1.1 remains
-commit dd76aa7 and release 1.0 commit f8fc6bb; MS8 and MS9 show that both
-rebuild unchanged at commit 6ce602f.
+**Releases 1.0 and 1.1, before the mends.** Release 1.0 is commit f8fc6bb
+(run MS4, record MS4) and release 1.1, the 1.1 GHz grade, commit dd76aa7
+(run MS6, record MS6). Each gave SIGNOFF PASS at every level with
+`--release`, and every own check and views check passed; runs MS8 and MS9
+rebuilt both unchanged at commit 6ce602f (record MS8). Their layouts were
+built from the RTL before the mends and carry the four faults above.
 
-![Routed grade top, release 1.1](doc/img/top_g11_routed.png)
+![Routed grade top](doc/img/top_g11_routed.png)
 
-The routed grade top of release 1.1, with the routed grade bank drawn into
-its four places, in the colours of the picture above. `make top-g11-picture`
-and `make bank-g11-picture` on MS6's final databases drew both grade
-pictures in `doc/img` equal byte for byte to the committed ones.
+The routed grade top GT8, as the release run MS25 built it again, with the
+routed grade bank GB8 drawn into its four places, in the colours of the
+picture above; drawn by the commands of `make top-g11-picture` from MS25's
+final databases.
 
-**Release 1.0: commit f8fc6bb, run MS4.** Run MS4 rebuilt every level of
-both revisions from a fresh clone of commit f8fc6bb, with an empty build
-folder and an empty `HOME`, in one command at eight threads, with no stage
-run by hand, and ran `signoff run --release` on each configuration and
-every own check (02:49 to 05:55, 3 h 6 min, exit 0):
+**How the layouts close.** The banks clock their value macros some 100 ps
+before their flip-flops, to which the top's tree is balanced, and their
+views leave out the derates of the bank's inside and the slew at each pin,
+so the top's flow keeps more setup and hold uncertainty at the banks' clock
+pins than sign-off does. The top's fix stage (`flow/fix.tcl`, settings in
+`flow/nxu_top.fix.tcl`) joins three clock pins higher in their trees: the
+configuration write-data and address capture gates, one buffer each, and
+the reset's retime register, two buffers, whose paths into the banks'
+`xrst_n` pins the routed top could not otherwise meet (record MS22). It
+then puts delay cells where hold falls short. The base top holds every
+register path into the banks' `frz` pins 70 ps inside the period, for the
+ECO's OR stage. The ECO stage (`flow/eco.tcl`) adds the ECO's cells to the
+routed base top, replaces ten buffers by the OR gates of the new read
+terms, and moves to SLVT, in place, the base drivers whose nets the freeze
+path taps. The grade bank's and grade top's fix stages time the inputs
+against sign-off's SS reference, and the grade top's delays the clock pins
+of port registers that run more than 35 ps ahead of the mean.
 
-    make -j3 signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
-
-SIGNOFF PASS for the partition (W31, 30 checks), the base top (W32, 31
-checks) and the ECO top (W33, 32 checks), each with its outline goal and
-record; every own check of both revisions passed (O18, O19), and the top's
-Liberty views of both revisions passed against flat timing (V6, V7). The
-views that MS4 built equal the committed ones, and `signoff/pending` was
-empty at that commit, as it is again at this one. RTL is frozen at commit a8a1b85
-(the specification, section 11); the ECO revision is that RTL with the
-patches of `eco/`. Record MS4 gives the run. Run MS5 repeated the same
-command on a fresh clone of commit 3452e2b, which carries the grade's
-changes to the shared flow scripts: every view it built equals the
-committed one, and the release runs W43 to W45 passed with MS4's figures
-(record MS5). The bench of the ECO revision and of the grade is `tb/nxu_tb.sv` and
-`tb/nxu_model.sv` with `eco/tb.patch` and then `eco/tb_crossing.patch`
-applied (section Testbench below); all four files were locked until
-commit b6a2a9c. The second patch places the `invalid_edges` requests by the
-phase of both clocks (record IE1), so `make signoff` at commit dd76aa7 ran a
-bench that differs from release 1.0's in that placement only. With it, the ECO top's bench,
-gatesim on both netlists, coverage and mutants reach release 1.0's figures
-at 1.0 ns (run IE2). The base and bank benches are unchanged.
-
-**Base revision.** The flat timing check had read setup -12.7 ps at SS into
-`u_bank3`'s value macros on layout T11 of run MS1 (O4, record MS2). The
-banks clock their value macros some 100 ps before their flip-flops, to
-which the top's tree is balanced, and the banks' views, which leave out the
-derates of the bank's inside and the slew at each pin, read these paths up
-to 43 ps better than flat timing, so the top's repair left them. The top's
-fix stage (`flow/fix.tcl`, settings in
-`flow/nxu_top.fix.tcl`) joins the clock pins of two clock gates of the
-top one buffer higher in their tree (the configuration write data and the
-captured list addresses, 25 and 33 ps earlier at SS) and puts 30 delay
-cells where hold then fell short; no port register's clock moved. Flat
-setup at SS is +6.5 ps and hold at FF +4.5 ps on sign-off's extraction
-(O18); record MS3 gives the analysis. MS4's layouts of both levels are
-byte-identical to those of MS3 (R5 and T15).
-
-**ECO revision.** The patch (`eco/`), its specification
-and review, testbench, mutants and freeze proof are done. The ECO stage
-adds 129 cells to the routed base top, moves none and replaces ten buffers
-by the OR gates of the new read terms. After the last route it moves to
-SLVT, in place, the two base inverters whose own nets the freeze gate taps
-(flat setup at SS from -4.7 ps in E11 to +6.3 ps, record MS3) and the two
-registers `rx_ptr[2]_reg` and `rx_ptr[6]_reg`, whose output nets the ECO
-taps and which reached 312.5 and 398.5 ps of slew at SS against 320 ps
-(224.3 and 287.0 ps after; record MS4). Layout E14; MS4's ECO layout is
-byte-identical to it.
-
-**1.1 GHz grade: release 1.1 (run MS6).** The grade
-implements the ECO revision's function with `xclk` at 909 ps
-(specification, section 12). The grade bank GB7 and the grade top GT6 are
-routed with release 1.0's outline and pins. The release run MS6 gave SIGNOFF PASS for the grade bank (W48, 30 checks)
-and the grade top (W49, 31 checks), both `--release` runs, and every own
-check of the grade passed, the access bound included (O27). Before it, run
-MG2 at commit 40ec60e in the working folder gave the same verdicts and
-figures (W46, W47, O26).
-Both runs used the locked bench with `eco/tb_crossing.patch` (record IE1),
-which places the requests of `invalid_edges` by the phase of both clocks,
-so the run passes at 909 ps as at 1.0 ns. The
-figures of the grade column are those of MS6's runs where MS6 made them,
-and otherwise of the run named; they are the flow's own where the run is a
-GB, GF or GT run, and sign-off's where it is a W run. Run MG1, one `make -j3 signoff-g11` on a fresh clone of commit
-3452e2b, built both levels with views equal to the committed ones, and its
-runs W41, W42, O23 and V12 read the figures of W38, W40, O22 and V11; it
-ends with exit status 2 on the access bound alone (record MS5).
-
-The table gives the targets against the measured results. Each figure names
-the run that made it; the runs are listed in `runs/runs.rst` with the commit
-each ran on. The grade column's W48, W49, O27 and V16 and the runs W50 to
-W52, O28, O29, V17 and V18 ran on commit dd76aa7.
+The table gives the targets against the measured results of the mended
+RTL. Each figure names the run that made it; the runs are listed in
+`runs/runs.rst` with the commit each ran on (record MS22). The base's and
+the ECO's are those of layouts R6, T17 and E18 (W79, MS24, O35, V24, and
+the sign-off runs W87 and W88 at commit 745c0ba); the grade's those of
+GB8 (W85, in the release run MS25) and GT8 (run MS21: W71, O34, V22, and
+the figures of `runs/signoff.csv`). The formal proofs ran on the RTL of
+commit 3eadb03 (F5).
 
 | Target | Limit | Base | Run | ECO | Run | 1.1 GHz grade | Run |
 |---|---|---|---|---|---|---|---|
-| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W12 | 64.00 and 64.00 | B3 | 64.00 and 64.00 | W49 |
-| Testbench runs, top | all pass | 4 of 4 runs, RTL and both netlists | W32 | 5 of 5 runs, RTL and both netlists | W33 | 5 of 5 runs, RTL and both netlists, with the corrected bench | W49 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W32 | 93.3% and 95% | W33 | 93.3% and 95% | W49 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 90% | W31 | bank unchanged | W31 | 100% and 90% | W48 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W32 | 100% and 100% | W33 | 99.26% and 99.40% | W49 |
-| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O18 | at most 6 in every bench run | O19 | at most 6 in every bench run | O27 |
-| Formal: bank holds under `frz`, freeze flags | proved | both proved | F1 | freeze flags with the new term | F2 | freeze flags with the folded term; bank RTL unchanged (F1) | F3 |
-| Cells placed, all levels | about 96,000 | 99,645 (13,233 top, 4 x 21,603 bank) | T15 | 99,764 (13,352 top) | E14 | 106,424 (13,640 top, 4 x 23,196 bank) | O27, W48, W49 |
-| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 2 base inverters and 2 base registers in SLVT, in place) | W33 | not applicable |  |
-| Partition utilization at start | 48% | 48.0% | O1 | unchanged | | 48.0% | GB7 |
-| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W31, W32 | unchanged, frozen | W33 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O27, W48, W49 |
-| Setup and hold, bank, SS and FF | 0 ps | +11.8 ps and +1.2 ps | W31 | bank unchanged | W31 | +9.2 ps and +2.5 ps, both modes | W48 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +12.3 ps and +4.5 ps | W32 | +4.8 ps and +4.1 ps | W33 | +10.6 ps and +3.7 ps | W49 |
-| Flat setup and hold across the levels, func | 0 ps | +6.5 ps at SS, +4.5 ps at FF | O18 | +6.3 ps at SS, +4.1 ps at FF | O19 | +7.8 ps at SS, +2.5 ps at FF (inside a bank); +6.6 ps into the banks | O27 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +70.2 ps | O18 | +48.2 ps | O19 | +39.7 ps | O27 |
-| Port skew at SS, top | 5% of the period | 46.8 ps of 50 | W32 | 47.5 ps of 50 | W33 | 28.2 ps of 45.5 | W49 |
-| Clock slew at TT, own check | 60 ps | bank 58.9 ps, top 53.3 ps | MS4 | top 53.3 ps, every new flop included | MS4 | bank 49.9 ps, top 57.9 ps | O27 |
-| Router markers | 0 | bank 0, top 0 | W31, W32 | top 0 | W33 | bank 0, top 0 | W48, W49 |
-| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703); with further seeds no marker on 70 and 394 windows | W31, W32, DRC4 | clean, on the same sampling; with further seeds no marker on 393 windows | W33, DRC4 | both clean; with further seeds no marker on 95 of the bank's 144 windows and 645 of the top's 703 (DRC5) | W48, W49, DRC5 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W31, W32 | top 1.13% | W33 | bank 0.76%, top 1.21% | W48, W49 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W31, W32 | 197.5 mW with banks | W33 | bank 45.1 mW, top with banks 211.0 mW (macros 208.9 mW) | W48, W49 |
-| SLVT share | 25% per level | bank 1.15%, top 2.83% | O18 | top 2.92% | O19 | bank 5.64%, top 3.74% | O27 |
-| Busiest cut of the top's strip | counted | 809 nets at x = 178 um | T10 | not counted | | not counted |  |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 286 | O18 | 24 chains pass, longest 301 | O19 | 4 and 24 chains pass, longest 191 and 291 | O27 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O18 | none unknown, RTL and routed netlist | O19 | none unknown, RTL and routed netlists | O27 |
-| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V6 | 252 arcs at SS, TT and FF | V7 | 252 arcs at SS, TT and FF | V16 |
-| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks | W31, W32 | PASS, 32 checks | W33 | bank PASS, 30 checks; top PASS, 31 checks, `--release`, with the corrected bench | W48, W49 |
+| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W87 | 64.00 and 64.00 | W88 | 64.00 and 64.00 | W71 |
+| Testbench runs, top | all pass | every run, RTL and both netlists, reset tests included | W87 | every run, RTL and both netlists | W88 | every run, RTL and both netlists | W71 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W87 | 93.3% and 95% | W88 | passed; figure lost with MS21's build | W71 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 95% | W79 | bank unchanged | W79 | 100% and 95% | W85 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W87 | 100% and 100% | W88 | passed; figure lost with MS21's build | W71 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O35 | at most 6 in every bench run | O35 | passed at the bound of 7 cycles | O34 |
+| Formal: bank holds under `frz`, freeze flags | proved | bank hold proved (abc pdr), freeze flags proved (k-induction) | F5 | freeze flags with the new term proved | F5 | freeze flags with the folded term proved | F5 |
+| Cells placed, all levels | about 96,000 | 97,784 (12,808 top, 4 x 21,244 bank) | W79, W87 | 97,903 (12,927 top) | W88 | 107,059 (14,951 top, 4 x 23,027 bank) | GT8, W85 |
+| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 1 base driver in SLVT, in place) | W88 | not applicable |  |
+| Partition utilization at start | 48% | 48.0% | O1 | unchanged | | 48.0% | GB8 |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W79, W87 | unchanged, frozen | W88 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O34, W71 |
+| Setup and hold, bank, SS and FF | 0 ps | +13.0 ps and +7.3 ps | W79 | bank unchanged | W79 | +5.9 ps and +11.7 ps, both modes | W85 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +10.9 ps and +5.2 ps | W87 | +8.3 ps and +5.4 ps | W88 | +5.7 ps and +5.1 ps | W71 |
+| Flat setup and hold across the levels, func | 0 ps; the grade keeps 5 ps into the banks | +0.1 ps at SS, +5.2 ps at FF | O35 | **-8.7 ps at SS**, +5.4 ps at FF | O35 | **+2.9 ps at SS into the banks**, under 5 ps | O34 |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +108.5 ps | O35 | +79.5 ps | O35 | passed; figure lost with MS21's build | O34 |
+| Port skew at SS, top | 5% of the period | 33.1 ps of 50 | W87 | 31.6 ps of 50 | W88 | passed; figure lost with MS21's build | W71 |
+| Clock slew at TT, clock-slew stage | 60 ps | bank 51.6 ps, top 53.6 ps | MS24 | top 53.6 ps | MS24 | bank 45.1 ps; top passed the own check of 60 ps, figure lost | MS25, O34 |
+| Router markers | 0 | bank 0, top 0 | W79, W87 | top 0 | W88 | bank 0, top 0 | W85, W71 |
+| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703) | W79, W87 | clean, on the same sampling | W88 | both clean, on the same sampling | W85, W71 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W79, W87 | top 1.13% | W88 | bank 0.76%; top passed, figure lost | W85, W71 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W79, W87 | 197.5 mW with banks | W88 | bank 45.1 mW, top with banks 211.0 mW | W85, W71 |
+| SLVT share | 25% per level | bank 1.18%, top 4.43% | O35 | top 4.50% | O35 | passed; figure lost with MS21's build | O34 |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 287 | O35 | 24 chains pass, longest 297 | O35 | passed; figure lost with MS21's build | O34 |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O35 | none unknown, RTL and routed netlist | O35 | none unknown, RTL and routed netlists | O34 |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V24 | 252 arcs at SS, TT and FF | V24 | 252 arcs at SS, TT and FF | V22 |
+| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks; `--release` | W79, W87 | PASS, 32 checks, `--release` | W88 | bank PASS, 30 checks; top: 29 checks passed, `rebuilt` and `record` failed before its views were committed | W85, W71 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
 
 ### Margins to watch through the ECO
 
-A block owner watches these thin margins of the base, each from its run.
+A block owner watches these thin margins of the mended base, each from its
+run.
 
 | Margin | Figure | Run |
 |---|---|---|
-| Top port skew | 46.8 ps of 50 (47.5 in the ECO) | W32, W33 |
-| Flat hold at FF, func | +4.5 ps (+4.1 in the ECO) | O18, O19 |
-| Flat setup at SS, func | +6.5 ps, `list_dim[1]_reg` into `u_bank3`'s read address (+6.3 in the ECO) | O18, O19 |
-| Bank clock slew at TT | 58.9 ps of 60 | MS3 |
-| Freeze path kept for the ECO | 70.2 ps flat, 48.2 ps left in the ECO | O18, O19 |
-| Bank hold at FF | +1.2 ps | W31 |
-| Bank's worst pin slew at SS | 317.9 ps of 320 | W31 |
+| Flat setup at SS, func | +0.1 ps, from the reset's retime register through `u_bank1/xrst_n` into the write data of a value macro; -8.7 ps on the same path in the ECO (open) | O35 |
+| Flat hold at FF, func | +5.2 ps (+5.4 in the ECO) | O35 |
+| Top hold at FF | +5.2 ps (+5.4 in the ECO) | W87, W88 |
+| Top port skew | 33.1 ps of 50 (31.6 in the ECO) | W87, W88 |
+| Bank hold at FF | +7.3 ps | W79 |
+| Bank clock slew at TT | 51.6 ps of 60 | MS24 |
+| Freeze path kept for the ECO | 108.5 ps flat, 79.5 ps left in the ECO | O35 |
 
-## Hand-off of release 1.1
+## Hand-off of the grade
 
 `make handoff-g11` writes the grade's hand-off set, the same set as release
 1.0's, into `build/handoff/g11/LEVEL/` for `nxu_bank` and `nxu_top`; the
-LEF abstracts and Liberty views are committed in `views/g11`. Run MS6 built
-every file below from the fresh clone and compared it (record MS6,
-section 2.1).
+LEF abstracts and Liberty views are committed in `views/g11`. Those of the
+mended RTL are the views of layouts GB8 and GT8, which the release run MS25
+built again from a fresh clone (record MS22).
 
-| View | Files | What it is | Found equal in MS6 |
+| View | Files | What it is | In MS25 |
 |---|---|---|---|
-| LEF abstract | `LEVEL.lef` | Outline, pins and blockages for the parent's placement and routing; pin for pin equal to release 1.0's (O27) | Equal to `views/g11` byte for byte (`rebuilt`, W48 and W49) |
-| Liberty | `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models, one corner a session; the bank's carries its derates and input slew in its setup and hold tables (specification, section 12.5) | Equal to `views/g11` byte for byte (`rebuilt`, W48 and W49); the top's checked against flat timing on 252 arcs (V16) |
-| Netlist | `LEVEL.v` | The routed netlist | Equal byte for byte to the working folder's, built from GB7 and GT6 |
-| SDC | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | The sign-off constraints of each mode | Equal byte for byte to the working folder's |
-| SPEF | `LEVEL_ss.spef`, with TT and FF linked to it | The extraction of the routed level (one rule set for every corner) | Equal to the working folder's but for the `*DATE` line |
-| GDS | `LEVEL.gds` | The layout | Same cells and shapes as the working folder's (`scripts/gds_compare.py`, KLayout's `LayoutDiff`); the file carries the date it was written |
-
-Run MS8 built the whole set again at commit 6ce602f, and
-`scripts/compare_builds.sh` found every file of it the same as MS6's, in
-the ways the last column gives (record MS8).
+| LEF abstract | `LEVEL.lef` | Outline, pins and blockages for the parent's placement and routing; pin for pin equal to release 1.0's (O34) | Both equal to `views/g11` byte for byte (bank: `rebuilt`, W85; top: `cmp`, MS25) |
+| Liberty | `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models, one corner a session; the bank's carries its derates and input slew in its setup and hold tables (specification, section 12.5) | Both equal to `views/g11` byte for byte (bank: `rebuilt`, W85; top: `cmp`, MS25); the top's checked against flat timing in MS21 (V22) |
+| Netlist | `LEVEL.v` | The routed netlist | Built; not compared with another build |
+| SDC | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | The sign-off constraints of each mode | Built; not compared with another build |
+| SPEF | `LEVEL_ss.spef`, with TT and FF linked to it | The extraction of the routed level (one rule set for every corner) | Built; not compared with another build |
+| GDS | `LEVEL.gds` | The layout | Built; not compared with another build |
 
 ## Build and test
 
@@ -337,7 +268,7 @@ holds the tests of resets against the crossing and the cluster ports:
 | `cluster_reset_load` | All four ports load a word every cycle into an `xrst_n` fall at 12 points of the cycle | Every word taken by a handshake read back from the value memory |
 | `cluster_reset_value_write` | All four ports load a word every cycle while `xrst_n` falls 5.5 to 9.0 ns after the address phase of an AHB write of a value word in rows 64 to 127, in 0.1 ns steps, the written bank turning with each fall | Every word taken by a handshake read back; the write's word reads its new data after OKAY, its old or new data after ERROR; at least one load word per bank taken at the third edge after the fall while that bank takes the write's request there |
 
-Each of the three fails on the RTL before commit f76d878 in the base, the
+Each of the first three fails on the RTL before commit f76d878 in the base, the
 ECO revision and the grade, and passes on the mended RTL (record MS10,
 section 3). The fall of `hreset_data_phase` is not swept over the first
 half of the cycle: there the bench's existing master check, which expects
@@ -376,17 +307,25 @@ section 4.3).
 
 ## Open items
 
-The mended RTL (record MS10): the bank's port skew of 50.1 ps against
-50 ps (W61) and its views and figures, the grade top's global routing and
-its timing at global route (MS12), the base top's global routing (MS13), the
-base and ECO tops' sign-off, the own checks and views checks, and the release runs on a
-fresh clone, as the status section gives. The grade bank's sign-off run
-W60 ran the bench before the three reset tests; those ran on the RTL in
-all five configurations (B4) and run in CI.
+The mended RTL (record MS22):
 
-Release 1.1 is made. These items stay open at release 1.1, each with its
-figure and the run that gave it; the one on helper code was closed after
-it, as its entry says:
+* The ECO revision's flat setup at SS, -8.7 ps on the reset's path from
+  the retime register into `u_bank1`'s value macros (O35). The base top's
+  fix stage launches that register two buffers early; a third buffer, or
+  a flow margin on the banks' `xrst_n` pins drawn from flat timing, is the
+  next layout.
+* The grade's flat setup into its banks, +2.9 ps of 5 ps at SS (O34). The
+  bank's paths from the cluster inputs have a window of a few ps between
+  that setup and the flat hold at FF (record MS22, section 6).
+* The thin flat setup of the base, +0.1 ps at SS on the same reset path
+  (O35).
+* A release command run whole on a fresh clone of one commit with these
+  layouts, and the grade top's sign-off with its committed views (W86 had
+  not ended at the landing).
+
+These items were found on the layouts of release 1.1, before the mends,
+each with its figure and the run that gave it; the mended layouts have
+not been measured for them again unless an entry says so:
 
 * The top's clock slew: 57.9 ps at TT against the limit of 60 ps, at
   `clkbuf_branch_25/A` (own check in MS6, O27). The closing ECO's
@@ -410,13 +349,6 @@ it, as its entry says:
   registers (63 ps early at SS in GT5); the closing ECO's port skew step
   delays their clock pins by BUFx2 cells (GT6), and only then does sign-off
   read 28.2 ps against 45.5 ps (W49).
-* Helper code shared by copy: closed after release 1.1. The helper
-  procedures and the routing retries of `flow/fix.tcl` and `flow/eco.tcl`
-  are one file, `flow/edit.tcl`, since commit 9aa31ed, and MS8 and MS9
-  rebuilt both releases unchanged with it (record MS8). The two stages'
-  hold-chain rules stay apart, because they differ (four times the chain's
-  delay in setup kept by the fix stage, twice by the ECO stage); merging
-  them would change the layouts.
 * Partial DRC window coverage: sign-off's DRC checks a sample of each
   die's 10 um windows (36 of the bank's 144 and 141 of the top's 703 at
   the default seed, W48 and W49). With further seeds on MS6's layouts no
@@ -433,7 +365,7 @@ it, as its entry says:
   still put the words outside the schedule, which the bench reports as a
   `bench:` failure.
 
-Release 1.0:
+On the layouts of release 1.0, before the mends:
 
 * The banks' views leave out the SDC's derates of the bank's inside and
   the slew that the top's wire brings to each input, so the top's own flow and its sign-off run see paths
