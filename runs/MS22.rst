@@ -212,7 +212,10 @@ MS25's grade top repeated GT8: its fix stage sized the same three cells
 2,088 um2 as GT8 did, and its LEF and Liberty views equal the committed
 ``views/g11`` byte for byte (``cmp``). Its sign-off W86 began at 03:58:43
 and had not ended when this session landed, so no verdict of the grade top
-with its committed views exists; W71 (MS21) passed every check but
+with its committed views exists. By 04:12 its first 24 checks had passed,
+``rebuilt``, ``slack``, ``clocks`` and ``crossings`` among them; ``drc``,
+``gatesim``, ``mutants``, ``ir``, ``levels``, ``goals`` and ``record`` had
+not reported; W71 (MS21) passed every check but
 ``rebuilt`` and ``record`` on the same layout before the views were
 committed.
 

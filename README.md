@@ -51,7 +51,7 @@ The layouts of the mended RTL and their sign-off, from commit 745c0ba
 | `nxu_top` | T17, MS22's clone continued from the top's fix stage at 08f3f83 (MS24) | SIGNOFF PASS, 31 checks, `rebuilt`, `levels` and `record` included (W87) | +10.9 ps, +5.2 ps |
 | `nxu_top_eco` | E18, the ECO stage of MS24 on T17, 129 cells added | SIGNOFF PASS, 32 checks, `rebuilt`, `levels` and `record` included (W88) | +8.3 ps, +5.4 ps |
 | `nxu_bank_g11` | GB8, whose views the release run MS25 built again byte for byte, on a fresh clone of 374d3ff | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W85) | +5.9 ps, +11.7 ps |
-| `nxu_top_g11` | GT8 (run MS21), whose views the release run MS25 built again byte for byte | 29 checks passed; `rebuilt` and `record` failed before its views were committed (W71, MS21); MS25's run with them (W86) had not ended at the landing | +5.7 ps, +5.1 ps |
+| `nxu_top_g11` | GT8 (run MS21), whose views the release run MS25 built again byte for byte | 29 checks passed; `rebuilt` and `record` failed before its views were committed (W71, MS21); MS25's run with them (W86) had not ended at the landing; its first 24 checks, `rebuilt`, `slack` and `clocks` among them, had passed | +5.7 ps, +5.1 ps |
 | Own checks, release 1.0 | T17 and E18 | every check of the base passes (O35); the ECO's flat setup fails | base +0.1 ps, ECO -8.7 ps flat at SS |
 | Own checks, the grade | GB8 and GT8 | flat setup into the banks fails (O34, run MS21); every other check passes | +2.9 ps flat at SS into the banks |
 | Top Liberty against flat timing | T17, E18, GT8 | PASS at SS, TT and FF (V24; V22 for the grade) | |
