@@ -19,14 +19,17 @@ set fix_clock_buffer  BUFx8_ASAP7_75t_L
 set fix_hold_target   5
 
 # Paths from the inputs keep 5 ps at SS against sign-off's reference, and
-# the cluster inputs 30 ps. The top reaches those through its port buffer,
+# the cluster inputs 38 ps. The top reaches those through its port buffer,
 # and read clu_ul_rdy into the banks at -12.5 ps against its own SS mean in
 # layout GT3, with the views of layout GB6. The window is narrow: with 30 ps
 # kept here, flat timing of the grade top of run MS21 read clu0_ul_rdy into
 # u_bank0/clu_read_row[4]_reg at +2.9 ps at SS, under the 5 ps that the
-# grade keeps on paths into its banks; with 45 ps (run MS23) the faster
-# cluster paths left hold into u_bank0/clu_ul_rdy at -7.7 ps at FF in the
-# grade top's fix stage, with too little setup for a delay cell there.
+# grade keeps on paths into its banks; with 45 ps (run MS23) flat setup
+# rose to +9.6 ps, but flat hold at FF from clu0_ul_rdy fell to 4.4 ps and
+# the faster cluster paths left hold into u_bank0/clu_ul_rdy at -7.7 ps at
+# FF in the grade top's fix stage, with too little setup for a delay cell
+# there. 38 ps lies between the two, where flat setup, taken as linear in
+# the setting, keeps about 6 ps.
 set fix_input_clock       xclk
 set fix_input_uncertainty 30
-set fix_input_setup       {clu_ul_rdy 30 clu_ld_vld 30 clu_ld_data* 30 * 5}
+set fix_input_setup       {clu_ul_rdy 38 clu_ld_vld 38 clu_ld_data* 38 * 5}
