@@ -25,16 +25,19 @@
 # clocked it at 637.8 ps, and after routing and repair the path into
 # u_bank1/xrst_n read -29.9 ps at SS in the flow (-16.9 ps into u_bank3,
 # -4.6 ps into u_bank2), which the setup repair could not raise by sizing.
-# Its clock pin is joined two buffers higher (ahead of delaybuf_port_0 and
-# clkbuf_1_0__f_clknet_port_regs in that run, about 54 ps at SS), since
-# one buffer (25 ps) would leave the path short of the flow's 50 ps of
-# uncertainty at the bank pins. The freeze paths that it launches gain the
-# same; its hold paths get delay cells in the hold step where they fall
-# short.
+# Its clock pin is joined three buffers higher (ahead of
+# clkbuf_1_0__f_clknet_port_regs, delaybuf_port_0 and the subtree's root
+# buffer). Two buffers (about 54 ps at SS, layout T17) left the path
+# +10.9 ps in the flow but +0.1 ps in flat timing at SS, and the ECO
+# revision, whose taps on the reset's tree slow its first two gates, read
+# -8.7 ps flat (run O35); one buffer (25 ps) would leave the path short of
+# the flow's 50 ps of uncertainty at the bank pins. The freeze paths that
+# it launches gain the same; its hold paths get delay cells in the hold
+# step where they fall short.
 set fix_clock_advance {
   u_csr.u_gate_capture_data.g_x4.u_icg/CLK    1
   u_csr.u_gate_capture_address.g_x2.u_icg/CLK 1
-  u_xrst_sync.g_retime.stage3_n_reg/CLK       2
+  u_xrst_sync.g_retime.stage3_n_reg/CLK       3
 }
 
 # Clock pins over 55 ps at TT get a buffer of their own (the limit is 60 ps
