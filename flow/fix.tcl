@@ -20,10 +20,13 @@
 #   2. Paths from the inputs that miss fix_input_setup at SS once the port
 #      reference's offset from the SS mean is added, and paths into the
 #      banks' pins that miss setup with fix_block_setup_uncertainty at the
-#      banks' clock pins: their cells are sized up or moved to a faster Vt.
-#   3. Hold misses under fix_hold_target at FF or SS: a chain of the kit's
-#      delay cells in front of the endpoint, only where setup keeps four
-#      times the chain's delay above the repair's setup margin.
+#      banks' clock pins: their cells are sized up or moved to a faster Vt,
+#      in up to fix_setup_rounds rounds while paths from the inputs still
+#      miss after routing.
+#   3. Hold misses under fix_hold_target at FF or SS, and paths from the
+#      inputs under fix_input_hold at FF: a chain of the kit's delay cells
+#      in front of the endpoint, only where setup keeps four times the
+#      chain's delay above the repair's setup margin.
 # New cells are placed with every other cell locked, only the nets whose
 # pins changed are routed again, and extraction runs in a session of its
 # own, as in the repair stage. The result is fixed.odb, which the finish
@@ -489,11 +492,39 @@ if {[info exists fix_block_setup_uncertainty]} {
 # the route, as the base top's read_select[2]_reg to trig_hit_reg did in
 # run MS20 (-4.0 ps), with no pin uncertainty of its own.
 set sized_cells {}
-set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
-if {$setup_worst < 0} {
-  puts [format "fix setup: %.1f ps at SS before the repair" $setup_worst]
-}
-if {[dict size $setup_pins] > 0 || $setup_worst < 0} {
+
+# A level that sets fix_setup_rounds repeats the repair while paths from its
+# inputs still miss their targets in the extraction after the round's
+# routing: in the grade bank of run MS28 the one round took
+# clu_ul_rdy to clu_read_row[4]_reg from 54.3 ps to 53.1 ps against a
+# target of 55.4 ps, since the routing of the sized cells undid what the
+# repair had gained on its estimate.
+set setup_rounds [expr {[info exists fix_setup_rounds] ? $fix_setup_rounds : 1}]
+for {set setup_round 1} {$setup_round <= $setup_rounds} {incr setup_round} {
+  if {$setup_round > 1} {
+    set setup_pins [dict create]
+    set short 0
+    dict for {end_name left} [input_setup_scan] {
+      if {$left < 0} {
+        incr short
+      }
+    }
+    if {$short == 0} break
+    puts "fix setup: round $setup_round, $short endpoints short of their input targets after routing"
+    if {[info exists fix_block_setup_uncertainty]} {
+      foreach clock_pin $bank_clock_pins {
+        if {![dict exists $setup_pins $clock_pin] || [dict get $setup_pins $clock_pin] < $fix_block_setup_uncertainty} {
+          dict set setup_pins $clock_pin $fix_block_setup_uncertainty
+        }
+      }
+    }
+  }
+  set round_sized {}
+  set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+  if {$setup_worst < 0} {
+    puts [format "fix setup: %.1f ps at SS before the repair" $setup_worst]
+  }
+  if {[dict size $setup_pins] == 0 && $setup_worst >= 0} break
   dict for {clock_pin value} $setup_pins {
     set_clock_uncertainty -setup $value [get_pins $clock_pin]
   }
@@ -529,7 +560,7 @@ if {[dict size $setup_pins] > 0 || $setup_worst < 0} {
       error "fix setup: the resizer added $name"
     }
     if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend sized_cells $inst
+      lappend round_sized $inst
       puts "fix setup: $name from [dict get $masters $name] to [[$inst getMaster] getName]"
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -539,7 +570,12 @@ if {[dict size $setup_pins] > 0 || $setup_worst < 0} {
       }
     }
   }
-  puts "fix setup: [llength $sized_cells] cells sized or moved to a faster Vt"
+  puts "fix setup: [llength $round_sized] cells sized or moved to a faster Vt"
+  foreach inst $round_sized {
+    if {[lsearch -exact $sized_cells $inst] < 0} {
+      lappend sized_cells $inst
+    }
+  }
   set unwired 0
   foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" && ![dict exists $unrouted [$net getName]] && ![dict exists $touched [$net getName]]} {
@@ -549,11 +585,14 @@ if {[dict size $setup_pins] > 0 || $setup_worst < 0} {
     }
   }
   puts "fix setup: $unwired further nets routed again"
-  if {[llength $sized_cells] > 0 || $unwired > 0} {
-    set new_insts [concat $new_insts $sized_cells]
-    place_and_route fix_setup
-    global_route -start_incremental
+  if {[llength $round_sized] == 0 && $unwired == 0} break
+  foreach inst $round_sized {
+    if {[lsearch -exact $new_insts $inst] < 0} {
+      lappend new_insts $inst
+    }
   }
+  place_and_route [expr {$setup_round == 1 ? "fix_setup" : "fix_setup_$setup_round"}]
+  global_route -start_incremental
 }
 
 # ============================================================================
@@ -570,7 +609,46 @@ foreach corner {ff ss} {
     set name  [get_full_name $pin]
     set slack [expr {[get_property $end slack] * 1.0}]
     if {![dict exists $misses $name]} {
-      dict set misses $name [list $corner $slack $pin]
+      dict set misses $name [list $corner $slack $pin $fix_hold_target]
+    }
+  }
+}
+
+# fix_input_hold gives a hold target at FF for each input pattern, the first
+# match binding, above fix_hold_target: flat timing reads hold inside a
+# bank worse than the bank alone, and the grade's top reaches the bank's
+# cluster inputs through one port buffer. In run MS23 flat hold at FF from
+# clu0_ul_rdy to u_bank0/u_cluster.unload_pointer[0]_reg was 4.4 ps, under
+# the 5 ps that the grade keeps on paths into its banks. The worst hold
+# from each such input is logged; an endpoint under its input's target
+# takes the larger of the two needs.
+if {[info exists fix_input_hold]} {
+  foreach port [all_inputs -no_clocks] {
+    set port_name [get_full_name $port]
+    set target ""
+    foreach {pattern value} $fix_input_hold {
+      if {[string match $pattern $port_name]} {
+        set target $value
+        break
+      }
+    }
+    if {$target eq ""} continue
+    set ends [find_timing_paths -from $port -path_delay min -corner ff -slack_max $target \
+                -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set worst [lindex [find_timing_paths -from $port -path_delay min -corner ff] 0]
+    if {$worst ne ""} {
+      puts "fix hold input: $port_name, worst hold at FF [format %.1f [get_property $worst slack]] ps to [get_full_name [get_property $worst endpoint]], target $target ps"
+    }
+    foreach end $ends {
+      set pin   [get_property $end endpoint]
+      set name  [get_full_name $pin]
+      set slack [expr {[get_property $end slack] * 1.0}]
+      if {[dict exists $misses $name]} {
+        lassign [dict get $misses $name] old_corner old_slack old_pin old_target
+        if {$old_target - $old_slack >= $target - $slack} continue
+      }
+      dict set misses $name [list ff $slack $pin $target]
+      puts "fix hold input: $port_name to $name, [format %.1f $slack] ps at FF, target $target ps"
     }
   }
 }
@@ -589,7 +667,7 @@ if {[info exists fix_input_setup]} {
 set chains 0
 set delay_cells 0
 dict for {end_name miss} $misses {
-  lassign $miss corner slack pin
+  lassign $miss corner slack pin target
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq ""} {
     puts "fix hold: $end_name at $corner, [format %.1f $slack] ps, not a cell pin of this level"
@@ -600,7 +678,7 @@ dict for {end_name miss} $misses {
   if {[dict exists $shortfalls $end_name]} {
     set setup [expr {min($setup, [dict get $shortfalls $end_name] + $repair_setup_margin)}]
   }
-  set need  [expr {$fix_hold_target - $slack}]
+  set need  [expr {$target - $slack}]
   set chain {}
   while {$need > 0} {
     lassign [expr {$need <= 12 ? {HB1xp67_ASAP7_75t_R 12} : {HB4xp67_ASAP7_75t_R 35}}] cell step

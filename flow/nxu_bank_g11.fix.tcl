@@ -19,17 +19,27 @@ set fix_clock_buffer  BUFx8_ASAP7_75t_L
 set fix_hold_target   5
 
 # Paths from the inputs keep 5 ps at SS against sign-off's reference, and
-# the cluster inputs 38 ps. The top reaches those through its port buffer,
-# and read clu_ul_rdy into the banks at -12.5 ps against its own SS mean in
-# layout GT3, with the views of layout GB6. The window is narrow: with 30 ps
-# kept here, flat timing of the grade top of run MS21 read clu0_ul_rdy into
-# u_bank0/clu_read_row[4]_reg at +2.9 ps at SS, under the 5 ps that the
-# grade keeps on paths into its banks; with 45 ps (run MS23) flat setup
-# rose to +9.6 ps, but flat hold at FF from clu0_ul_rdy fell to 4.4 ps and
-# the faster cluster paths left hold into u_bank0/clu_ul_rdy at -7.7 ps at
-# FF in the grade top's fix stage, with too little setup for a delay cell
-# there. 38 ps lies between the two, where flat setup, taken as linear in
-# the setting, keeps about 6 ps.
+# the cluster inputs 42 ps, in up to three rounds. The top reaches those
+# through its port buffer, and read clu_ul_rdy into the banks at -12.5 ps
+# against its own SS mean in layout GT3, with the views of layout GB6.
+# Flat timing of the grade top reads the path from clu0_ul_rdy to
+# u_bank0/clu_read_row[4]_reg some 51 to 53 ps under the bank's own slack
+# from clu_ul_rdy: +2.9 ps flat with 54.3 ps in the bank (30 ps kept, run
+# MS21), +9.6 ps flat with 62.4 ps (45 ps kept, run MS23). The grade keeps
+# 5 ps on paths into its banks, so the bank keeps 42 ps, 59.4 ps with the
+# reference's offset. One round of sizing (38 ps kept, run MS28) ended at
+# 53.1 ps, since the routing of the sized cells undid its gain.
+#
+# With 45 ps kept, flat hold at FF from clu0_ul_rdy to
+# u_bank0/u_cluster.unload_pointer[0]_reg fell to 4.4 ps, and the grade
+# top's fix stage read hold into u_bank0/clu_ul_rdy at -7.7 ps at FF with
+# too little setup for a delay cell there. The cluster inputs therefore
+# keep 10 ps of hold at FF inside the bank, 5 ps over fix_hold_target for
+# the difference between flat timing and the bank alone, with delay cells
+# in front of the endpoints that fall short, so that the setup paths from
+# the same inputs keep their speed.
 set fix_input_clock       xclk
 set fix_input_uncertainty 30
-set fix_input_setup       {clu_ul_rdy 38 clu_ld_vld 38 clu_ld_data* 38 * 5}
+set fix_input_setup       {clu_ul_rdy 42 clu_ld_vld 42 clu_ld_data* 42 * 5}
+set fix_setup_rounds      3
+set fix_input_hold        {clu_ul_rdy 10 clu_ld_vld 10 clu_ld_data* 10}
