@@ -633,13 +633,13 @@ if {[info exists fix_input_hold]} {
       }
     }
     if {$target eq ""} continue
-    set ends [find_timing_paths -from $port -path_delay min -corner ff -slack_max $target \
-                -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    # A path end goes stale at the next search, so each is read before it
     set worst [lindex [find_timing_paths -from $port -path_delay min -corner ff] 0]
     if {$worst ne ""} {
       puts "fix hold input: $port_name, worst hold at FF [format %.1f [get_property $worst slack]] ps to [get_full_name [get_property $worst endpoint]], target $target ps"
     }
-    foreach end $ends {
+    foreach end [find_timing_paths -from $port -path_delay min -corner ff -slack_max $target \
+                   -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       set pin   [get_property $end endpoint]
       set name  [get_full_name $pin]
       set slack [expr {[get_property $end slack] * 1.0}]

@@ -33,13 +33,14 @@ set fix_hold_target   5
 # With 45 ps kept, flat hold at FF from clu0_ul_rdy to
 # u_bank0/u_cluster.unload_pointer[0]_reg fell to 4.4 ps, and the grade
 # top's fix stage read hold into u_bank0/clu_ul_rdy at -7.7 ps at FF with
-# too little setup for a delay cell there. The cluster inputs therefore
-# keep 10 ps of hold at FF inside the bank, 5 ps over fix_hold_target for
-# the difference between flat timing and the bank alone, with delay cells
-# in front of the endpoints that fall short, so that the setup paths from
-# the same inputs keep their speed.
+# too little setup for a delay cell there. The worst hold at FF from a
+# cluster input inside the grade bank of run MS28 was 9.7 ps, and flat
+# timing reads hold inside a bank 4 to 6 ps worse than alone. The cluster
+# inputs therefore keep 12 ps of hold at FF inside the bank, with delay
+# cells in front of the endpoints that fall short, so that the setup paths
+# from the same inputs keep their speed.
 set fix_input_clock       xclk
 set fix_input_uncertainty 30
 set fix_input_setup       {clu_ul_rdy 42 clu_ld_vld 42 clu_ld_data* 42 * 5}
 set fix_setup_rounds      3
-set fix_input_hold        {clu_ul_rdy 10 clu_ld_vld 10 clu_ld_data* 10}
+set fix_input_hold        {clu_ul_rdy 12 clu_ld_vld 12 clu_ld_data* 12}
