@@ -38,38 +38,38 @@ nxu_top,bench_rx_bits_per_cycle,64
 nxu_top,bench_tx_bits_per_cycle,64
 nxu_top,bench_workload_from_ns,215848
 nxu_top,bench_workload_to_ns,218283
-nxu_top,cell_area_um2,1908.16
+nxu_top,cell_area_um2,1908.39
 nxu_top,core_area_um2,65926.1
 nxu_top,die_area_um2,67104.7
 nxu_top,excepted_endpoints,350
 nxu_top,exceptions,11
-nxu_top,hold_slack_ns,0.005059
+nxu_top,hold_slack_ns,0.005193
 nxu_top,max_delays_ns,1
 nxu_top,period_ns,1
 nxu_top,power_mw,197.528
-nxu_top,setup_slack_ns,0.009023
+nxu_top,setup_slack_ns,0.011055
 nxu_top,synth_cells,6320
 nxu_top,timed_endpoints,11635
-nxu_top,wire_length_um,185590
+nxu_top,wire_length_um,185652
 nxu_top_eco,bench_cycles,228599
 nxu_top_eco,bench_rx_bits_per_cycle,64
 nxu_top_eco,bench_tx_bits_per_cycle,64
 nxu_top_eco,bench_workload_from_ns,215848
 nxu_top_eco,bench_workload_to_ns,218283
-nxu_top_eco,cell_area_um2,1929.31
+nxu_top_eco,cell_area_um2,1929.46
 nxu_top_eco,core_area_um2,65926.1
 nxu_top_eco,die_area_um2,67104.7
 nxu_top_eco,eco_cells,129
 nxu_top_eco,excepted_endpoints,350
 nxu_top_eco,exceptions,11
-nxu_top_eco,hold_slack_ns,0.004986
+nxu_top_eco,hold_slack_ns,0.005546
 nxu_top_eco,max_delays_ns,1
 nxu_top_eco,period_ns,1
 nxu_top_eco,power_mw,197.531
-nxu_top_eco,setup_slack_ns,0.007016
+nxu_top_eco,setup_slack_ns,0.007117
 nxu_top_eco,synth_cells,6483
 nxu_top_eco,timed_endpoints,11759
-nxu_top_eco,wire_length_um,189423
+nxu_top_eco,wire_length_um,189472
 nxu_top_g11,bench_cycles,210588
 nxu_top_g11,bench_rx_bits_per_cycle,64
 nxu_top_g11,bench_tx_bits_per_cycle,64
