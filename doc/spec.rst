@@ -415,7 +415,7 @@ All four banks are placed R0 with the same pin order. The partition routes on
 M1 to M6, with its supply pins on M6, and starts at 48% utilization.
 
 The routed partition of the mended RTL (layout R6, rebuilt unchanged in
-run MS22) is shown
+runs MS22, MS27 and MS29) is shown
 in the next figure, with its six macros, the gather and scatter crossbars,
 the clock gates and the cluster-port logic.
 
@@ -657,8 +657,9 @@ The RTL of the base revision was frozen at commit a8a1b85, from which the
 layouts of releases 1.0 and 1.1 were built (runs R4 and T6 to MS9).
 Commits f76d878, 75985cd and 3eadb03 changed it to mend four faults of the
 reset and crossing logic (sections 6.1 and 6.2; ``nxu_ahb``, ``nxu_csr``,
-``nxu_bank`` and ``nxu_bank_cluster``). The layouts R6, T17, E18, GB8 and GT8
-(records MS18 and MS22) are built from the RTL of commit 3eadb03. A later change to ``rtl/`` needs a reason
+``nxu_bank`` and ``nxu_bank_cluster``). The layouts R6, T19, E20, GB8 and GT8
+(records MS18, MS22 and MS27) are built from the RTL of commit 3eadb03. A
+later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, named in its commit,
 and the ECO changes the frozen RTL only through the patch in ``eco/``.
 

@@ -18,18 +18,19 @@ latencies, is released as release 1.1 (`g11`, section below).
 
 ![Routed top level](doc/img/top_placed.png)
 
-The picture shows the routed base top of the mended RTL (layout T17, run
-MS24) with the routed bank (R6) drawn into
+The picture shows the routed base top of the mended RTL (layout T19, run
+MS29) with the routed bank (R6) drawn into
 each of its four places along the south edge: value macros (orange), list
 macros (brown), gather crossbar (green), scatter crossbar (purple), cluster
 port (yellow), configuration port (pink) and clock gates (red). The top's
 strip along the north edge holds the eight address lists (orange), flip-flops
 (blue) and clock gates (red). It is made by `make picture` from the final
-databases of both levels.
+databases of both levels; drawn from MS29's, it equals byte for byte the
+picture of the earlier layout T17.
 
 ## Status
 
-**Mended RTL: not signed off.** The RTL of commit 3eadb03 mends four
+**Mended RTL: release 1.0 signed off, the grade not.** The RTL of commit 3eadb03 mends four
 faults of the reset and crossing logic that the base, the ECO revision and
 the grade share (specification, sections 6.1 and 6.2): an `hrst_n` fall in
 the first data-phase cycle of a transfer could hang the AHB slave or make
@@ -42,47 +43,46 @@ same bank. Each of the bench tests `hreset_data_phase`, `xreset_in_flight`,
 its mend and passes on the mended RTL in the base, the ECO revision and the
 grade (section Testbench).
 
-The layouts of the mended RTL and their sign-off, from commit 745c0ba
-(record MS22):
+Release 1.0 of the mended RTL is signed off at commit ae20123: the release
+command `make -j3 signoff` ran whole on a fresh clone of that commit (run
+MS32, record MS27) and gave SIGNOFF PASS at all three levels, `rebuilt`
+and `record` included, and every own check and views check passed. The
+1.1 GHz grade of the mended RTL is not signed off: its release command ran
+whole on a fresh clone of commit 8f75ba5 (run MS30) and both grade levels
+gave SIGNOFF PASS, but its own flat check of the paths into the banks
+fails. Figures of the current commit come from those two runs:
 
 | Level | Layout, run | Sign-off | Setup at SS, hold at FF |
 |---|---|---|---|
-| `nxu_bank` | R6, built by the release run MS22 on a fresh clone of 70e7994 | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W79) | +13.0 ps, +7.3 ps |
-| `nxu_top` | T17, MS22's clone continued from the top's fix stage at 08f3f83 (MS24) | SIGNOFF PASS, 31 checks, `rebuilt`, `levels` and `record` included (W87) | +10.9 ps, +5.2 ps |
-| `nxu_top_eco` | E18, the ECO stage of MS24 on T17, 129 cells added | SIGNOFF PASS, 32 checks, `rebuilt`, `levels` and `record` included (W88) | +8.3 ps, +5.4 ps |
-| `nxu_bank_g11` | GB8, whose views the release run MS25 built again byte for byte, on a fresh clone of 374d3ff | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W85) | +5.9 ps, +11.7 ps |
-| `nxu_top_g11` | GT8 (run MS21), whose views the release run MS25 built again byte for byte | 29 checks passed; `rebuilt` and `record` failed before its views were committed (W71, MS21); MS25's run with them (W86) had not ended at the landing; its first 24 checks, `rebuilt`, `slack` and `clocks` among them, had passed | +5.7 ps, +5.1 ps |
-| Own checks, release 1.0 | T17 and E18 | every check of the base passes (O35); the ECO's flat setup fails | base +0.1 ps, ECO -8.7 ps flat at SS |
-| Own checks, the grade | GB8 and GT8 | flat setup into the banks fails (O34, run MS21); every other check passes | +2.9 ps flat at SS into the banks |
-| Top Liberty against flat timing | T17, E18, GT8 | PASS at SS, TT and FF (V24; V22 for the grade) | |
+| `nxu_bank` | R6, rebuilt byte for byte by MS32 (and MS27, MS29) | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W99) | +13.0 ps, +7.3 ps |
+| `nxu_top` | T19, rebuilt byte for byte by MS32 | SIGNOFF PASS, 31 checks, `rebuilt`, `levels` and `record` included (W100) | +11.1 ps, +5.2 ps |
+| `nxu_top_eco` | E20, the ECO stage of MS32 on T19, 129 cells added | SIGNOFF PASS, 32 checks, `rebuilt`, `levels`, `record`, `equiv` and `frozen` included (W101) | +7.1 ps, +5.5 ps |
+| Own checks and views checks, release 1.0 | T19 and E20 | every check passes (O41, V30) | flat +9.2 ps (base) and +7.1 ps (ECO) at SS, +5.2 and +5.5 ps at FF |
+| `nxu_bank_g11` | GB8, rebuilt byte for byte by MS30 | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W97) | +5.9 ps, +11.7 ps |
+| `nxu_top_g11` | GT8, rebuilt byte for byte by MS30 | SIGNOFF PASS, 31 checks, `rebuilt`, `levels` and `record` included (W98) | +5.7 ps, +5.1 ps |
+| Own checks, the grade | GB8 and GT8 | **flat setup into the banks fails** (O40); every other own check and the views check (V29) pass | +2.9 ps flat at SS into the banks, of 5 ps |
 
-Not met, so the mended RTL is not signed off:
+Not met, so the grade is not signed off: the flat setup into its banks is
++2.9 ps at SS (O40, `make checks-g11`), from `clu0_ul_rdy` to
+`u_bank0/clu_read_row[4]_reg`, under the 5 ps that the grade keeps on
+paths into its partitions. Three attempts missed it (record MS27, section
+3): the grade top's input timing against sign-off's reference (run MS21),
+the bank's cluster inputs held 45 ps (MS23: +9.6 ps, but flat hold at FF
+4.4 ps and a grade top whose port skew failed), and 42 ps in up to three
+rounds with 12 ps of hold behind the cluster inputs (MS28: 0.9 ps on a
+cluster data path, flat hold 2.0 ps, and a grade top that failed hold by
+0.4 ps and port skew). `signoff/pending` lists the item.
 
-* The ECO revision's flat setup at SS is -8.7 ps (O35, `make
-  checks-eco`), from the reset's retime register
-  `u_xrst_sync.g_retime.stage3_n_reg` through `u_bank1/xrst_n` to the write
-  data of `u_bank1`'s value macro `g_value[2]`. The base keeps +0.1 ps on
-  that path; the ECO's taps on the reset's tree slow its first two gates by
-  5.7 ps and the register's clock by 1.7 ps. Sign-off, which reads the
-  banks through their views, gives +8.3 ps.
-* The grade's flat setup into its banks is +2.9 ps at SS (O34, `make
-  checks-g11`), from `clu0_ul_rdy` to `u_bank0/clu_read_row[4]_reg`, under
-  the 5 ps that the grade keeps on paths into its partitions. With the
-  bank's cluster inputs held 45 ps (run MS23) it rose to +9.6 ps, but flat
-  hold at FF into the banks fell to 4.4 ps and that grade top's port skew
-  failed.
-* No release command has yet run whole on a fresh clone of one commit with
-  these layouts. The base top and the ECO come from MS22's clone, continued
-  at a later commit from the top's fix stage (MS24); the grade top GT8
-  comes from the incremental run MS21. The release run MS25 of the grade,
-  on a fresh clone of 374d3ff, built both grade levels' views again byte
-  for byte and signed off the grade bank (W85), but its grade top sign-off
-  (W86) and own checks had not ended at the landing.
+Release 1.0 rebuilds only when the base top's placement repeats: the
+placer's mirroring step of this OpenROAD build is not deterministic on the
+base top. Four fresh release runs (MS27, MS29, MS31, MS32) gave three
+placements that differ in the orientation of one to three flip-flops; MS32
+repeated MS29's, whose views the commit holds, and MS31 was stopped once
+its placement differed (record MS27, section 4).
 
-The last layouts whose release commands passed are those of releases 1.0
-(commit f8fc6bb) and 1.1 (commit dd76aa7), built from the RTL before the
-mends, which carry the four faults above. `signoff/pending` lists these
-items.
+The last layouts of the grade whose release command passed whole are those
+of release 1.1 (commit dd76aa7), built from the RTL before the mends, which
+carry the four faults above.
 
 **Releases 1.0 and 1.1, before the mends.** Release 1.0 is commit f8fc6bb
 (run MS4, record MS4) and release 1.1, the 1.1 GHz grade, commit dd76aa7
@@ -105,8 +105,9 @@ so the top's flow keeps more setup and hold uncertainty at the banks' clock
 pins than sign-off does. The top's fix stage (`flow/fix.tcl`, settings in
 `flow/nxu_top.fix.tcl`) joins three clock pins higher in their trees: the
 configuration write-data and address capture gates, one buffer each, and
-the reset's retime register, two buffers, whose paths into the banks'
-`xrst_n` pins the routed top could not otherwise meet (record MS22). It
+the reset's retime register, three buffers, whose paths into the banks'
+`xrst_n` pins the routed top could not otherwise meet, in the ECO revision
+least of all (records MS22 and MS27). It
 then puts delay cells where hold falls short. The base top holds every
 register path into the banks' `frz` pins 70 ps inside the period, for the
 ECO's OR stage. The ECO stage (`flow/eco.tcl`) adds the ECO's cells to the
@@ -118,41 +119,40 @@ of port registers that run more than 35 ps ahead of the mean.
 
 The table gives the targets against the measured results of the mended
 RTL. Each figure names the run that made it; the runs are listed in
-`runs/runs.rst` with the commit each ran on (record MS22). The base's and
-the ECO's are those of layouts R6, T17 and E18 (W79, MS24, O35, V24, and
-the sign-off runs W87 and W88 at commit 745c0ba); the grade's those of
-GB8 (W85, in the release run MS25) and GT8 (run MS21: W71, O34, V22, and
-the figures of `runs/signoff.csv`). The formal proofs ran on the RTL of
-commit 3eadb03 (F5).
+`runs/runs.rst` with the commit each ran on (record MS27). The base's and
+the ECO's are those of layouts R6, T19 and E20 in the release run MS32
+(sign-off W99 to W101, own checks O41, views checks V30); the grade's
+those of GB8 and GT8 in the release run MS30 (W97, W98, O40, V29). The
+formal proofs ran on the RTL of commit 3eadb03 (F5).
 
 | Target | Limit | Base | Run | ECO | Run | 1.1 GHz grade | Run |
 |---|---|---|---|---|---|---|---|
-| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W87 | 64.00 and 64.00 | W88 | 64.00 and 64.00 | W71 |
-| Testbench runs, top | all pass | every run, RTL and both netlists, reset tests included | W87 | every run, RTL and both netlists | W88 | every run, RTL and both netlists | W71 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W87 | 93.3% and 95% | W88 | passed; figure lost with MS21's build | W71 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 95% | W79 | bank unchanged | W79 | 100% and 95% | W85 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W87 | 100% and 100% | W88 | passed; figure lost with MS21's build | W71 |
-| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O35 | at most 6 in every bench run | O35 | passed at the bound of 7 cycles | O34 |
+| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W100 | 64.00 and 64.00 | W101 | 64.00 and 64.00 | W98 |
+| Testbench runs, top | all pass | every run, RTL and both netlists, reset tests included | W100 | every run, RTL and both netlists | W101 | every run, RTL and both netlists | W98 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W100 | 93.3% and 95% | W101 | 93.3% and 95% | W98 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 95% | W99 | bank unchanged | W99 | 100% and 95% | W97 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W100 | 100% and 100% | W101 | 99.3% and 99.4% | W98 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O41 | at most 6 in every bench run | O41 | passed at the bound of 7 cycles | O40 |
 | Formal: bank holds under `frz`, freeze flags | proved | bank hold proved (abc pdr), freeze flags proved (k-induction) | F5 | freeze flags with the new term proved | F5 | freeze flags with the folded term proved | F5 |
-| Cells placed, all levels | about 96,000 | 97,784 (12,808 top, 4 x 21,244 bank) | W79, W87 | 97,903 (12,927 top) | W88 | 107,059 (14,951 top, 4 x 23,027 bank) | GT8, W85 |
-| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 1 base driver in SLVT, in place) | W88 | not applicable |  |
+| Cells placed, all levels | about 96,000 | 97,786 (12,810 top, 4 x 21,244 bank) | MS32 | 97,905 (12,929 top) | MS32 | 107,059 (14,951 top, 4 x 23,027 bank) | O40 |
+| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 1 base driver in SLVT, in place) | W101 | not applicable |  |
 | Partition utilization at start | 48% | 48.0% | O1 | unchanged | | 48.0% | GB8 |
-| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W79, W87 | unchanged, frozen | W88 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O34, W71 |
-| Setup and hold, bank, SS and FF | 0 ps | +13.0 ps and +7.3 ps | W79 | bank unchanged | W79 | +5.9 ps and +11.7 ps, both modes | W85 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +10.9 ps and +5.2 ps | W87 | +8.3 ps and +5.4 ps | W88 | +5.7 ps and +5.1 ps | W71 |
-| Flat setup and hold across the levels, func | 0 ps; the grade keeps 5 ps into the banks | +0.1 ps at SS, +5.2 ps at FF | O35 | **-8.7 ps at SS**, +5.4 ps at FF | O35 | **+2.9 ps at SS into the banks**, under 5 ps | O34 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +108.5 ps | O35 | +79.5 ps | O35 | passed; figure lost with MS21's build | O34 |
-| Port skew at SS, top | 5% of the period | 33.1 ps of 50 | W87 | 31.6 ps of 50 | W88 | passed; figure lost with MS21's build | W71 |
-| Clock slew at TT, clock-slew stage | 60 ps | bank 51.6 ps, top 53.6 ps | MS24 | top 53.6 ps | MS24 | bank 45.1 ps; top passed the own check of 60 ps, figure lost | MS25, O34 |
-| Router markers | 0 | bank 0, top 0 | W79, W87 | top 0 | W88 | bank 0, top 0 | W85, W71 |
-| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703) | W79, W87 | clean, on the same sampling | W88 | both clean, on the same sampling | W85, W71 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W79, W87 | top 1.13% | W88 | bank 0.76%; top passed, figure lost | W85, W71 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W79, W87 | 197.5 mW with banks | W88 | bank 45.1 mW, top with banks 211.0 mW | W85, W71 |
-| SLVT share | 25% per level | bank 1.18%, top 4.43% | O35 | top 4.50% | O35 | passed; figure lost with MS21's build | O34 |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 287 | O35 | 24 chains pass, longest 297 | O35 | passed; figure lost with MS21's build | O34 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O35 | none unknown, RTL and routed netlist | O35 | none unknown, RTL and routed netlists | O34 |
-| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V24 | 252 arcs at SS, TT and FF | V24 | 252 arcs at SS, TT and FF | V22 |
-| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks; `--release` | W79, W87 | PASS, 32 checks, `--release` | W88 | bank PASS, 30 checks; top: 29 checks passed, `rebuilt` and `record` failed before its views were committed | W85, W71 |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W99, W100 | unchanged, frozen | W101 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O40, W98 |
+| Setup and hold, bank, SS and FF | 0 ps | +13.0 ps and +7.3 ps | W99 | bank unchanged | W99 | +5.9 ps and +11.7 ps, both modes | W97 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +11.1 ps and +5.2 ps | W100 | +7.1 ps and +5.5 ps | W101 | +5.7 ps and +5.1 ps | W98 |
+| Flat setup and hold across the levels, func | 0 ps; the grade keeps 5 ps into the banks | +9.2 ps at SS, +5.2 ps at FF | O41 | +7.1 ps at SS, +5.5 ps at FF | O41 | **+2.9 ps at SS into the banks**, under 5 ps; +6.9 ps at FF into the banks | O40 |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +108.3 ps | O41 | +82.2 ps | O41 | +32.8 ps | O40 |
+| Port skew at SS, top | 5% of the period | 30.2 ps of 50 | W100 | 28.7 ps of 50 | W101 | 45.0 ps of 45.5 | W98 |
+| Clock slew at TT, clock-slew stage | 60 ps | bank 51.6 ps, top 53.6 ps | MS32 | top 53.6 ps | MS32 | bank 45.1 ps, top 53.5 ps | MS30 |
+| Router markers | 0 | bank 0, top 0 | W99, W100 | top 0 | W101 | bank 0, top 0 | W97, W98 |
+| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703) | W99, W100 | clean, on the same sampling | W101 | both clean, on the same sampling | W97, W98 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W99, W100 | top 1.13% | W101 | bank 0.76%, top 1.21% | W97, W98 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W99, W100 | 197.5 mW with banks | W101 | bank 45.1 mW, top with banks 211.0 mW | W97, W98 |
+| SLVT share | 25% per level | bank 1.18%, top 4.43% | O41 | top 4.50% | O41 | bank 8.66%, top 5.18% | O40 |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 287 | O41 | 24 chains pass, longest 297 | O41 | 4 and 24 chains pass, longest 191 and 292 | O40 |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O41 | none unknown, RTL and routed netlist | O41 | none unknown, RTL and routed netlists | O40 |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V30 | 252 arcs at SS, TT and FF | V30 | 252 arcs at SS, TT and FF | V29 |
+| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks; `--release` | W99, W100 | PASS, 32 checks, `--release` | W101 | bank PASS, 30 checks; top PASS, 31 checks; `--release` | W97, W98 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -164,26 +164,27 @@ run.
 
 | Margin | Figure | Run |
 |---|---|---|
-| Flat setup at SS, func | +0.1 ps, from the reset's retime register through `u_bank1/xrst_n` into the write data of a value macro; -8.7 ps on the same path in the ECO (open) | O35 |
-| Flat hold at FF, func | +5.2 ps (+5.4 in the ECO) | O35 |
-| Top hold at FF | +5.2 ps (+5.4 in the ECO) | W87, W88 |
-| Top port skew | 33.1 ps of 50 (31.6 in the ECO) | W87, W88 |
-| Bank hold at FF | +7.3 ps | W79 |
-| Bank clock slew at TT | 51.6 ps of 60 | MS24 |
-| Freeze path kept for the ECO | 108.5 ps flat, 79.5 ps left in the ECO | O35 |
+| Flat setup at SS, func | +9.2 ps (+7.1 in the ECO); the reset's path from the retime register through `u_bank1/xrst_n` into a value macro's write data +22.9 ps (+14.2 in the ECO), by a query on MS29's flat timing | O41, MS29 |
+| Flat hold at FF, func | +5.2 ps (+5.5 in the ECO) | O41 |
+| Top hold at FF | +5.2 ps (+5.5 in the ECO) | W100, W101 |
+| Top port skew | 30.2 ps of 50 (28.7 in the ECO) | W100, W101 |
+| Bank hold at FF | +7.3 ps | W99 |
+| Bank clock slew at TT | 51.6 ps of 60 | MS32 |
+| Freeze path kept for the ECO | 108.3 ps flat, 82.2 ps left in the ECO | O41 |
 
 ## Hand-off of the grade
 
 `make handoff-g11` writes the grade's hand-off set, the same set as release
 1.0's, into `build/handoff/g11/LEVEL/` for `nxu_bank` and `nxu_top`; the
 LEF abstracts and Liberty views are committed in `views/g11`. Those of the
-mended RTL are the views of layouts GB8 and GT8, which the release run MS25
-built again from a fresh clone (record MS22).
+mended RTL are the views of layouts GB8 and GT8, which the release runs
+MS25 and MS30 built again from fresh clones (records MS22 and MS27). The
+grade top's port skew passes by 0.4 ps (45.0 ps of 45.5 ps at SS, W98).
 
-| View | Files | What it is | In MS25 |
+| View | Files | What it is | In MS30 |
 |---|---|---|---|
-| LEF abstract | `LEVEL.lef` | Outline, pins and blockages for the parent's placement and routing; pin for pin equal to release 1.0's (O34) | Both equal to `views/g11` byte for byte (bank: `rebuilt`, W85; top: `cmp`, MS25) |
-| Liberty | `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models, one corner a session; the bank's carries its derates and input slew in its setup and hold tables (specification, section 12.5) | Both equal to `views/g11` byte for byte (bank: `rebuilt`, W85; top: `cmp`, MS25); the top's checked against flat timing in MS21 (V22) |
+| LEF abstract | `LEVEL.lef` | Outline, pins and blockages for the parent's placement and routing; pin for pin equal to release 1.0's (O40) | Both equal to `views/g11` byte for byte (`rebuilt`, W97 and W98) |
+| Liberty | `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models, one corner a session; the bank's carries its derates and input slew in its setup and hold tables (specification, section 12.5) | Both equal to `views/g11` byte for byte (`rebuilt`, W97 and W98); the top's checked against flat timing (V29) |
 | Netlist | `LEVEL.v` | The routed netlist | Built; not compared with another build |
 | SDC | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | The sign-off constraints of each mode | Built; not compared with another build |
 | SPEF | `LEVEL_ss.spef`, with TT and FF linked to it | The extraction of the routed level (one rule set for every corner) | Built; not compared with another build |
@@ -307,21 +308,28 @@ section 4.3).
 
 ## Open items
 
-The mended RTL (record MS22):
+The mended RTL (record MS27):
 
-* The ECO revision's flat setup at SS, -8.7 ps on the reset's path from
-  the retime register into `u_bank1`'s value macros (O35). The base top's
-  fix stage launches that register two buffers early; a third buffer, or
-  a flow margin on the banks' `xrst_n` pins drawn from flat timing, is the
-  next layout.
-* The grade's flat setup into its banks, +2.9 ps of 5 ps at SS (O34). The
-  bank's paths from the cluster inputs have a window of a few ps between
-  that setup and the flat hold at FF (record MS22, section 6).
-* The thin flat setup of the base, +0.1 ps at SS on the same reset path
-  (O35).
-* A release command run whole on a fresh clone of one commit with these
-  layouts, and the grade top's sign-off with its committed views (W86 had
-  not ended at the landing).
+* The grade's flat setup into its banks, +2.9 ps of 5 ps at SS (O40), so
+  the grade is not signed off. Three attempts missed it (record MS27,
+  section 3). The cluster inputs feed long paths (read rows, write data)
+  and short ones (the load and unload pointers) inside the bank, and the
+  top reaches each bank's pins over wires that change with each grade
+  layout: speeding the bank's long paths moved the shortfall to flat hold
+  on the short ones, and the grade top's tree, which follows the bank's
+  views, then failed port skew. A next attempt would time these port paths
+  flat in the grade top's own flow.
+* The base top's placement is not repeatable: the placer's mirroring step
+  (`optimize_mirroring` in `flow/place.tcl`) gave three different
+  orientations of one to three flip-flops in four fresh runs on the same
+  inputs (MS27, MS29, MS31, MS32), so a release run rebuilds the committed
+  views only when its placement repeats MS29's. The bank's and the grade's
+  placements repeated in every run. OpenROAD's issue tracker holds a
+  merged change titled "dpl: make optimize_mirroring deterministic"; the
+  build on this machine (26Q2) does not behave so on the base top. Dropping the step at the top, or a build with that change,
+  needs a new layout of the base top and the ECO.
+* The grade top's port skew passes by 0.4 ps (W98), and each grade top
+  built on other grade bank views failed it (W83, W93).
 
 These items were found on the layouts of release 1.1, before the mends,
 each with its figure and the run that gave it; the mended layouts have
