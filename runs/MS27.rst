@@ -42,7 +42,9 @@ MS32    release 1.0, fresh clone of ae20123             09:26:47 to 11:02:48,
 
 CI run CI26 (``.ci/run`` on a clean clone of 8f75ba5, empty ``HOME``, at
 nice 19) ran beside MS29 and MS30 from 08:40:36 to 09:03:03 and passed 11
-of 11 checks.
+of 11 checks. CI27 (a clean clone of 80c2465, the records of these runs,
+with an empty environment) passed 11 of 11 from 11:05:27 to 11:22:33, alone
+on the machine.
 
 2. The reset's retime register (commit 3a21395)
 ===============================================

@@ -221,8 +221,9 @@ base, the ECO revision and the grade (`ci-access-bound`), and it passed 11
 of 11 checks in 25 minutes on a clean clone of 6ce602f at three jobs a
 stream, beside the release runs MS8 and MS9 (CI20). With the three reset
 tests, it passed 11 of 11 checks in 57 minutes on a clean clone of b6a2a9c
-at three jobs a stream, beside two layout runs (CI21). Other targets are
-listed below.
+at three jobs a stream, beside two layout runs (CI21). On a clean clone of
+80c2465 with an empty environment it passed 11 of 11 checks in 17 minutes
+alone on the machine (CI27). Other targets are listed below.
 
 | Target | What it builds or checks |
 |---|---|
