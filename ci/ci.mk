@@ -8,7 +8,7 @@ CI_JOBS  ?= 7
 
 # Two streams run side by side, each a list of checks run one after the
 # other, so that CI stays near 20 minutes on 15 cores
-CI_STREAM_1 := bank-function top-eco-function top-g11-function access-bound
+CI_STREAM_1 := bank-function top-eco-function top-g11-function access-bound bench-faults
 CI_STREAM_2 := top-function bank-flow bank-early top-early bank-targets bank-g11-function invalid-edges
 CI_CHECKS   := $(CI_STREAM_1) $(CI_STREAM_2)
 
@@ -90,6 +90,12 @@ ci-access-bound:
 	ACCESS_BOUND_DIR=$(CI_OUT)/access_bound_eco tests/faults/access_bound.sh short eco
 	$(MAKE) --no-print-directory g11-sources
 	ACCESS_BOUND_DIR=$(CI_OUT)/access_bound_g11 tests/faults/access_bound.sh short g11
+
+# The fault cases of the RTL in tests/cases/bench_*.patch, each of which the
+# base's, the ECO's and the grade's bench must catch, three at a time
+ci-bench-faults:
+	$(MAKE) --no-print-directory eco-sources g11-sources
+	$(MAKE) --no-print-directory -j 3 check-bench-faults BENCH_FAULTS_DIR=$(CI_OUT)/bench_faults BENCH_FAULTS_JOBS=2
 
 # invalid_edges of the ECO's and the grade's bench at eleven xclk periods
 ci-invalid-edges:

@@ -634,7 +634,7 @@
      end
    endtask
  
-@@ -2628,6 +2669,536 @@
+@@ -2646,6 +2687,536 @@
    endtask
  
    // ==========================================================================
@@ -1171,7 +1171,7 @@
    // Resets against the crossing and the cluster ports
    // ==========================================================================
  
-@@ -3402,6 +3973,8 @@
+@@ -3420,6 +3991,8 @@
          "xreset_in_flight":          test_xreset_in_flight();
          "cluster_reset_load":        test_cluster_reset_load();
          "cluster_reset_value_write": test_cluster_reset_value_write();

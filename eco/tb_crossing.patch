@@ -5,7 +5,7 @@
 
 --- a/tb/nxu_tb.sv
 +++ b/tb/nxu_tb.sv
-@@ -2672,9 +2672,28 @@
+@@ -2690,9 +2690,28 @@
    // Invalid words
    // ==========================================================================
  
@@ -34,7 +34,7 @@
  
    function automatic void absorbed_cables(input int wait_cycles);
      for (int d = 0; d < DIMS; d++) begin
-@@ -3033,15 +3052,110 @@
+@@ -3051,15 +3070,110 @@
      run_clean("schedule after xrst_n");
    endtask
  
@@ -151,7 +151,7 @@
    endtask
  
    // OPEN takes effect one edge before ld_rdy falls (interface 2.2)
-@@ -3083,14 +3197,8 @@
+@@ -3101,14 +3215,8 @@
      clear_status();
      clear_inv_status();
      open_unit();
@@ -168,7 +168,7 @@
      k = abort_at + offset - (bench_start + READ_BASE + 2);
      d = model.step_of(k, s);
      note($sformatf("ABORT at edge %0d, invalid word %0d at edge %0d", abort_at, k, abort_at + offset));
-@@ -3126,7 +3234,7 @@
+@@ -3144,7 +3252,7 @@
        open_unit();
        align_bus(posted);
        post_write(16'(REG_STATUS), 32'h0000_1000);
@@ -177,7 +177,7 @@
        start_schedule();
        ahb_drain();
        reg_read(16'(REG_STATUS), value);
-@@ -3164,10 +3272,7 @@
+@@ -3182,10 +3290,7 @@
      new_peer_words();
      clear_status();
      open_unit();

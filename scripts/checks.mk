@@ -212,6 +212,22 @@ check-access-bound:
 	tests/faults/access_bound.sh all
 
 # ----------------------------------------------------------------------------
+# Fault cases of the RTL that the bench must catch
+# ----------------------------------------------------------------------------
+
+# Each tests/cases/bench_*.patch is a one-line fault of the RTL; the base's,
+# the ECO's and the grade's bench must each fail a run with it applied
+BENCH_FAULT_CASES  := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+BENCH_FAULT_CHECKS := $(foreach revision,base eco g11,$(addprefix check-bench-fault-$(revision)-,$(BENCH_FAULT_CASES)))
+
+.PHONY: check-bench-faults $(BENCH_FAULT_CHECKS)
+
+check-bench-faults: $(BENCH_FAULT_CHECKS)
+
+$(BENCH_FAULT_CHECKS): check-bench-fault-%: eco-sources g11-sources
+	tests/faults/bench_faults.sh $(firstword $(subst -, ,$*)) tests/cases/$(patsubst $(firstword $(subst -, ,$*))-%,%,$*).patch
+
+# ----------------------------------------------------------------------------
 # invalid_edges at other xclk periods
 # ----------------------------------------------------------------------------
 

@@ -2052,6 +2052,24 @@ module nxu_tb;
     post_write(16'(REG_STEPS), 32'h7F00_0000);
     post_write(16'(REG_STEPS), 32'h0000_0085);
     post_read(16'(REG_STEPS));
+    ahb_drain();
+
+    // Each field of STEPS at every value of its seven bits, with its unused
+    // eighth bit at random and the other fields at random values of 0 to 64:
+    // a write is refused when any field is above 64 and leaves STEPS as it
+    // was, else it is taken (the model judges both)
+    for (int d = 0; d < DIMS; d++) begin
+      for (int v = 0; v < 128; v++) begin
+        bit [31:0] steps_word;
+        for (int e = 0; e < DIMS; e++) begin
+          steps_word[8 * e +: 8] = {1'(random_below(2)), 7'(random_below(65))};
+        end
+        steps_word[8 * d +: 8] = {1'(random_below(2)), 7'(v)};
+        post_write(16'(REG_STEPS), steps_word);
+        post_read(16'(REG_STEPS));
+      end
+      ahb_drain();
+    end
     post_write(16'(REG_BREAK), 32'hFFFF_FFFF);
     post_read(16'(REG_BREAK));
     for (int r = REG_TRIG_LO; r <= REG_MASK_HI; r += 4) begin
