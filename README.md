@@ -43,27 +43,29 @@ same bank. Each of the bench tests `hreset_data_phase`, `xreset_in_flight`,
 its mend and passes on the mended RTL in the base, the ECO revision and the
 grade (section Testbench).
 
-Release 1.0 of the mended RTL is signed off at commit ae20123: the release
-command `make -j3 signoff` ran whole on a fresh clone of that commit (run
-MS32, record MS27) and gave SIGNOFF PASS at all three levels, `rebuilt`
-and `record` included, and every own check and views check passed. The
+Release 1.0 of the mended RTL is signed off at commit 8f75944, whose
+bench adds the sweep of STEPS (section Testbench): the release command
+`make -j3 signoff` ran whole on a fresh clone of that commit (run MS33,
+record MS33) and gave SIGNOFF PASS at all three levels, `rebuilt` and
+`record` included, and every own check and views check passed. The
 1.1 GHz grade of the mended RTL is not signed off: its release command ran
-whole on a fresh clone of commit 8f75ba5 (run MS30) and both grade levels
+whole on a fresh clone of the same commit (run MS35) and both grade levels
 gave SIGNOFF PASS, but its own flat check of the paths into the banks
-fails. Figures of the current commit come from those two runs:
+fails. Later commits change only records and documents. Figures of the
+current commit come from those two runs:
 
 | Level | Layout, run | Sign-off | Setup at SS, hold at FF |
 |---|---|---|---|
-| `nxu_bank` | R6, rebuilt byte for byte by MS32 (and MS27, MS29) | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W99) | +13.0 ps, +7.3 ps |
-| `nxu_top` | T19, rebuilt byte for byte by MS32 | SIGNOFF PASS, 31 checks, `rebuilt`, `levels` and `record` included (W100) | +11.1 ps, +5.2 ps |
-| `nxu_top_eco` | E20, the ECO stage of MS32 on T19, 129 cells added | SIGNOFF PASS, 32 checks, `rebuilt`, `levels`, `record`, `equiv` and `frozen` included (W101) | +7.1 ps, +5.5 ps |
-| Own checks and views checks, release 1.0 | T19 and E20 | every check passes (O41, V30) | flat +9.2 ps (base) and +7.1 ps (ECO) at SS, +5.2 and +5.5 ps at FF |
-| `nxu_bank_g11` | GB8, rebuilt byte for byte by MS30 | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W97) | +5.9 ps, +11.7 ps |
-| `nxu_top_g11` | GT8, rebuilt byte for byte by MS30 | SIGNOFF PASS, 31 checks, `rebuilt`, `levels` and `record` included (W98) | +5.7 ps, +5.1 ps |
-| Own checks, the grade | GB8 and GT8 | **flat setup into the banks fails** (O40); every other own check and the views check (V29) pass | +2.9 ps flat at SS into the banks, of 5 ps |
+| `nxu_bank` | R6, rebuilt byte for byte by MS33 (and MS27, MS29, MS32) | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W102) | +13.0 ps, +7.3 ps |
+| `nxu_top` | T19, rebuilt byte for byte by MS33 (and MS32) | SIGNOFF PASS, 31 checks, `rebuilt`, `levels` and `record` included (W103) | +11.1 ps, +5.2 ps |
+| `nxu_top_eco` | E20, the ECO stage of MS33 on T19, 129 cells added | SIGNOFF PASS, 32 checks, `rebuilt`, `levels`, `record`, `equiv` and `frozen` included (W104) | +7.1 ps, +5.5 ps |
+| Own checks and views checks, release 1.0 | T19 and E20 | every check passes (O42, V31) | flat +9.2 ps (base) and +7.1 ps (ECO) at SS, +5.2 and +5.5 ps at FF |
+| `nxu_bank_g11` | GB8, rebuilt byte for byte by MS35 | SIGNOFF PASS, 30 checks, `rebuilt` and `record` included (W105) | +5.9 ps, +11.7 ps |
+| `nxu_top_g11` | GT8, rebuilt byte for byte by MS35 | SIGNOFF PASS, 31 checks, `rebuilt`, `levels` and `record` included (W106) | +5.7 ps, +5.1 ps |
+| Own checks, the grade | GB8 and GT8 | **flat setup into the banks fails** (O43); every other own check and the views check (V32) pass | +2.9 ps flat at SS into the banks, of 5 ps |
 
 Not met, so the grade is not signed off: the flat setup into its banks is
-+2.9 ps at SS (O40, `make checks-g11`), from `clu0_ul_rdy` to
++2.9 ps at SS (O43, `make checks-g11`), from `clu0_ul_rdy` to
 `u_bank0/clu_read_row[4]_reg`, under the 5 ps that the grade keeps on
 paths into its partitions. Three attempts missed it (record MS27, section
 3): the grade top's input timing against sign-off's reference (run MS21),
@@ -75,10 +77,11 @@ cluster data path, flat hold 2.0 ps, and a grade top that failed hold by
 
 Release 1.0 rebuilds only when the base top's placement repeats: the
 placer's mirroring step of this OpenROAD build is not deterministic on the
-base top. Four fresh release runs (MS27, MS29, MS31, MS32) gave three
+base top. Six fresh release runs (MS27, MS29, MS31 to MS34) gave three
 placements that differ in the orientation of one to three flip-flops; MS32
-repeated MS29's, whose views the commit holds, and MS31 was stopped once
-its placement differed (record MS27, section 4).
+and MS33 repeated MS29's, whose views the commit holds, and MS31 and MS34
+were stopped once their placement differed (records MS27, section 4, and
+MS33, section 4).
 
 The last layouts of the grade whose release command passed whole are those
 of release 1.1 (commit dd76aa7), built from the RTL before the mends, which
@@ -120,39 +123,39 @@ of port registers that run more than 35 ps ahead of the mean.
 The table gives the targets against the measured results of the mended
 RTL. Each figure names the run that made it; the runs are listed in
 `runs/runs.rst` with the commit each ran on (record MS27). The base's and
-the ECO's are those of layouts R6, T19 and E20 in the release run MS32
-(sign-off W99 to W101, own checks O41, views checks V30); the grade's
-those of GB8 and GT8 in the release run MS30 (W97, W98, O40, V29). The
+the ECO's are those of layouts R6, T19 and E20 in the release run MS33
+(sign-off W102 to W104, own checks O42, views checks V31); the grade's
+those of GB8 and GT8 in the release run MS35 (W105, W106, O43, V32). The
 formal proofs ran on the RTL of commit 3eadb03 (F5).
 
 | Target | Limit | Base | Run | ECO | Run | 1.1 GHz grade | Run |
 |---|---|---|---|---|---|---|---|
-| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W100 | 64.00 and 64.00 | W101 | 64.00 and 64.00 | W98 |
-| Testbench runs, top | all pass | every run, RTL and both netlists, reset tests included | W100 | every run, RTL and both netlists | W101 | every run, RTL and both netlists | W98 |
-| Mutants, top: all and control | 85% and 70% | 90% and 95% | W100 | 93.3% and 95% | W101 | 93.3% and 95% | W98 |
-| Mutants, bank: all and control | 85% and 70% | 100% and 95% | W99 | bank unchanged | W99 | 100% and 95% | W97 |
-| Coverage, top: lines and branches | 90% | 100% and 98.8% | W100 | 100% and 100% | W101 | 99.3% and 99.4% | W98 |
-| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O41 | at most 6 in every bench run | O41 | passed at the bound of 7 cycles | O40 |
+| Throughput, tx and rx | 64 bits per cycle each | 64.00 and 64.00 | W103 | 64.00 and 64.00 | W104 | 64.00 and 64.00 | W106 |
+| Testbench runs, top | all pass | every run, RTL and both netlists, reset tests included | W103 | every run, RTL and both netlists | W104 | every run, RTL and both netlists | W106 |
+| Mutants, top: all and control | 85% and 70% | 90% and 95% | W103 | 93.3% and 95% | W104 | 93.3% and 95% | W106 |
+| Mutants, bank: all and control | 85% and 70% | 100% and 95% | W102 | bank unchanged | W102 | 100% and 95% | W105 |
+| Coverage, top: lines and branches | 90% | 100% and 98.8% | W103 | 100% and 100% | W104 | 100% and 100% | W106 |
+| Access time of every `xclk` access | 7 cycles | at most 6 in every bench run | O42 | at most 6 in every bench run | O42 | passed at the bound of 7 cycles | O43 |
 | Formal: bank holds under `frz`, freeze flags | proved | bank hold proved (abc pdr), freeze flags proved (k-induction) | F5 | freeze flags with the new term proved | F5 | freeze flags with the folded term proved | F5 |
-| Cells placed, all levels | about 96,000 | 97,786 (12,810 top, 4 x 21,244 bank) | MS32 | 97,905 (12,929 top) | MS32 | 107,059 (14,951 top, 4 x 23,027 bank) | O40 |
-| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 1 base driver in SLVT, in place) | W101 | not applicable |  |
+| Cells placed, all levels | about 96,000 | 97,786 (12,810 top, 4 x 21,244 bank) | MS33 | 97,905 (12,929 top) | MS33 | 107,059 (14,951 top, 4 x 23,027 bank) | O43 |
+| ECO cells added or moved, top | 150 | | | 129 added, 0 moved (10 buffers replaced; 1 base driver in SLVT, in place) | W104 | not applicable |  |
 | Partition utilization at start | 48% | 48.0% | O1 | unchanged | | 48.0% | GB8 |
-| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W99, W100 | unchanged, frozen | W101 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O40, W98 |
-| Setup and hold, bank, SS and FF | 0 ps | +13.0 ps and +7.3 ps | W99 | bank unchanged | W99 | +5.9 ps and +11.7 ps, both modes | W97 |
-| Setup and hold, top, SS and FF, both modes | 0 ps | +11.1 ps and +5.2 ps | W100 | +7.1 ps and +5.5 ps | W101 | +5.7 ps and +5.1 ps | W98 |
-| Flat setup and hold across the levels, func | 0 ps; the grade keeps 5 ps into the banks | +9.2 ps at SS, +5.2 ps at FF | O41 | +7.1 ps at SS, +5.5 ps at FF | O41 | **+2.9 ps at SS into the banks**, under 5 ps; +6.9 ps at FF into the banks | O40 |
-| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +108.3 ps | O41 | +82.2 ps | O41 | +32.8 ps | O40 |
-| Port skew at SS, top | 5% of the period | 30.2 ps of 50 | W100 | 28.7 ps of 50 | W101 | 45.0 ps of 45.5 | W98 |
-| Clock slew at TT, clock-slew stage | 60 ps | bank 51.6 ps, top 53.6 ps | MS32 | top 53.6 ps | MS32 | bank 45.1 ps, top 53.5 ps | MS30 |
-| Router markers | 0 | bank 0, top 0 | W99, W100 | top 0 | W101 | bank 0, top 0 | W97, W98 |
-| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703) | W99, W100 | clean, on the same sampling | W101 | both clean, on the same sampling | W97, W98 |
-| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W99, W100 | top 1.13% | W101 | bank 0.76%, top 1.21% | W97, W98 |
-| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W99, W100 | 197.5 mW with banks | W101 | bank 45.1 mW, top with banks 211.0 mW | W97, W98 |
-| SLVT share | 25% per level | bank 1.18%, top 4.43% | O41 | top 4.50% | O41 | bank 8.66%, top 5.18% | O40 |
-| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 287 | O41 | 24 chains pass, longest 297 | O41 | 4 and 24 chains pass, longest 191 and 292 | O40 |
-| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O41 | none unknown, RTL and routed netlist | O41 | none unknown, RTL and routed netlists | O40 |
-| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V30 | 252 arcs at SS, TT and FF | V30 | 252 arcs at SS, TT and FF | V29 |
-| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks; `--release` | W99, W100 | PASS, 32 checks, `--release` | W101 | bank PASS, 30 checks; top PASS, 31 checks; `--release` | W97, W98 |
+| Die outline | about 2:1, goals 67,200 and 13,700 um2 | 362.8 x 185.0 um, 67,105 and 13,625 um2 | W102, W103 | unchanged, frozen | W104 | both LEFs equal to 1.0's (292 and 1,208 pins); goals met | O43, W106 |
+| Setup and hold, bank, SS and FF | 0 ps | +13.0 ps and +7.3 ps | W102 | bank unchanged | W102 | +5.9 ps and +11.7 ps, both modes | W105 |
+| Setup and hold, top, SS and FF, both modes | 0 ps | +11.1 ps and +5.2 ps | W103 | +7.1 ps and +5.5 ps | W104 | +5.7 ps and +5.1 ps | W106 |
+| Flat setup and hold across the levels, func | 0 ps; the grade keeps 5 ps into the banks | +9.2 ps at SS, +5.2 ps at FF | O42 | +7.1 ps at SS, +5.5 ps at FF | O42 | **+2.9 ps at SS into the banks**, under 5 ps; +6.9 ps at FF into the banks | O43 |
+| Freeze path slack into the banks, flat at SS | 40 ps kept for the ECO; 0 ps in the ECO | +108.3 ps | O42 | +82.2 ps | O42 | +32.8 ps | O43 |
+| Port skew at SS, top | 5% of the period | 30.2 ps of 50 | W103 | 28.7 ps of 50 | W104 | 45.0 ps of 45.5 | W106 |
+| Clock slew at TT, clock-slew stage | 60 ps | bank 51.6 ps, top 53.6 ps | MS33 | top 53.6 ps | MS33 | bank 45.1 ps, top 53.5 ps | MS35 |
+| Router markers | 0 | bank 0, top 0 | W102, W103 | top 0 | W104 | bank 0, top 0 | W105, W106 |
+| DRC and LVS | clean | both clean; DRC on a sample of each die's 10 um windows (36 of the bank's 144, 141 of the top's 703) | W102, W103 | clean, on the same sampling | W104 | both clean, on the same sampling | W105, W106 |
+| Static IR drop, bank and top share | 1.5% each | bank 0.69%, top 1.13% | W102, W103 | top 1.13% | W104 | bank 0.76%, top 1.21% | W105, W106 |
+| Power on the workload | upper estimate 230 mW | bank 42.3 mW, top with banks 197.5 mW | W102, W103 | 197.5 mW with banks | W104 | bank 45.1 mW, top with banks 211.0 mW | W105, W106 |
+| SLVT share | 25% per level | bank 1.18%, top 4.43% | O42 | top 4.50% | O42 | bank 8.66%, top 5.18% | O43 |
+| Scan chains, routed netlists | flushed, at most 400 flops | 4 and 24 chains pass, longest 191 and 287 | O42 | 24 chains pass, longest 297 | O42 | 4 and 24 chains pass, longest 191 and 292 | O43 |
+| Four-state run after reset | no unknown control output | none unknown, RTL and routed netlists | O42 | none unknown, RTL and routed netlist | O42 | none unknown, RTL and routed netlists | O43 |
+| Top Liberty against flat timing of its port paths | within each arc's terms | 236 arcs at SS, TT and FF | V31 | 252 arcs at SS, TT and FF | V31 | 252 arcs at SS, TT and FF | V32 |
+| Whole sign-off run, release | SIGNOFF PASS | bank PASS, 30 checks; top PASS, 31 checks; `--release` | W102, W103 | PASS, 32 checks, `--release` | W104 | bank PASS, 30 checks; top PASS, 31 checks; `--release` | W105, W106 |
 
 Figures that depend on the macros rest on their typical-only views and are
 estimates.
@@ -164,13 +167,13 @@ run.
 
 | Margin | Figure | Run |
 |---|---|---|
-| Flat setup at SS, func | +9.2 ps (+7.1 in the ECO); the reset's path from the retime register through `u_bank1/xrst_n` into a value macro's write data +22.9 ps (+14.2 in the ECO), by a query on MS29's flat timing | O41, MS29 |
-| Flat hold at FF, func | +5.2 ps (+5.5 in the ECO) | O41 |
-| Top hold at FF | +5.2 ps (+5.5 in the ECO) | W100, W101 |
-| Top port skew | 30.2 ps of 50 (28.7 in the ECO) | W100, W101 |
-| Bank hold at FF | +7.3 ps | W99 |
-| Bank clock slew at TT | 51.6 ps of 60 | MS32 |
-| Freeze path kept for the ECO | 108.3 ps flat, 82.2 ps left in the ECO | O41 |
+| Flat setup at SS, func | +9.2 ps (+7.1 in the ECO); the reset's path from the retime register through `u_bank1/xrst_n` into a value macro's write data +22.9 ps (+14.2 in the ECO), by a query on MS29's flat timing | O42, MS29 |
+| Flat hold at FF, func | +5.2 ps (+5.5 in the ECO) | O42 |
+| Top hold at FF | +5.2 ps (+5.5 in the ECO) | W103, W104 |
+| Top port skew | 30.2 ps of 50 (28.7 in the ECO) | W103, W104 |
+| Bank hold at FF | +7.3 ps | W102 |
+| Bank clock slew at TT | 51.6 ps of 60 | MS33 |
+| Freeze path kept for the ECO | 108.3 ps flat, 82.2 ps left in the ECO | O42 |
 
 ## Hand-off of the grade
 
@@ -178,13 +181,14 @@ run.
 1.0's, into `build/handoff/g11/LEVEL/` for `nxu_bank` and `nxu_top`; the
 LEF abstracts and Liberty views are committed in `views/g11`. Those of the
 mended RTL are the views of layouts GB8 and GT8, which the release runs
-MS25 and MS30 built again from fresh clones (records MS22 and MS27). The
-grade top's port skew passes by 0.4 ps (45.0 ps of 45.5 ps at SS, W98).
+MS25, MS30 and MS35 built again from fresh clones (records MS22, MS27 and
+MS33). The grade top's port skew passes by 0.4 ps (45.0 ps of 45.5 ps at
+SS, W106).
 
-| View | Files | What it is | In MS30 |
+| View | Files | What it is | In MS35 |
 |---|---|---|---|
-| LEF abstract | `LEVEL.lef` | Outline, pins and blockages for the parent's placement and routing; pin for pin equal to release 1.0's (O40) | Both equal to `views/g11` byte for byte (`rebuilt`, W97 and W98) |
-| Liberty | `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models, one corner a session; the bank's carries its derates and input slew in its setup and hold tables (specification, section 12.5) | Both equal to `views/g11` byte for byte (`rebuilt`, W97 and W98); the top's checked against flat timing (V29) |
+| LEF abstract | `LEVEL.lef` | Outline, pins and blockages for the parent's placement and routing; pin for pin equal to release 1.0's (O43) | Both equal to `views/g11` byte for byte (`rebuilt`, W105 and W106) |
+| Liberty | `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models, one corner a session; the bank's carries its derates and input slew in its setup and hold tables (specification, section 12.5) | Both equal to `views/g11` byte for byte (`rebuilt`, W105 and W106); the top's checked against flat timing (V32) |
 | Netlist | `LEVEL.v` | The routed netlist | Built; not compared with another build |
 | SDC | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | The sign-off constraints of each mode | Built; not compared with another build |
 | SPEF | `LEVEL_ss.spef`, with TT and FF linked to it | The extraction of the routed level (one rule set for every corner) | Built; not compared with another build |
@@ -223,7 +227,11 @@ stream, beside the release runs MS8 and MS9 (CI20). With the three reset
 tests, it passed 11 of 11 checks in 57 minutes on a clean clone of b6a2a9c
 at three jobs a stream, beside two layout runs (CI21). On a clean clone of
 80c2465 with an empty environment it passed 11 of 11 checks in 17 minutes
-alone on the machine (CI27). Other targets are listed below.
+alone on the machine (CI27). Since commit 8f75944 it also runs the bench's
+fault cases (`ci-bench-faults`), and it passed 12 of 12 checks in 53
+minutes on a clean clone of 8f75944 with an empty environment, at nice 19
+beside three release runs (CI28); its time alone was not measured. Other
+targets are listed below.
 
 | Target | What it builds or checks |
 |---|---|
@@ -239,6 +247,7 @@ alone on the machine (CI27). Other targets are listed below.
 | `make formal`, `make formal-eco`, `make formal-g11`, `make model` | SBY proofs of both revisions and the grade, and the Murphi models (outside CI; needs `rumur`) |
 | `make g11-final` | Both levels of the 1.1 GHz grade from the grade's sources (`make g11-sources`) to GDS, each with its closing ECO stage |
 | `make signoff-g11` | The grade from a clean checkout: both levels, their hand-off views, `signoff run` on both grade configurations, `make checks-g11` and `make check-views-g11`; `make signoff` of release 1.0 is unchanged |
+| `make check-bench-faults` | The fault cases in `tests/cases/bench_*.patch`, each applied to the RTL of the base, the ECO revision and the grade, which the bench must catch |
 | `make check-invalid-edges`, `make check-invalid-edges-faults` | The ECO's and the grade's `invalid_edges` run at eleven `xclk` periods from 0.5 to 1.2 ns with three seeds, and the fault cases in `tests/cases` that it must catch |
 | `make checks-g11`, `make check-views-g11` | The grade's own checks, including the comparison of its LEF abstracts with release 1.0's, and its top Liberty against flat timing |
 | `make bank-g11-picture`, `make top-g11-picture` | The grade's layout pictures in `doc/img` |
@@ -289,6 +298,24 @@ write holds `ld_rdy` low, in one write to each bank before the sweep, and
 counts from the first `xclk` edge after `hclk` edge A + 2 (interface,
 section 4.3).
 
+The `access` test writes each of the four fields of STEPS at all 128
+values of its seven bits, with the field's unused eighth bit and the other
+three fields (0 to 64) at random, and reads STEPS after each write: a write
+with any field above 64 must end in ERROR and leave STEPS as it was
+(interface, section 3.2), and any other is taken. The model judges both.
+
+`make check-bench-faults` applies each fault case `tests/cases/bench_*.patch`
+to a copy of the RTL of the base, the ECO revision and the grade, builds
+the bench through `signoff run --only bench` and passes only when the bench
+builds and some run ends in `BENCH FAIL`; CI runs it (`ci-bench-faults`).
+That every run passes without the fault is sign-off's own bench check. The
+two cases are one-line faults of the bound on STEPS in
+`rtl/top/nxu_csr.sv`, fields 0 and 1 each judged by bit 5 in the place of
+bit 6. Both passed every run of the bench before commit 8f75944, which
+wrote a count above 64 only into fields 2 and 3, and the check then
+failed; since that commit the `access` run catches both in all three
+revisions (record MS33).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -309,9 +336,10 @@ section 4.3).
 
 ## Open items
 
-The mended RTL (record MS27):
+The mended RTL (records MS27 and MS33):
 
-* The grade's flat setup into its banks, +2.9 ps of 5 ps at SS (O40), so
+* The grade's flat setup into its banks, +2.9 ps of 5 ps at SS (O43, as
+  O40), so
   the grade is not signed off. Three attempts missed it (record MS27,
   section 3). The cluster inputs feed long paths (read rows, write data)
   and short ones (the load and unload pointers) inside the bank, and the
@@ -322,15 +350,24 @@ The mended RTL (record MS27):
   flat in the grade top's own flow.
 * The base top's placement is not repeatable: the placer's mirroring step
   (`optimize_mirroring` in `flow/place.tcl`) gave three different
-  orientations of one to three flip-flops in four fresh runs on the same
-  inputs (MS27, MS29, MS31, MS32), so a release run rebuilds the committed
-  views only when its placement repeats MS29's. The bank's and the grade's
+  orientations of one to three flip-flops in six fresh runs on the same
+  inputs (MS27, MS29, MS31 to MS34), so a release run rebuilds the
+  committed views only when its placement repeats MS29's, as three of the
+  six did. The bank's and the grade's
   placements repeated in every run. OpenROAD's issue tracker holds a
   merged change titled "dpl: make optimize_mirroring deterministic"; the
   build on this machine (26Q2) does not behave so on the base top. Dropping the step at the top, or a build with that change,
   needs a new layout of the base top and the ECO.
-* The grade top's port skew passes by 0.4 ps (W98), and each grade top
-  built on other grade bank views failed it (W83, W93).
+* The grade top's port skew passes by 0.4 ps (W98, W106), and each grade
+  top built on other grade bank views failed it (W83, W93).
+* The top's bench runs take more than the 40 s in all that sign-off asks
+  for, which makes gate-level simulation and mutants slower. Timed one
+  after the other alone on the machine, they took 50.2 s at 8f75944 and
+  49.9 s at 68a364b, before the sweep of STEPS (the `access` run 6.8 s
+  against 3.6 s; it ends at 49 us of simulated time instead of 27 us);
+  the runs of 68a364b had taken 35.9 s alone earlier the same day (BF1),
+  so the machine's speed moves these figures by more than the sweep does
+  (record MS33, section 5).
 
 These items were found on the layouts of release 1.1, before the mends,
 each with its figure and the run that gave it; the mended layouts have
